@@ -24,7 +24,7 @@ TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 STAGE_SCRIPTS := flow/common.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-selftest clean ci bench model early \
-	scan scan-stitched cts grt route final gds eco revb
+	scan scan-stitched cts grt route final gds eco revb signoff
 
 # Run a stage unless the hash of its inputs and settings equals the one kept beside its output.
 # Arguments: stage name, output file, input files, settings, command.
@@ -70,15 +70,18 @@ pdn: floorplan
 	$(call stage,3_pdn,$(BUILD)/3_pdn.odb,$(BUILD)/2_floorplan.odb.hash flow/pdn.tcl $(STAGE_SCRIPTS),THREADS=$(THREADS) REVISION=$(REVISION),$(OPENROAD) flow/pdn.tcl)
 	@cat $(BUILD)/3_pdn_report.txt
 
+# Global placement and legalization, then setup repair in a session of its own
 place: pdn
-	$(call stage,4_place,$(BUILD)/4_place.odb,$(BUILD)/3_pdn.odb.hash flow/place.tcl $(STAGE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/place.tcl)
+	$(call stage,4_1_place,$(BUILD)/4_1_place.odb,$(BUILD)/3_pdn.odb.hash flow/place.tcl $(STAGE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/4_1_place_report.txt
+	$(call stage,4_place,$(BUILD)/4_place.odb,$(BUILD)/4_1_place.odb.hash flow/resize.tcl $(STAGE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/resize.tcl)
 	@cat $(BUILD)/4_place_report.txt
 
 # Scan chains stitched by location; revision B keeps revision A's chains, which its netlist carries
 LATE_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl
 
 # Share of the failing endpoints, in percent, that setup repair takes on after the tree; 0 repairs hold alone
-SETUP_REPAIR_TNS ?= 2
+SETUP_REPAIR_TNS ?= 100
 
 ifeq ($(REVISION),B)
 scan: place
@@ -140,7 +143,8 @@ ci-flow: check-floorplan
 # Each check must fail once on a damaged copy of the placed design or of the synthesized netlist
 SELFTEST := $(BUILD)/selftest
 DAMAGES := north_pin:pins pin_order:pins macro_south:macro_orientation macro_in_strip:north_strip \
-	aspect:aspect utilization:utilization plain_flop:scan_flops supply_pin:supply_pins routing_layer:routing_layers
+	aspect:aspect utilization:utilization plain_flop:scan_flops supply_pin:supply_pins routing_layer:routing_layers \
+	cell_in_halo:halos
 
 check-floorplan-selftest: place
 	@mkdir -p $(SELFTEST)
@@ -165,11 +169,11 @@ check-floorplan-selftest: place
 model:
 	$(MAKE) -C model
 
-# Bench and mutants on the RTL through the sign-off command; items still open stand in signoff/pending
+# Bench, coverage and mutants on the RTL through the sign-off command; items still open stand in signoff/pending
 SIGNOFF_A := signoff/senlis_rxp.toml
 
 bench:
-	signoff run $(SIGNOFF_A) --only lock,design,bench,mutants -j 6
+	signoff run $(SIGNOFF_A) --only lock,design,bench,coverage,mutants -j 6
 
 # Constraints and taps of the placed design, every mode and corner
 early: place
@@ -181,6 +185,29 @@ ci: bench ci-flow early
 
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
+include scripts/signoff_checks.mk
+
+# Both revisions to GDS, the sign-off command on each, and the project's own checks. Every check runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_B := signoff/senlis_rxp_revb.toml
+REVISION_B_BUILD := build/senlis_rxp_revb
+OWN_CHECKS := xcheck scan-shift check-floorplan-selftest checks-selftest compare-pins check-vt check-clocks \
+	check-floorplan-b "check-vt REVISION=B" "check-clocks REVISION=B" \
+	"scan-shift SCAN_NETLIST=$(REVISION_B_BUILD)/6_final.v SCAN_CHAINS=$(REVISION_B_BUILD)/scan_chains.txt SCAN_OUT_DIR=$(REVISION_B_BUILD)/scan"
+
+signoff:
+	$(MAKE) gds
+	$(MAKE) gds REVISION=B
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "signoff: make $$check"; \
+		$(MAKE) $$check || failed="$$failed, $$check"; \
+	done; \
+	for config in $(SIGNOFF_A) $(SIGNOFF_B); do \
+		signoff run $$config || failed="$$failed, signoff run $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $${failed#, }"; exit 1; fi; \
+	echo "signoff: every own check passed, and both sign-off runs ended without failure"
 
 clean:
 	rm -rf $(BUILD)

@@ -252,6 +252,15 @@ Scan is full, with 16 chains (15 on ``core_clk`` and 1 on ``cfg_clk``) stitched 
 a synchronizer's first stage. SRAM chip enables are forced off while ``scan_en`` is high. The synchronizer
 flip-flops have asynchronous clears and are the only flip-flops outside the chains.
 
+Cells
+-----
+
+Synthesis maps the logic and flip-flops to LVT cells, with ABC's delay target at 400 ps. ABC's delay model
+has no wires or placement buffers, so a target of the full period let it map incrementers as ripple chains
+that missed the period by 350 ps once placed. Clock-tree buffers are LVT as well, and the clock gates are the
+kit's RVT ICGx1 that the wrapper names. Setup repair after placement and after the tree may swap cells to
+SLVT, which stays far under the limit of 28% of cells (0.2% after placement, run 26).
+
 Floorplan
 ---------
 

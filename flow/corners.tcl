@@ -13,10 +13,16 @@ foreach macro $macro_masters {
     lappend fast_liberty_files $lib_dir/$macro.lib
 }
 
-# Clock buffers in the flops' Vt (RVT)
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set sram_leaf_buffer BUFx8_ASAP7_75t_R
+# Clock buffers in the flops' Vt (LVT)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_leaf_buffer BUFx8_ASAP7_75t_L
+
+# Free the kit's hold buffers (HB1xp67 to HB4xp67) for hold repair, which the weak-drive rule of the
+# placement stage keeps out. Without them, 17,320 plain buffers left hold at -41.6 ps (run 25).
+proc free_hold_buffers {} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
 
 # Margins of repair, in ps
 set setup_margin 0
@@ -80,10 +86,9 @@ proc report_corners {stage mode} {
     close $report
 }
 
-# Repair setup on the worst path and on this share (percent) of the failing endpoints. More
-# costs hours at 160,000 cells while the RTL misses the period by far; 0 repairs hold alone.
-set setup_repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 2}]
-set setup_repair_passes 20
+# Repair setup on every failing endpoint (percent of them, with SETUP_REPAIR_TNS) within this many passes
+set setup_repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 100}]
+set setup_repair_passes 100
 
 # Global routing resources left to the router on each signal layer: M2 shares its tracks with the rails,
 # and M5 and M6 carry the straps

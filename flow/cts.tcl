@@ -7,6 +7,7 @@ read_fast_liberty
 read_db $out_dir/5_1_scan.odb
 read_mode_corners func
 set_dont_use_cells
+free_hold_buffers
 file delete $out_dir/5_2_cts_tree_report.txt $out_dir/5_2_cts_report.txt
 
 set block [ord::get_db_block]
@@ -125,7 +126,7 @@ read_mode_sdc func
 
 # Balance cfg_clk to core_clk at the slow corner: buffers after the cfg_clk port until the mean arrival at
 # its registers reaches that of core_clk. The two clocks share edges, so the crossings see only the difference.
-set balance_buffer BUFx4_ASAP7_75t_R
+set balance_buffer BUFx4_ASAP7_75t_L
 set core_arrival [mean_clock_arrival core_clk func]
 set cfg_arrival [mean_clock_arrival cfg_clk func]
 puts [format "5_2_cts: mean arrival core_clk %.1f ps, cfg_clk %.1f ps" $core_arrival $cfg_arrival]

@@ -8,6 +8,7 @@ read_db $out_dir/6_final.odb
 set ::clock_tree_built 1
 read_mode_corners func
 set_dont_use_cells
+free_hold_buffers
 file delete $out_dir/7_eco_before_report.txt $out_dir/7_eco_estimate_report.txt $out_dir/7_eco_report.txt
 
 set block [ord::get_db_block]

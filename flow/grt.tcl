@@ -8,6 +8,7 @@ read_db $out_dir/5_2_cts.odb
 set ::clock_tree_built 1
 read_mode_corners func
 set_dont_use_cells
+free_hold_buffers
 file delete $out_dir/6_1_grt_report.txt
 
 # Route signals on M2 to M7 with part of each layer held back

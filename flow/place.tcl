@@ -1,4 +1,4 @@
-# Placement
+# Global placement and legalization
 source flow/common.tcl
 
 read_libraries 0
@@ -6,8 +6,8 @@ read_db $out_dir/3_pdn.odb
 read_modes
 set_routing_rules
 set_dont_use_cells
-check_constraints 4_place
-check_macros 4_place
+check_constraints 4_1_place
+check_macros 4_1_place
 
 # Limit fanout during repair, so that scan_en and the reset fan-outs, some 25,000 loads, are buffered
 # as trees; slew repair alone strings such a net into a chain of buffers several nanoseconds long
@@ -22,7 +22,7 @@ set_mode func
 set density 0.60
 tee -variable placer_log [list global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {30}]
 set overflow [lindex [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} $placer_log] end]
-puts "4_place: global placement done, overflow $overflow"
+puts "4_1_place: global placement done, overflow $overflow"
 
 # Buffer long nets and fix slew, capacitance and fanout from the placed wires
 estimate_parasitics -placement
@@ -35,15 +35,10 @@ estimate_parasitics -placement
 
 # Every new buffer on the supplies
 global_connect
-check_supply_pins 4_place
+check_supply_pins 4_1_place
 
-report_stage 4_place
-set report [open $out_dir/4_place_report.txt a]
-puts $report "4_place: global placement overflow $overflow"
+report_stage 4_1_place
+set report [open $out_dir/4_1_place_report.txt a]
+puts $report "4_1_place: global placement overflow $overflow"
 close $report
-write_db $out_dir/4_place.odb
-
-# Picture of the placed cells and macros, without the power grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/* false} $out_dir/4_place.png
-puts "4_place: picture in $out_dir/4_place.png"
+write_db $out_dir/4_1_place.odb

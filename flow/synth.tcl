@@ -15,13 +15,16 @@ close $channel
 set rtl_files [dict get $design files]
 puts "synth: [llength $rtl_files] RTL files from $design_file, NUM_CTX=$num_ctx, $threads threads"
 
-# Standard cells at the slow corner, RVT only
+# Standard cells at the slow corner, LVT only. RVT missed the placed period by 682 ps and LVT by 351 ps
+# with the same mapping. SLVT is left to repair, which keeps its share small.
+set vt LVT
+set suffix L
 set lib_dir $platform/lib/NLDM
 set liberty_files {}
 foreach group {AO INVBUF OA SIMPLE} {
-    lappend liberty_files {*}[glob $lib_dir/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib.gz]
+    lappend liberty_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
 }
-set seq_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set seq_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 lappend liberty_files $seq_liberty
 set macro_liberty {}
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
@@ -42,6 +45,10 @@ foreach lib $liberty_files {
 foreach lib [concat $abc_liberty $macro_liberty] {
     yosys read_liberty -lib $lib
 }
+
+# Read the RVT clock gate that the RTL wrapper instantiates
+set gate_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+yosys read_liberty -lib $gate_liberty
 
 # Cells kept out of mapping: the smallest drive strengths, scan and gating cells, and flops
 # without a scan twin (DFFHQx4 has Q, SDFH has only QN)
@@ -69,30 +76,33 @@ yosys opt_clean -purge
 yosys dfflibmap -liberty $seq_liberty {*}$dont_use_args
 yosys opt -undriven
 
-# Map logic for delay with the classic mapper, which relaxes paths only up to the clock period. The
-# default script recovers area on every path up to the worst one, which turned a 59-bit incrementer
-# into a 30-gate chain once any path missed the period. Large nets are buffered in placement.
+# Map logic for delay with the classic mapper. ABC's delay model has no wires and no placement buffers,
+# which add 300 to 700 ps to a placed path, so at a target of the period it relaxes paths into ripple
+# chains that miss it after placement. At 400 ps, below what the deepest paths reach, it maps every
+# path for delay: the netlist grows by 1% and the placed WNS improves from -351 to -169 ps. Large nets
+# are buffered in placement.
+set abc_delay 400
 set constraint_file $out_dir/abc.constr
 set channel [open $constraint_file w]
-puts $channel "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_$suffix"
 puts $channel "set_load 3.898"
 close $channel
 set abc_liberty_args {}
 foreach lib $abc_liberty {
     lappend abc_liberty_args -liberty $lib
 }
-yosys abc -D 941 -constr $constraint_file {*}$abc_liberty_args {*}$dont_use_args \
-    -script "+strash;dch;map,-D,941;topo;upsize,-D,941;dnsize,-D,941;stime,-p"
+yosys abc -D $abc_delay -constr $constraint_file {*}$abc_liberty_args {*}$dont_use_args \
+    -script "+strash;dch;map,-D,$abc_delay;topo;upsize,-D,$abc_delay;dnsize,-D,$abc_delay;stime,-p"
 yosys opt_clean -purge
 
 # Swap every plain flop for its scan twin, with SE on scan_en and SI tied low until stitching.
 # The reset synchronizers' DFFASRHQNx1 stay, since no scan flop has an asynchronous reset.
-yosys tee -q -o $out_dir/plain_flops.txt select -list t:DFFHQNx1_ASAP7_75t_R
+yosys tee -q -o $out_dir/plain_flops.txt select -list t:DFFHQNx1_ASAP7_75t_$suffix
 set channel [open $out_dir/plain_flops.txt]
 set plain_flops [split [string trim [read $channel]] "\n"]
 close $channel
 yosys cd $top
-yosys chtype -set SDFHx1_ASAP7_75t_R t:DFFHQNx1_ASAP7_75t_R
+yosys chtype -set SDFHx1_ASAP7_75t_$suffix t:DFFHQNx1_ASAP7_75t_$suffix
 foreach flop $plain_flops {
     set name [string range $flop [expr {[string first / $flop] + 1}] end]
     yosys connect -port $name SE scan_en
@@ -103,15 +113,15 @@ puts "synth: [llength $plain_flops] flops swapped to SDFHx1"
 
 # Constants and buffers
 yosys setundef -zero
-yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-yosys insbuf -buf BUFx2_ASAP7_75t_R A Y
+yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$suffix H -locell TIELOx1_ASAP7_75t_$suffix L
+yosys insbuf -buf BUFx2_ASAP7_75t_$suffix A Y
 yosys opt_clean -purge
 yosys check -assert
 yosys select -assert-none {t:$*}
 
 # Report cells, area and flops
 set stat_args {}
-foreach lib [concat $abc_liberty $macro_liberty] {
+foreach lib [concat $abc_liberty $macro_liberty [list $gate_liberty]] {
     lappend stat_args -liberty $lib
 }
 yosys tee -q -o $out_dir/synth_stat.txt stat {*}$stat_args

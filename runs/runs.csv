@@ -20,3 +20,7 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 23_revision_b_floorplan,2026-12-25,stand-in (not committed),place,8,31081,20104,46.0,-189.8,-10314.5,-10.8,,,revision B die 315.36 x 141.91 um; pins and macros at revision A's places; north_strip and supply_pins checks fail by definition
 24_sram_clocks_and_eco,2026-12-25,stand-in (not committed),cts,8,28977,20333,41.7,-480.9,-43038.4,10.8,,,SRAM clocks on own leaf buffers and repair_clock_nets; far SRAMs 75 to 206 ps after the register mean; ECO stops with RSZ-0074
 25_rtl_tree_and_global_route,2026-12-25,RTL before 65a7a7a (working tree),grt,8,181358,40314,56.4,-1161.0,-5893578.9,-41.6,0,,tree with cfg_clk balanced to 509.6 ps against 503.1 ps; 17320 hold buffers left -33.7 slow and -41.6 fast (RSZ-0064); no setup repair; scan shift passed after the tree
+26_run_lvt,2026-12-25,d8fa917 with LVT synthesis,place,4,107917,31026,52.3,-350.8,-427662.4,-28.1,0.0996,,LVT at ABC target 941 ps; ring-base incrementer mapped as a 24-gate ripple chain
+26_run_lvt_d600,2026-12-25,d8fa917 with LVT synthesis,place,4,107788,31032,52.3,-324.8,-456243.8,-28.1,0.0991,,ABC target 600 ps
+26_run_lvt_d400,2026-12-25,d8fa917 with LVT synthesis,place,4,108077,31090,52.1,-168.7,-193326.0,-28.1,0.0997,,ABC target 400 ps; 250 and 150 ps gave the same netlist
+26_rev_a_place,2026-12-25,working tree of the next commit,place,4,108092,31095,52.1,-0.2,-0.2,-28.1,0.0997,,setup repair in a session of its own after legalization: 3030 endpoints repaired in 125 s; SLVT 0.2%
