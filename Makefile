@@ -47,8 +47,10 @@ define stage
 	fi
 endef
 
-# Yosys keeps ABC's library cache under TMPDIR: give each build its own, away from other runs
+# Yosys keeps ABC's library cache under TMPDIR: give each build its own, away from other runs. ABC, which
+# Yosys runs as a co-process, stalled at the mapping with TERM unset or dumb, so the stage names a terminal.
 synth: export TMPDIR := $(abspath $(BUILD))/tmp
+synth: export TERM := xterm
 synth:
 	@mkdir -p $(BUILD)/tmp
 	$(call stage,1_synth,$(BUILD)/1_synth.v,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),NUM_CTX=$(NUM_CTX) THREADS=$(THREADS),$(YOSYS) -c flow/synth.tcl)
