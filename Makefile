@@ -114,19 +114,19 @@ route: grt
 	$(call stage,6_2_route,$(BUILD)/6_2_route.odb,$(BUILD)/6_1_grt.odb.hash flow/route.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD)/6_2_route_report.txt
 
+# Threshold voltage swaps on the routed database for the last setup violations, with no wire changed
+eco: route
+	$(call stage,6_3_eco,$(BUILD)/6_3_eco.odb,$(BUILD)/6_2_route.odb.hash flow/eco.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/6_3_eco_report.txt
+
 # Fill, final database, netlist, DEF, SDC, parasitics, reports and picture
-final: route
-	$(call stage,6_final,$(BUILD)/6_final.odb,$(BUILD)/6_2_route.odb.hash flow/final.tcl flow/report.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),\
+final: eco
+	$(call stage,6_final,$(BUILD)/6_final.odb,$(BUILD)/6_3_eco.odb.hash flow/final.tcl flow/report.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),\
 		sh -c '$(OPENROAD) flow/final.tcl && MODE=func $(OPENROAD) flow/report.tcl && MODE=shift $(OPENROAD) flow/report.tcl')
 	@cat $(BUILD)/6_final_report.txt
 
 gds: final
 	$(call stage,6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb.hash flow/gds.sh,,flow/gds.sh)
-
-# Timing repair on the routed database, outside the main flow; reads sign-off's parasitics when they exist
-eco: final
-	$(call stage,7_eco,$(BUILD)/7_eco.odb,$(BUILD)/6_final.odb.hash flow/eco.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco.tcl)
-	@cat $(BUILD)/7_eco_report.txt
 
 # Revision B to GDS
 revb:

@@ -116,6 +116,31 @@ Own checks
    * - ``make check-floorplan``
      - Holds the placed design to the floorplan and scan targets. ``make check-floorplan-selftest`` shows each
        of its checks failing on a damaged copy.
+   * - ``make check-floorplan-b``
+     - Holds revision B's placed design to its outline (revision A's width, 0.9 of its height), 20:9, 55.6%
+       starting utilization on revision A's synthesized netlist, and the same pin, macro and halo checks.
+   * - ``make compare-pins``
+     - Compares every signal pin of both revisions' final databases (layer and shapes), and holds every supply
+       pin shape inside revision B's outline (design review R9).
+   * - ``make check-vt``
+     - Holds the SLVT share of the final design's cells to at most 28%.
+   * - ``make check-clocks``
+     - Reports the clock arrival at every register that a port reaches through logic alone, and fails where one
+       lies more than 47 ps (5% of the period) from the clock's mean there, in the functional mode. The SDC sets
+       no clock slew limit, so the slew part only reports.
+
+``make checks-selftest`` shows each of the last four failing on a damaged copy of a database. ``make signoff``
+runs every check of this table but the models, on both revisions, and then the sign-off command on each.
+
+Coverage
+--------
+
+The sign-off coverage check runs in ``make bench`` and so in CI. The twelve runs reach 99.5% of the RTL's lines
+(2,412 of 2,425) and 98.8% of its branches (1,027 of 1,039), against a bar of 90% for each, with no exclusion.
+The branches not reached include the saturation of the owed-notification count, the forced flush's choice when
+a later group holds more entries, the packer's zero-capacity buffer and its wait counter at its limit, the
+packer-state arbiter's starvation limit, a register write with no byte strobe, and the timer wheel's default
+case.
 
 Mutants
 -------

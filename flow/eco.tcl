@@ -1,97 +1,100 @@
-# Timing repair on the routed design
+# Timing repair on the routed database
 source flow/common.tcl
 source flow/corners.tcl
 
 read_libraries 0
 read_fast_liberty
-read_db $out_dir/6_final.odb
+read_db $out_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_mode_corners func
 set_dont_use_cells
-free_hold_buffers
-file delete $out_dir/7_eco_before_report.txt $out_dir/7_eco_estimate_report.txt $out_dir/7_eco_report.txt
 
-set block [ord::get_db_block]
+# Load the global routes: a cell swap marks its nets in the global router, which crashed without them
+# (signal 11 in addDirtyNet)
+read_guides $out_dir/6_1_grt.guide
+file delete $out_dir/6_3_eco_before_report.txt $out_dir/6_3_eco_report.txt
 
-# Parasitics: sign-off's own extraction of this layout where it exists, else a fresh one
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/senlis_rxp"}]
-set slow_spef [lindex [glob -nocomplain $signoff_dir/parasitics/SS*.spef] 0]
-set fast_spef [lindex [glob -nocomplain $signoff_dir/parasitics/FF*.spef] 0]
-if {$slow_spef ne "" && $fast_spef ne ""} {
-    puts "7_eco: parasitics from $slow_spef and $fast_spef"
-    read_spef -corner func $slow_spef
-    read_spef -corner func_fast $fast_spef
-} else {
-    puts "7_eco: no parasitics from sign-off in $signoff_dir, extracting"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/7_eco_before.spef
-    foreach scene {func func_fast} {
-        read_spef -corner $scene $out_dir/7_eco_before.spef
+# Parasitics of the routed wires, with the platform's rules, for both corners
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_3_eco_before.spef
+foreach scene {func func_fast} {
+    read_spef -corner $scene $out_dir/6_3_eco_before.spef
+}
+read_mode_sdc func
+report_corners 6_3_eco_before func
+
+# Swap cells on failing paths to a faster flavour of the same footprint. Pins and outlines stay where
+# they are, so every wire stays routed and no cell moves; the parasitics of the wires still hold.
+# Buffering and sizing after routing stopped with RSZ-0074 (run 24).
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Keep the clock tree, and every cell on a failing path whose output has under 30 ps of hold slack at
+# either corner, out of the swaps. A swapped hold buffer that fed a scan input as well as logic broke
+# hold by 41 ps in a trial on the globally routed database.
+set kept 0
+set on_paths [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 \
+    -scenes func] {
+    foreach pin [[$path_end path] pins] {
+        dict set on_paths [get_full_name [$pin instance]] 1
     }
 }
-read_mode_sdc func
-report_corners 7_eco_before func
-
-# Record every cell's master and place, to find what the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair on global-route estimates, with incremental global routing of the changes
-remove_fillers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100
-estimate_parasitics -global_routing
-read_mode_sdc func
-report_corners 7_eco_estimate func
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
-    -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-# Drop the wires of every net whose pins were added, resized or moved, so the router redoes them
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+dict for {name _} $on_paths {
+    set cell [get_cells $name]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set keep 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set keep 1
+        }
+        if {[get_property $pin slack_min] < 30.0} {
+            set keep 1
         }
     }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {$keep} {
+        set_dont_touch $cell
+        incr kept
     }
 }
-puts "7_eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/7_eco_congestion.rpt
+puts "6_3_eco: [dict size $on_paths] cells on failing paths, $kept of them kept out of the swaps"
 
-# Route, fill and connect
-detailed_route -output_drc $out_dir/7_eco_drc.rpt -verbose 1
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins 7_eco
-
-write_db $out_dir/7_eco.odb
-write_def $out_dir/7_eco.def
-write_verilog $out_dir/7_eco.v
-
-# Timing after the round, from a fresh extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/7_eco.spef
-foreach scene {func func_fast} {
-    read_spef -corner $scene $out_dir/7_eco.spef
+# Keep the hold buffers as they are: the swap may take one to a plain buffer of the same size
+set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
+if {[llength $hold_buffers]} {
+    set_dont_touch $hold_buffers
 }
-read_mode_sdc func
-report_corners 7_eco func
+puts "6_3_eco: [llength $hold_buffers] hold buffers kept out of the swaps"
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100 -max_passes 10000 \
+    -skip_last_gasp
+
+# Only threshold voltage swaps, and nothing else
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "6_3_eco: new instance $name"
+    }
+    set before [dict get $masters_before $name]
+    set now [[$inst getMaster] getName]
+    if {$before eq $now} continue
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $before ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $now ""]} {
+        error "6_3_eco: $name changed from $before to $now, not a threshold voltage swap"
+    }
+    incr swapped
+}
+if {[dict size $masters_before] != [llength [[ord::get_db_block] getInsts]]} {
+    error "6_3_eco: the number of instances changed"
+}
+puts "6_3_eco: $swapped cells swapped to another threshold voltage"
+
+report_corners 6_3_eco func
+set report [open $out_dir/6_3_eco_report.txt a]
+puts $report "6_3_eco: $swapped cells swapped to another threshold voltage"
+close $report
+write_db $out_dir/6_3_eco.odb

@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 read_libraries 0
-read_db $out_dir/6_2_route.odb
+read_db $out_dir/6_3_eco.odb
 
 # Fill every gap in the rows
 filler_placement $fill_cells
