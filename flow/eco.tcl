@@ -74,7 +74,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 1
     -skip_last_gasp
 
 # Only threshold voltage swaps, and nothing else
-set swapped 0
+set swaps {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
@@ -86,15 +86,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regsub {_ASAP7_75t_(R|L|SL)$} $before ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $now ""]} {
         error "6_3_eco: $name changed from $before to $now, not a threshold voltage swap"
     }
-    incr swapped
+    lappend swaps $name $now
 }
 if {[dict size $masters_before] != [llength [[ord::get_db_block] getInsts]]} {
     error "6_3_eco: the number of instances changed"
 }
-puts "6_3_eco: $swapped cells swapped to another threshold voltage"
-
 report_corners 6_3_eco func
+
+# Apply the swaps to a fresh copy of the routed database. The resizer's swaps left 580 nets whose
+# wires no longer reached their pins in the database (extraction skipped them), while a plain
+# master swap keeps every wire joined.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out_dir/6_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach {name master} $swaps {
+    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
 set report [open $out_dir/6_3_eco_report.txt a]
-puts $report "6_3_eco: $swapped cells swapped to another threshold voltage"
+puts $report "6_3_eco: [expr {[llength $swaps] / 2}] cells swapped to another threshold voltage"
 close $report
-write_db $out_dir/6_3_eco.odb
+puts "6_3_eco: [expr {[llength $swaps] / 2}] cells swapped to another threshold voltage"
+odb::write_db $routed $out_dir/6_3_eco.odb

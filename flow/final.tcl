@@ -24,6 +24,23 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 
+# Every signal net with two or more pins has extracted parasitics, which it lacks when its wires do not
+# reach its pins
+set joined 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr joined
+    }
+}
+set channel [open $out_dir/6_final.spef]
+set extracted [regexp -all -line {^\*D_NET } [read $channel]]
+close $channel
+if {$extracted < $joined} {
+    error "6_final: [expr {$joined - $extracted}] of $joined nets with two or more pins have no extracted parasitics"
+}
+puts "6_final: all $joined nets with two or more pins extracted"
+
 # Wire length and the router's markers
 tee -variable length_log [list report_wire_length -detailed_route -summary]
 set report [open $out_dir/6_final_report.txt w]

@@ -24,3 +24,6 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 26_run_lvt_d600,2026-12-25,d8fa917 with LVT synthesis,place,4,107788,31032,52.3,-324.8,-456243.8,-28.1,0.0991,,ABC target 600 ps
 26_run_lvt_d400,2026-12-25,d8fa917 with LVT synthesis,place,4,108077,31090,52.1,-168.7,-193326.0,-28.1,0.0997,,ABC target 400 ps; 250 and 150 ps gave the same netlist
 26_rev_a_place,2026-12-25,working tree of the next commit,place,4,108092,31095,52.1,-0.2,-0.2,-28.1,0.0997,,setup repair in a session of its own after legalization: 3030 endpoints repaired in 125 s; SLVT 0.2%
+27_revision_a_cts,2026-12-25,65d69d0,cts,4,114603,32817,55.0,-26.1,-342.0,-52.5,,,9 cfg_clk balance buffers; 3600 hold buffers (HB cells); clock-gate enable worst after the tree
+27_revision_a_grt,2026-12-25,65d69d0,grt,4,115981,32957,55.2,-47.9,-2746.5,7.0,0,,351 hold buffers; hold met at both corners
+27_revision_a_final,2026-12-25,cb9c6a6 and its ECO fix,final,4,115981,32957,55.2,-30.2,-1093.4,-10.3,0,0,221 threshold voltage swaps; 0 router violations; shift hold -38.4 ps; port registers 3 beyond 47 ps

@@ -75,6 +75,20 @@ if [ ${#cell_models[@]} -lt 6 ]; then
 fi
 sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$netlist" >"$out_dir/netlist_rvt.v"
 
+# Give the flip-flop models a clock-to-output delay of 10 ps in a generated copy. Without delays the
+# clock tree's buffers order the clock edges only by delta cycles, and after the tree a flop whose
+# clock comes through more buffers than its neighbour's took the neighbour's new value (6 of 16
+# chains failed on the routed netlist).
+seq_model=$(ls "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_*.v)
+sed -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' "$seq_model" >"$out_dir/seq_models_delayed.v"
+delayed=$(grep -c 'buf #0.01 (' "$out_dir/seq_models_delayed.v" || true)
+if [ "$delayed" -lt 20 ]; then
+    echo "SCAN FAIL: only $delayed flop outputs delayed in $out_dir/seq_models_delayed.v"
+    exit 1
+fi
+mapfile -t cell_models < <(printf '%s\n' "${cell_models[@]}" | grep -v "_SEQ_RVT_TT_"; echo "$out_dir/seq_models_delayed.v")
+echo "scan: $delayed flip-flop and latch outputs given 10 ps in the simulation models"
+
 # Compile the bench with the kit cells first, so that the netlist takes their timescale
 echo "scan: compiling the shift bench"
 if ! iverilog -g2012 -I tests -o "$out_dir/shift.vvp" -s scan_shift_tb tests/scan/scan_shift_tb.sv \
