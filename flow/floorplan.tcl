@@ -58,7 +58,34 @@ if {$revision eq "B"} {
             }
         }
     }
-    puts "floorplan: revision B without $removed clock tree buffers and $physical fill, tap and end cap cells"
+    # Dummy loads that balanced revision A's tree: inverters on a clock net whose outputs drive nothing.
+    # Left in, they stopped the tree builder (signal 11 in get1stSignalInput).
+    set dummies 0
+    foreach port {core_clk cfg_clk} {
+        set pending [list [[$block findBTerm $port] getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                } elseif {[regexp {^(CK)?INV} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
+                        odb::dbInst_destroy $inst
+                        if {$output ne "NULL"} {
+                            odb::dbNet_destroy $output
+                        }
+                        incr dummies
+                    }
+                }
+            }
+        }
+    }
+    puts "floorplan: revision B without $removed clock tree buffers, $dummies dummy loads and $physical fill, tap and end cap cells"
 }
 read_modes
 
