@@ -171,3 +171,11 @@ Known gaps
 Verilator is two-state, so the bench's unknown-value checks cannot fire there, and ``make xcheck`` covers
 that. Scan is exercised only by ``make scan-shift``. Frames in the bench are at most 9000 bytes, no ring
 receives more than 65,536 elements, and ``POOL_LOW`` 0 with a full pool is not tried.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 62849e6: ``rtl/`` and ``design.json`` have not changed since. The back-end runs
+that followed (runs 26 to 28) called for no RTL change, since placed setup was closed by mapping and repair.
+From here on, an RTL change needs a reason from a report, a review finding or a failing test, and the runs
+that it affects are repeated.

@@ -7,11 +7,11 @@ channel, and raises per-queue notifications when `max_packets` is reached or a t
 flat in ASAP7 at 1.0625 GHz (941 ps) at the slow corner, with 17 SRAM macros, and delivered in two
 outlines, revision A and revision B.
 
-![Revision A after placement](runs/place_a.png)
+![Revision A after routing](runs/final_a.png)
 
-**The design is not signed off.** The RTL, bench, models, constraints and the flow through placement are in
-place. The clock tree, routing, GDS, revision B and the full sign-off run are not done yet, and the open
-items below stand in `signoff/pending`.
+**The design is not signed off.** Revision A goes through the whole flow to GDS, and its full sign-off run
+ends with the misses listed in `signoff/pending` (run 28). Revision B's run is recorded in run 29. The RTL is
+frozen (see below).
 
 ## Targets and results
 
@@ -20,30 +20,43 @@ items below stand in `signoff/pending`.
 | 1514-byte stream | at least 990 beats per 1000 cycles | 994 | bench `workload`, commit b1cccd2 |
 | 64-byte frames, with used ring | at most 3.57 cycles per frame | 3.41 | bench `short`, commit b1cccd2 |
 | 64-byte frames, without used ring | at most 3.00 cycles per frame | 3.00 | bench `short`, commit b1cccd2 |
-| Mutants | 26 of 30, 14 of 20 caught | 26 of 30, 18 of 20 | `make bench`, commit b1cccd2 |
 | Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 | bench `latency`, commit b1cccd2 |
-| Setup after placement, slow corner | WNS no worse than about -47 ps | -682 ps (open) | run 10, commit 62849e6 |
-| Standard cells | about 50,000, at most 100,000 | 88,116 after synthesis, 110,834 placed | run 10, commit 62849e6 |
-| Starting utilization, aspect | 50%, 2:1 | 49.9%, 2:1 | run 10, commit 62849e6 |
-| SLVT share | at most 28% of cells | 0% after placement | run 10, commit 62849e6 |
-| Static IR drop | at most 3% per rail | 0.44% on each rail, macro power only (estimate) | run 10, commit 62849e6 |
-| Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC, `signoff run --early` passes | run 10, commit 31258ff |
+| Mutants | 26 of 30, 14 of 20 caught | 26 of 30, 18 of 20 | `make bench`, commit b1cccd2 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | `make bench`, run 28 |
+| Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
+| Setup, routed, slow corner | WNS 0 | -30.2 ps (open) | run 28, commit d6be791 |
+| Hold, routed | WNS 0 at every corner | -10.3 ps fast `func`, -35 ps `shift` (open) | run 28, commit d6be791 |
+| Standard cells | about 50,000, at most 100,000 | 88,974 after synthesis, 115,981 routed | run 27, commit d6be791 |
+| Starting utilization, aspect | 50%, 2:1 | 49.9%, 2:1 | run 26, commit 65d69d0 |
+| SLVT share | at most 28% of cells | 1.5% | `make check-vt`, run 27 |
+| Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 28 |
+| Static IR drop | at most 3% per rail | see run 28 | run 28 |
+
+## RTL freeze
+
+The RTL is frozen at commit 62849e6 (`rtl/` and `design.json` have not changed since). The back-end runs
+of this milestone called for no RTL change: placed setup was closed by mapping and repair (run 26). Any
+later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench and mutants through `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
-| `make bench` | The bench and the mutant check alone |
+| `make ci` | The test command: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
-| `make scan`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, global and detailed routing, final views and GDS |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, global and detailed routing, threshold voltage swaps on the routed database, final views and GDS |
 | `make revb` | Revision B from revision A's final netlist, into `build/senlis_rxp_revb` |
+| `make signoff` | Both revisions to GDS, every own check below, and `signoff run` on each revision; fails at the end if any failed |
+| `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
+| `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
 | `make xcheck` | Four-state Icarus run in which no control output is unknown after reset |
 
-`make NUM_CTX=8 ...` builds with another context count. The build goes to `build/`, which you may point at a
-cache folder.
+`make NUM_CTX=8 ...` builds with another context count, and `THREADS=8` sets the threads of every tool run
+(the runs of record used eight for the back end). The build goes to `build/`, which you may point at a cache
+folder.
 
 The project needs these installed tools: the sign-off command `signoff`, Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, KLayout, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model`
@@ -66,20 +79,21 @@ sign-off.
 
 Closed: the specification with its floorplan and clocking (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review table, the two protocol models, the reference model, every unit at
-full size with all 17 macros, the twelve-run bench with all four figures within their goals, the mutant
-check, the constraints by mode, the flow through placement with its checks, and `NUM_CTX` set from
-synthesis.
+full size with all 17 macros, the twelve-run bench with all four figures within their goals, coverage and
+the mutant check in CI, the constraints by mode, `NUM_CTX` set from synthesis, placed setup within the goal
+in both modes (run 26), and revision A through scan, clock trees, routing, the ECO stage and GDS (run 27).
+Revision A's sign-off run passes structure, crossings, equivalence, gate simulation, LVS, DRC, routing,
+grid, static drop, power and the constraint checks (run 28). The scan shift check passes on all 16 chains.
 
-Open:
+Open, each with its cause in `signoff/pending` and run 28:
 
-- Setup after placement is -682 ps against about -47 ps (`signoff/pending`, run 10). The packer's line
-  planning, the coalescer's ring-base increment and the descriptor cache's tail update need another
-  pipeline stage.
-- The cell count is 88,116 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
+- Routed setup is -30.2 ps at the slow corner, and hold is -10.3 ps at the fast corner in the functional
+  mode and -35 ps in the shift mode (`scan_en` to scan enables).
+- Slew and capacitance: one tie-low net with 165 loads, some scan inputs after stitching, and 28 ports
+  without a buffer. The clock slew at the typical corner is 104 ps against 60 ps.
+- The RTL check cannot pair 1,404 RTL registers with the netlist, since synthesis merges and renames them.
+- Three port registers lie more than 47 ps from their clock's mean arrival (own check, run 27).
+- Revision B: see run 29 for how far it got in this round.
+- The cell count is 88,974 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
-- The back-end stages are written but not yet run through on the real design. A 20,000-cell stand-in with
-  all 17 macros went to GDS with 4 router markers (run 22). The real design, at an earlier RTL, reached
-  global routing with no overflow, 16 stitched chains that shift correctly, and hold still 42 ps short at
-  the fast corner (run 25). The ECO stage stops with RSZ-0074 (run 24). Revision B, coverage and the full
-  sign-off run are not done.
