@@ -126,8 +126,9 @@ Own checks
      - Holds the SLVT share of the final design's cells to at most 28%.
    * - ``make check-clocks``
      - Reports the clock arrival at every register that a port reaches through logic alone, and fails where one
-       lies more than 47 ps (5% of the period) from the clock's mean there, in the functional mode. The SDC sets
-       no clock slew limit, so the slew part only reports.
+       lies more than 5% of its clock's period (47.0 ps on ``core_clk``, 94.1 ps on ``cfg_clk``) from the
+       clock's mean there, in the functional mode. The SDC sets no clock slew limit, so the slew part only
+       reports.
 
 ``make checks-selftest`` shows each of the last four failing on a damaged copy of a database. ``make signoff``
 runs every check of this table but the models, on both revisions, and then the sign-off command on each.

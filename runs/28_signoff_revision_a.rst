@@ -76,5 +76,14 @@ Each remaining miss stands in ``signoff/pending`` with its cause:
      - Synthesis merges and renames registers, so 1,404 RTL registers have no partner
      - Keep register names through synthesis, or list what synthesis moved
 
+The own port-register check of run 27 held both clocks to 47 ps. It now takes 5% of each clock's period, as
+the specification's bound does (94.1 ps on ``cfg_clk``), and fails on one register, ``read_data[121]`` at
++49.2 ps from ``core_clk``'s mean. Sign-off's ``clocks`` check passes the same bound at every corner (31.4 ps
+at the slow corner), on its own extraction; the own check reads the final stage's extraction and the mean of
+early and late arrivals. The difference stays open in ``signoff/pending``.
+
+The re-run with ``--record`` ended ``SIGNOFF OPEN senlis_rxp (not signed off): 24 passed; open: rtl, slack,
+clocks, electrical``, with every miss listed. Static drop was 0.96% on VDD and 0.99% on VSS against 3%.
+
 The static drop, power (151.4 mW on the workload), DRC, LVS, routing, grid, equivalence with the synthesized
 netlist, gate simulation and the mutant check passed.

@@ -4,7 +4,7 @@ source flow/corners.tcl
 
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 47}]
+set skew_percent [expr {[info exists ::env(SKEW_LIMIT_PCT)] ? $::env(SKEW_LIMIT_PCT) : 5}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set sdc_file constraints/$mode.sdc
 
@@ -26,10 +26,10 @@ if {![file exists $sdc_file]} {
 if {$spef ne "" && ![file exists $spef]} {
     fail "no parasitics file $spef"
 }
-if {![string is double -strict $skew_limit] || $skew_limit <= 0} {
-    fail "SKEW_LIMIT_PS '$skew_limit' is not a positive number"
+if {![string is double -strict $skew_percent] || $skew_percent <= 0} {
+    fail "SKEW_LIMIT_PCT '$skew_percent' is not a positive number"
 }
-puts "check_clocks: $database, mode $mode at the slow corner, port registers within $skew_limit ps of their mean"
+puts "check_clocks: $database, mode $mode at the slow corner, port registers within $skew_percent% of their clock's period of its mean"
 
 # Slow corner, one mode, clocks propagated through the built tree
 read_libraries 0
@@ -108,8 +108,9 @@ dict for {clock entries} $arrivals {
     set minimum [tcl::mathfunc::min {*}$times]
     set maximum [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "check_clocks: %s at %d port registers: arrival min %.1f, mean %.1f, max %.1f ps, skew %.1f ps" \
-        $clock [llength $times] $minimum $mean $maximum [expr {$maximum - $minimum}]]
+    set skew_limit [expr {$skew_percent / 100.0 * [get_property [get_clocks $clock] period]}]
+    puts [format "check_clocks: %s at %d port registers: arrival min %.1f, mean %.1f, max %.1f ps, skew %.1f ps, limit %.1f ps from the mean" \
+        $clock [llength $times] $minimum $mean $maximum [expr {$maximum - $minimum}] $skew_limit]
     set outliers {}
     foreach entry [lsort -real -index 2 $entries] {
         lassign $entry name direction time
@@ -121,12 +122,12 @@ dict for {clock entries} $arrivals {
         }
     }
     if {[llength $outliers]} {
-        puts "check_clocks: $clock has [llength $outliers] port registers more than $skew_limit ps from the mean, the furthest:"
+        puts [format "check_clocks: %s has %d port registers more than %.1f ps from the mean, the furthest:" $clock [llength $outliers] $skew_limit]
         foreach outlier [lrange [lsort -real -decreasing -index 3 $outliers] 0 9] {
             lassign $outlier name time offset
             puts [format "check_clocks:   %s at %.1f ps (%+.1f ps)" $name $time $offset]
         }
-        lappend faults "$clock: [llength $outliers] port registers beyond $skew_limit ps"
+        lappend faults [format "%s: %d port registers beyond %.1f ps" $clock [llength $outliers] $skew_limit]
     }
 }
 close $report

@@ -13,8 +13,8 @@ endif
 
 # Extracted parasitics beside the database when there are any, or else estimates from the placement
 CHECK_SPEF ?= $(wildcard $(CHECK_DB:.odb=.spef))
-# Port registers within 5% of the period (47 ps) of the mean arrival
-SKEW_LIMIT_PS ?= 47
+# Port registers within 5% of their clock's period of the mean arrival
+SKEW_LIMIT_PCT ?= 5
 
 CHECKS_DIR := build/checks
 REVISION_CHECKS_DIR := $(CHECKS_DIR)/$(notdir $(BUILD))
@@ -41,7 +41,7 @@ check-vt:
 # Port registers' clock arrival and clock slew in the functional mode, whose port budgets count from the
 # mean arrival. In the shift mode scan_en reaches every flop, and no budget counts from the mean.
 check-clocks:
-	@$(call run_check,check_clocks,$(REVISION_CHECKS_DIR),check_clocks_func,DB=$(CHECK_DB) MODE=func SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	@$(call run_check,check_clocks,$(REVISION_CHECKS_DIR),check_clocks_func,DB=$(CHECK_DB) MODE=func SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) \
 		$(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)))
 
 # South and west pins of both revisions at the same place, supply pins inside revision B's die
@@ -87,7 +87,7 @@ checks-selftest:
 	@$(call expect_failure,cell_in_halo_b,check_floorplan,$(FLOORPLAN_B_ENV) PLACED_DB=$(SELFTEST_DIR)/damaged.odb,FAIL halos:)
 	@$(call damage_copy,clock_delay,$(CHECK_DB))
 	@register=$$(sed -n 's/^damage_floorplan: [0-9]* buffers delay the clock of \(.*\) by .*/\1/p' $(SELFTEST_DIR)/clock_delay.damage.log); \
-	$(call expect_failure,clock_delay,check_clocks,DB=$(SELFTEST_DIR)/damaged.odb MODE=func SKEW_LIMIT_PS=$(SKEW_LIMIT_PS),check_clocks: FAIL); \
+	$(call expect_failure,clock_delay,check_clocks,DB=$(SELFTEST_DIR)/damaged.odb MODE=func SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT),check_clocks: FAIL); \
 	if ! grep -F "$$register " $(SELFTEST_DIR)/check_clocks_func.txt | grep -q ' over$$'; then \
 		echo "checks-selftest: check_clocks did not find the delayed register $$register"; exit 1; \
 	fi; \
