@@ -27,3 +27,6 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 27_revision_a_cts,2026-12-25,65d69d0,cts,4,114603,32817,55.0,-26.1,-342.0,-52.5,,,9 cfg_clk balance buffers; 3600 hold buffers (HB cells); clock-gate enable worst after the tree
 27_revision_a_grt,2026-12-25,65d69d0,grt,4,115981,32957,55.2,-47.9,-2746.5,7.0,0,,351 hold buffers; hold met at both corners
 27_revision_a_final,2026-12-25,cb9c6a6 and its ECO fix,final,4,115981,32957,55.2,-30.2,-1093.4,-10.3,0,0,221 threshold voltage swaps; 0 router violations; shift hold -38.4 ps; port registers 3 beyond 47 ps
+28_signoff_revision_a,2026-12-25,d6be791,signoff,4,115981,32957,55.2,-30.2,,-36.0,0,0,SIGNOFF OPEN: rtl slack clocks electrical open; drop 0.96% VDD 0.99% VSS; power 151.4 mW
+29_revision_b_place,2026-12-25,46e2ac1 (dummy loads removed by hand after placement),place,4,104933,30767,57.4,1.1,0.0,38.9,0.0997,,revision B die 348.84 x 156.98 um; 55.54% starting utilization on revision A's netlist
+29_revision_b_final,2026-12-25,46e2ac1 (dummy loads removed by hand after placement),final,4,112809,32570,60.7,-52.4,-12329.8,-2.0,0,0,87 threshold voltage swaps; 972 signal pins and 64 supply shapes unchanged from revision A

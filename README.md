@@ -10,7 +10,8 @@ outlines, revision A and revision B.
 ![Revision A after routing](runs/final_a.png)
 
 **The design is not signed off.** Revision A goes through the whole flow to GDS, and its full sign-off run
-ends with the misses listed in `signoff/pending` (run 28). Revision B's run is recorded in run 29. The RTL is
+ends `SIGNOFF OPEN` with the misses listed in `signoff/pending` (run 28). Revision B is routed and streamed
+from revision A's netlist with the same pins (run 29). The RTL is
 frozen (see below).
 
 ## Targets and results
@@ -24,13 +25,14 @@ frozen (see below).
 | Mutants | 26 of 30, 14 of 20 caught | 26 of 30, 18 of 20 | `make bench`, commit b1cccd2 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | `make bench`, run 28 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | -30.2 ps (open) | run 28, commit d6be791 |
-| Hold, routed | WNS 0 at every corner | -10.3 ps fast `func`, -35 ps `shift` (open) | run 28, commit d6be791 |
+| Setup, routed, slow corner | WNS 0 | A -30.2 ps, B -52.4 ps (open) | runs 28 and 29 |
+| Hold, routed | WNS 0 at every corner | A -10.3 ps fast `func`, -36 ps `shift`; B -2.0 ps fast (open) | runs 28 and 29 |
 | Standard cells | about 50,000, at most 100,000 | 88,974 after synthesis, 115,981 routed | run 27, commit d6be791 |
-| Starting utilization, aspect | 50%, 2:1 | 49.9%, 2:1 | run 26, commit 65d69d0 |
-| SLVT share | at most 28% of cells | 1.5% | `make check-vt`, run 27 |
+| Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.9%, 2:1; B 55.54%, 20:9 | runs 26 and 29 |
+| SLVT share | at most 28% of cells | A 1.5%, B 1.3% | `make check-vt`, runs 27 and 29 |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 28 |
-| Static IR drop | at most 3% per rail | see run 28 | run 28 |
+| Static IR drop | at most 3% per rail | 0.96% VDD, 0.99% VSS | `signoff run`, run 28 |
+| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged | `make compare-pins`, run 29 |
 
 ## RTL freeze
 
@@ -93,7 +95,9 @@ Open, each with its cause in `signoff/pending` and run 28:
   without a buffer. The clock slew at the typical corner is 104 ps against 60 ps.
 - The RTL check cannot pair 1,404 RTL registers with the netlist, since synthesis merges and renames them.
 - Three port registers lie more than 47 ps from their clock's mean arrival (own check, run 27).
-- Revision B: see run 29 for how far it got in this round.
+- Revision B goes to GDS with all 972 signal pins and 64 supply pin shapes where revision A has them
+  (`make compare-pins`, run 29), setup -52.4 ps and fast-corner hold -2.0 ps. Its run used a hand removal of
+  revision A's dummy clock loads that the floorplan script now does itself (run 29).
 - The cell count is 88,974 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
