@@ -28,6 +28,7 @@ if {$revision eq "B"} {
             incr physical
         }
     }
+    set dummies 0
     set pending [lmap port {core_clk cfg_clk} {[$block findBTerm $port] getNet}]
     while {[llength $pending]} {
         set net [lindex $pending 0]
@@ -55,32 +56,16 @@ if {$revision eq "B"} {
                 break
             } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend pending [[$inst findITerm GCLK] getNet]
-            }
-        }
-    }
-    # Dummy loads that balanced revision A's tree: inverters on a clock net whose outputs drive nothing.
-    # Left in, they stopped the tree builder (signal 11 in get1stSignalInput).
-    set dummies 0
-    foreach port {core_clk cfg_clk} {
-        set pending [list [[$block findBTerm $port] getNet]]
-        while {[llength $pending]} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend pending [[$inst findITerm GCLK] getNet]
-                } elseif {[regexp {^(CK)?INV} $master]} {
-                    set output [[$inst findITerm Y] getNet]
-                    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
-                        odb::dbInst_destroy $inst
-                        if {$output ne "NULL"} {
-                            odb::dbNet_destroy $output
-                        }
-                        incr dummies
+            } elseif {[regexp {^(CK)?INV} $master]} {
+                # Dummy-load inverters drive nothing. Left in, they stopped the tree builder (signal 11 in
+                # get1stSignalInput).
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
+                    odb::dbInst_destroy $inst
+                    if {$output ne "NULL"} {
+                        odb::dbNet_destroy $output
                     }
+                    incr dummies
                 }
             }
         }
