@@ -41,6 +41,11 @@ What the tools said
     compare_pins: 972 signal pins in revision A, 972 in revision B
     compare_pins: missing, extra or moved signal pins: 0
     compare_pins: supply pin shapes outside revision B's die (0 0) (348840 156978): 0
+    check_vt: SLVT 1.3% of 112809 cells, limit 28%
+    check_clocks: core_clk at 1302 port registers: arrival min 456.0, mean 466.2, max 490.7 ps, skew 34.7 ps, limit 47.0 ps from the mean
+    check_clocks: cfg_clk at 117 port registers: arrival min 445.2, mean 466.1, max 478.9 ps, skew 33.7 ps, limit 94.1 ps from the mean
+    check_clocks: PASS
+    SCAN PASS: build/senlis_rxp_revb/6_final.v, 16 chains traced and shifted
 
 Findings
 --------
