@@ -166,6 +166,31 @@ Cases found during the work
      - low
      - Not fixed. The packer leaves at least one cycle in three free of lookups, so the store proceeds.
      - not covered by a directed test
+   * - W5
+     - Synthesis maps every constant 0 to one tie cell, so one net reaches 165 flop inputs across the die and
+       its slew reaches 5.2 ns.
+     - medium
+     - Not fixed in this round. Split tie fan-out at the floorplan.
+     - sign-off ``electrical``, run 28
+   * - W6
+     - No stage repairs hold in the shift mode, since each times the functional mode, where ``scan_en`` is held
+       at 0. ``scan_en`` reaches some scan enables 35 ps early.
+     - medium
+     - Not fixed in this round. Repair hold in the shift mode after the tree and after global routing.
+     - sign-off ``slack``, run 28
+   * - W7
+     - Swaps made by ``repair_timing`` on a routed database left 580 nets whose wires no longer reached their
+       pins, which the router's own report does not show.
+     - high
+     - The ECO stage applies its swaps to a fresh copy of the routed database, and the final stage fails when
+       a net with two or more pins has no extracted parasitics.
+     - run 27, sign-off ``lvs`` and ``parasitics``, run 28
+   * - W8
+     - Revision B's floorplan left revision A's dummy-load inverters on the clock nets, and the tree builder
+       stopped on them.
+     - medium
+     - The floorplan script removes them with the tree buffers.
+     - run 29
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps
