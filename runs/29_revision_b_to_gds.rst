@@ -62,3 +62,25 @@ swaps. The final stage's figures are the ones of record, for both revisions.
 
 Setup misses by 52.4 ps at the slow corner, more than revision A's 30.2 ps, at a utilization of 60.7%
 against 55.2%. Hold misses by 2.0 ps at the fast corner on one endpoint.
+
+Sign-off
+--------
+
+``signoff run signoff/senlis_rxp_revb.toml --record`` on this layout::
+
+    PASS  frozen       2 of 2 items passed
+    PASS  lock, size, placement, structure, bench, design, crossings, equiv, coverage, grid, parasitics,
+          corners, lvs, macros, power, gatesim, ir, routing, exceptions, clocks, constrained, sdc, drc,
+          mutants, goals
+    FAIL  electrical   slew/func/SS: 42 pins over; worst u_coalesce.update_size_mask[15]$_DFF_P_/D 9.645 ns
+                       port_buffers: 19 ports meet logic with no buffer or pad between
+    FAIL  slack        setup/func/SS: -0.052443 ns, u_ingress.beat_valid$_SDFFE_PP0P_/QN to
+                       u_packer.next_id[15]$_DFFE_PP_/D; 771 of 39178 endpoints miss
+                       hold/func/FF: -0.001971 ns; 1 of 39178 endpoints miss
+    FAIL  rtl          (as in revision A)
+    SIGNOFF FAIL senlis_rxp_revb (not signed off): 26 passed; failed: rtl, slack, electrical
+
+The frozen check holds revision B's logic and pins to revision A's final database. Revision B passes the
+clock checks that revision A misses (clock slew at the typical corner, and hold in the shift mode). Its
+misses now stand in ``signoff/pending``, and the run was repeated without ``--record`` for the verdict with
+those rows in place.
