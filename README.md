@@ -11,7 +11,8 @@ outlines, revision A and revision B.
 
 **The design is not signed off.** Revision A goes through the whole flow to GDS, and its full sign-off run
 ends `SIGNOFF OPEN` with the misses listed in `signoff/pending` (run 28). Revision B is routed and streamed
-from revision A's netlist with the same pins (run 29). The RTL is frozen (see below).
+from revision A's netlist with the same pins, and its sign-off run passes the frozen logic and pins, DRC, LVS
+and clock checks, with its misses listed too (run 29). The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -95,8 +96,9 @@ Open, each with its cause in `signoff/pending` and run 28:
 - The RTL check cannot pair 1,404 RTL registers with the netlist, since synthesis merges and renames them.
 - Three port registers lie more than 47 ps from their clock's mean arrival (own check, run 27).
 - Revision B goes to GDS with all 972 signal pins and 64 supply pin shapes where revision A has them
-  (`make compare-pins`, run 29), setup -52.4 ps and fast-corner hold -2.0 ps. Its run used a hand removal of
-  revision A's dummy clock loads that the floorplan script now does itself (run 29).
+  (`make compare-pins`, run 29). It misses setup by 52.4 ps and fast-corner hold by 2.0 ps, and shares
+  revision A's tie-cell slew and RTL-check misses. Its run used a hand removal of revision A's dummy clock
+  loads that the floorplan script now does itself (run 29).
 - The cell count is 88,974 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
