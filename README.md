@@ -94,7 +94,8 @@ Open, each with its cause in `signoff/pending` and run 28:
 - Slew and capacitance: one tie-low net with 165 loads, some scan inputs after stitching, and 28 ports
   without a buffer. The clock slew at the typical corner is 104 ps against 60 ps.
 - The RTL check cannot pair 1,404 RTL registers with the netlist, since synthesis merges and renames them.
-- Three port registers lie more than 47 ps from their clock's mean arrival (own check, run 27).
+- One port register of revision A lies 49.2 ps from `core_clk`'s mean arrival against 47.0 ps (own check,
+  run 28), where sign-off's own clock check passes with 31.4 ps.
 - Revision B goes to GDS with all 972 signal pins and 64 supply pin shapes where revision A has them
   (`make compare-pins`, run 29). It misses setup by 52.4 ps and fast-corner hold by 2.0 ps, and shares
   revision A's tie-cell slew and RTL-check misses. Its run used a hand removal of revision A's dummy clock
