@@ -37,7 +37,7 @@ and clock checks, with its misses listed too (run 29). The RTL is frozen (see be
 ## RTL freeze
 
 The RTL is frozen at commit 62849e6 (`rtl/` and `design.json` have not changed since). The back-end runs
-of this milestone called for no RTL change: placed setup was closed by mapping and repair (run 26). Any
+of this round called for no RTL change: placed setup was closed by mapping and repair (run 26). Any
 later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Using the repository
