@@ -82,5 +82,8 @@ Sign-off
 
 The frozen check holds revision B's logic and pins to revision A's final database. Revision B passes the
 clock checks that revision A misses (clock slew at the typical corner, and hold in the shift mode). Its
-misses now stand in ``signoff/pending``, and the run was repeated without ``--record`` for the verdict with
-those rows in place.
+misses now stand in ``signoff/pending``, and the run was repeated without ``--record`` with those rows in
+place::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF OPEN senlis_rxp_revb (not signed off): 27 passed; open: rtl, slack, electrical

@@ -30,3 +30,4 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 28_signoff_revision_a,2026-12-25,d6be791,signoff,4,115981,32957,55.2,-30.2,,-36.0,0,0,SIGNOFF OPEN: rtl slack clocks electrical open; drop 0.96% VDD 0.99% VSS; power 151.4 mW
 29_revision_b_place,2026-12-25,46e2ac1 (dummy loads removed by hand after placement),place,4,104933,30767,57.4,1.1,0.0,38.9,0.0997,,revision B die 348.84 x 156.98 um; 55.54% starting utilization on revision A's netlist
 29_revision_b_final,2026-12-25,46e2ac1 (dummy loads removed by hand after placement),final,4,112809,32570,60.7,-52.4,-12329.8,-2.0,0,0,87 threshold voltage swaps; 972 signal pins and 64 supply shapes unchanged from revision A
+29_signoff_revision_b,2026-12-25,5038cf7,signoff,4,112809,32570,60.7,-52.4,,-2.0,0,0,SIGNOFF OPEN: rtl slack electrical open; frozen logic and pins pass

@@ -11,8 +11,8 @@ outlines, revision A and revision B.
 
 **The design is not signed off.** Revision A goes through the whole flow to GDS, and its full sign-off run
 ends `SIGNOFF OPEN` with the misses listed in `signoff/pending` (run 28). Revision B is routed and streamed
-from revision A's netlist with the same pins, and its sign-off run passes the frozen logic and pins, DRC, LVS
-and clock checks, with its misses listed too (run 29). The RTL is frozen (see below).
+from revision A's netlist with the same pins, and its sign-off run ends `SIGNOFF OPEN` too, passing the frozen logic
+and pins, DRC, LVS and clock checks (run 29). The RTL is frozen (see below).
 
 ## Targets and results
 
