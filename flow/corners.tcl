@@ -25,14 +25,13 @@ proc free_hold_buffers {} {
 }
 
 # Margins of repair, in ps. Detailed routing took 10 to 17 ps of hold back from global route (run 27),
-# so global route repairs setup and then hold with margins. After the tree, a setup margin of 20 ps
-# left many paths just below zero, and hold repair, which makes no setup path fail, then stopped at
-# -100 ps on scan inputs (trial of run 30), so that stage repairs setup to zero. The ECO's swaps aim a
-# little above zero. Shift-mode hold is repaired on its own after the tree.
+# so global route repairs setup with a margin, and hold with the tree's. After the tree, a setup margin
+# of 20 ps left many paths just below zero, and hold repair, which makes no setup path fail, then
+# stopped at -100 ps on scan inputs (trial of run 30), so that stage repairs setup to zero. The ECO's
+# swaps aim a little above zero. Shift-mode hold is repaired on its own after the tree.
 set setup_margin 0
 set hold_margin 15
 set grt_setup_margin 15
-set grt_hold_margin 22
 set eco_setup_margin 5
 set shift_hold_margin 30
 
@@ -68,7 +67,8 @@ proc read_mode_sdc {mode} {
     }
 }
 
-# Cells, area, utilization and SLVT share, and setup and hold of one mode at both corners
+# Cells, area, utilization and SLVT share, setup and hold of one mode at both corners, and pins over
+# their slew or capacitance limit
 proc report_corners {stage mode} {
     global out_dir
     set block [ord::get_db_block]
@@ -86,6 +86,8 @@ proc report_corners {stage mode} {
             [sta::time_sta_ui [sta::worst_slack_scene $handle min]] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]]
     }
+    lappend lines [format "%s: pins over their slew limit %d, over their capacitance limit %d" $stage \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     set report [open $out_dir/${stage}_report.txt a]
     foreach line $lines {
         puts $line

@@ -78,7 +78,7 @@ puts "6_3_eco: [llength $hold_buffers] hold buffers kept out of the swaps"
 set hold_setup_reserve 25.0
 tee -variable hold_report -quiet [list report_checks -path_delay min -scenes func_fast -format end -group_path_count 1000]
 set hold_swaps [dict create]
-foreach {line endpoint slack} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $hold_report] {
+foreach {line endpoint} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+-[0-9.]+ \(VIOLATED\)} $hold_report] {
     set pin_name [string range $endpoint [expr {[string last / $endpoint] + 1}] end]
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]]
     if {$inst eq "NULL"} continue

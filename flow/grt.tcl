@@ -40,9 +40,11 @@ repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $setup_repair_t
 # inside the margin: on the global routes, where the router updates its routes after every buffer, the
 # repair had not finished after 43 minutes, and on the placement's estimates it took 1,394 to 2,149
 # buffers, after whose legalization setup fell from +2.7 to -157 ps (run 30).
-estimate_parasitics -global_routing
-read_mode_sdc func
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew again after the hold buffers: three of them drove scan inputs at up to 337 ps at the slow
+# corner after routing (run 30)
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/6_1_grt_congestion_hold.rpt

@@ -28,6 +28,15 @@ foreach pin {SI D ENA} {
 }
 repair_timing -hold -hold_margin $shift_hold_margin
 
+# Repair slew and capacitance in the shift mode, where scan_en is free, with global route's margins.
+# The functional mode holds scan_en at 0, so its repairs see no slew on the scan enable tree, where the
+# hold buffers above drove 52 scan enables to 369 ps at the slow corner after routing (sign-off run
+# 30). Placement estimates read those nets 1 to 2% below the routed figure (361 against 369 ps).
+# The repair's buffers took shift hold at the fast corner from +30.0 to +10.6 ps (trial on run 30's
+# tree), so hold is repaired once more after it.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $shift_hold_margin
+
 # Legalize
 detailed_placement
 check_placement -verbose
