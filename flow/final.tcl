@@ -48,7 +48,8 @@ puts $report [string trim $length_log]
 puts $report [string trim [exec cat $out_dir/6_2_route_report.txt]]
 close $report
 
-# Picture of the layout, without the power grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Picture of the layout, without the power grid, 900 pixels wide for the README (at 1600 the routed
+# layout of run 30 took 2.0 MB)
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} $out_dir/6_final.png
 puts "6_final: picture in $out_dir/6_final.png"
