@@ -25,7 +25,7 @@ TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 STAGE_SCRIPTS := flow/common.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-selftest clean ci bench model early \
-	scan scan-stitched cts shift-hold grt route final gds eco revb signoff
+	scan scan-stitched cts shift-hold grt route final gds eco eco-route revb signoff
 
 # Run a stage unless the hash of its inputs and settings equals the one kept beside its output.
 # Arguments: stage name, output file, input files, settings, command.
@@ -125,9 +125,14 @@ eco: route
 	$(call stage,6_3_eco,$(BUILD)/6_3_eco.odb,$(BUILD)/6_2_route.odb.hash flow/eco.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/6_3_eco_report.txt
 
+# Hold buffers and setup repair on the routed database, with the touched nets routed again
+eco-route: eco
+	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash flow/eco_route.tcl flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco_route.tcl)
+	@cat $(BUILD)/6_4_eco_report.txt
+
 # Fill, final database, netlist, DEF, SDC, parasitics, reports and picture
-final: eco
-	$(call stage,6_final,$(BUILD)/6_final.odb,$(BUILD)/6_3_eco.odb.hash flow/final.tcl flow/report.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),\
+final: eco-route
+	$(call stage,6_final,$(BUILD)/6_final.odb,$(BUILD)/6_4_eco.odb.hash flow/final.tcl flow/report.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),\
 		sh -c '$(OPENROAD) flow/final.tcl && MODE=func $(OPENROAD) flow/report.tcl && MODE=shift $(OPENROAD) flow/report.tcl')
 	@cat $(BUILD)/6_final_report.txt
 

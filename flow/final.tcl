@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 read_libraries 0
-read_db $out_dir/6_3_eco.odb
+read_db $out_dir/6_4_eco.odb
 
 # Fill every gap in the rows
 filler_placement $fill_cells
@@ -46,6 +46,7 @@ tee -variable length_log [list report_wire_length -detailed_route -summary]
 set report [open $out_dir/6_final_report.txt w]
 puts $report [string trim $length_log]
 puts $report [string trim [exec cat $out_dir/6_2_route_report.txt]]
+puts $report [string trim [exec tail -n 1 $out_dir/6_4_eco_report.txt]]
 close $report
 
 # Picture of the layout, without the power grid, 900 pixels wide for the README (at 1600 the routed
