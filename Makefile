@@ -125,9 +125,9 @@ eco: route
 	$(call stage,6_3_eco,$(BUILD)/6_3_eco.odb,$(BUILD)/6_2_route.odb.hash flow/eco.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/6_3_eco_report.txt
 
-# Hold buffers and setup repair on the routed database, with the touched nets routed again
+# Rounds of hold buffers, drive and setup repair on the routed database, with the touched nets routed again
 eco-route: eco
-	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash flow/eco_route.tcl flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco_route.tcl)
+	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash flow/eco_route.sh flow/eco_route.tcl flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),flow/eco_route.sh)
 	@cat $(BUILD)/6_4_eco_report.txt
 
 # Fill, final database, netlist, DEF, SDC, parasitics, reports and picture

@@ -1,43 +1,62 @@
-# Buffer ECO on the routed database
+# Buffer ECO on the routed database, one round
 source flow/common.tcl
 source flow/corners.tcl
 
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "$out_dir/6_3_eco.odb" : "$out_dir/6_4_eco_[expr {$round - 1}].odb"}]
+set stage 6_4_eco_$round
 read_libraries 0
 read_fast_liberty
-read_db $out_dir/6_3_eco.odb
+read_db $input
 set ::clock_tree_built 1
 read_mode_corners func
 set_dont_use_cells
 free_hold_buffers
-file delete $out_dir/6_4_eco_before_report.txt $out_dir/6_4_eco_report.txt $out_dir/6_4_eco_drc.rpt
+file delete $out_dir/${stage}_report.txt $out_dir/${stage}_drc.rpt
 
 # Extract the routed wires in a session of their own: extract_parasitics rewrites the wires it reads,
 # and detailed routing after it in the same session began with 3.9 million violations (trial of run 31)
-set ::env(EXTRACT_DB) $out_dir/6_3_eco.odb
-set ::env(EXTRACT_SPEF) $out_dir/6_4_eco_before.spef
+set ::env(EXTRACT_DB) $input
+set ::env(EXTRACT_SPEF) $out_dir/$stage.spef
 exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 source $platform/setRC.tcl
 foreach scene {func func_fast} {
-    read_spef -corner $scene $out_dir/6_4_eco_before.spef
+    read_spef -corner $scene $out_dir/$stage.spef
 }
 read_mode_sdc func
-report_corners 6_4_eco_before func
+report_corners $stage func
 
-# List the endpoints within 5 ps of hold at the fast corner, from the report, since walking the path
-# objects aborted a session (signal 6, ECO stage)
-set eco_hold_margin 5.0
+# Endpoints within 5 ps of hold at the fast corner, from the report, since walking the path objects
+# aborted a session (signal 6, ECO stage)
+set hold_margin 5.0
 tee -variable hold_report -quiet [list report_checks -path_delay min -scenes func_fast -format end \
-    -group_path_count 1000 -slack_max $eco_hold_margin]
+    -group_path_count 1000 -slack_max $hold_margin]
 set hold_ends {}
 foreach {line endpoint slack} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)} $hold_report] {
     lappend hold_ends $endpoint $slack
 }
 
+# Pins over their slew or capacitance limit
+tee -variable limit_report -quiet [list report_check_types -max_slew -max_capacitance -violators]
+set limit_pins [lsort -unique [regexp -all -inline -line {^\S+/\S+(?= )} $limit_report]]
+
+# Stop when the database meets setup, hold and the limits
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene func] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene func_fast] min]]
+if {$setup >= 0 && $hold >= 0 && [llength $limit_pins] == 0} {
+    file copy -force $input $out_dir/6_4_eco.odb
+    set line [format "%s: setup %.1f ps, hold %.1f ps, no pin over its limits: done" $stage $setup $hold]
+    puts $line
+    set report [open $out_dir/${stage}_report.txt a]
+    puts $report $line
+    close $report
+    exit
+}
+
 # Note the master and place of every cell and the pins of every net, to find what the edits touch
 set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 proc net_pins {net} {
     set pins {}
@@ -45,6 +64,10 @@ proc net_pins {net} {
         lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -75,20 +98,20 @@ set added 0
 foreach {endpoint slack} $hold_ends {
     set pin [get_pins -quiet $endpoint]
     if {[llength $pin] != 1} {
-        error "6_4_eco: endpoint $endpoint not found"
+        error "$stage: endpoint $endpoint not found"
     }
-    set setup [get_property $pin slack_max]
-    if {$setup < $hold_setup_reserve} {
-        puts "6_4_eco: $endpoint hold $slack ps left, setup slack $setup ps below the reserve"
+    set setup_before [get_property $pin slack_max]
+    if {$setup_before < $hold_setup_reserve} {
+        puts "$stage: $endpoint hold $slack ps left, setup slack $setup_before ps below the reserve"
         continue
     }
     incr added
     insert_buffer -load_pins $pin -buffer_cell [slow_cell [lindex $hold_cells 0]] \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        -buffer_name eco_hold_${round}_$added -net_name eco_hold_net_${round}_$added
     set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
     set kept [lindex $hold_cells 0]
     foreach cell [lrange $hold_cells 1 end] {
-        if {[get_property $pin slack_min] >= $eco_hold_margin} break
+        if {[get_property $pin slack_min] >= $hold_margin} break
         replace_cell [get_cells $buffer] [slow_cell $cell]
         if {[get_property $pin slack_max] < $hold_setup_reserve} {
             replace_cell [get_cells $buffer] [slow_cell $kept]
@@ -96,15 +119,53 @@ foreach {endpoint slack} $hold_ends {
         }
         set kept $cell
     }
-    puts [format "6_4_eco: %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, %s" $endpoint $slack \
-        [get_property $pin slack_min] $setup [get_property $pin slack_max] [get_property [get_cells $buffer] ref_name]]
+    puts [format "%s: %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, %s" $stage $endpoint $slack \
+        [get_property $pin slack_min] $setup_before [get_property $pin slack_max] [get_property [get_cells $buffer] ref_name]]
 }
 
-# Repair slew from the extracted wires, and setup with the swaps' margin, keeping every hold buffer.
-# Detailed routing took one net from under 288 ps at global route to 334 ps (run 31).
+# Size up the driver of each pin over its limit, once a round, to the next drive of the same cell and
+# threshold voltage, or buffer its net where it has no larger drive (the hold buffers). repair_design
+# here has no wire estimate for the nets it makes: its buffers on long nets drove 469 ps after routing
+# (trial of run 31).
+set drivers {}
+foreach name $limit_pins {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+        lappend drivers [get_full_name $driver]
+    }
+}
+set resized 0
+set buffered 0
+foreach driver [lsort -unique $drivers] {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set next ""
+    if {[regexp {^(.*)x(\d+)f?_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base drive vt]} {
+        set next_drive 1000
+        foreach candidate [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+            if {[regexp {^.*x(\d+)f?_ASAP7_75t_} [get_name $candidate] -> candidate_drive] && $candidate_drive > $drive
+                && $candidate_drive < $next_drive && [string match *_SS_* [[$candidate liberty_library] name]]} {
+                set next $candidate
+                set next_drive $candidate_drive
+            }
+        }
+    }
+    if {$next ne ""} {
+        replace_cell $cell $next
+        incr resized
+        puts "$stage: [get_full_name $cell] sized up to [get_name $next] for $driver"
+    } else {
+        incr buffered
+        insert_buffer -net [get_nets -of_objects [get_pins $driver]] -buffer_cell [slow_cell BUFx4_ASAP7_75t_L] \
+            -buffer_name eco_drive_${round}_$buffered -net_name eco_drive_net_${round}_$buffered
+        puts "$stage: [get_full_name $cell] ([get_property $cell ref_name]) has no larger drive, its net buffered"
+    }
+}
+
+# Repair setup with the swaps' margin, keeping every hold buffer
 set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
 set_dont_touch $hold_buffers
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
     -skip_last_gasp -skip_buffer_removal
 
@@ -115,7 +176,7 @@ unset_dont_touch $hold_buffers
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -128,14 +189,20 @@ foreach inst $locked {
 check_placement -verbose
 
 # Unroute every net whose pins changed or whose cells moved or changed, and route them again
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        incr changed_cells
+    }
+}
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        set cell [$inst getName]
-        if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
             set changed 1
         }
     }
@@ -143,48 +210,32 @@ foreach net [$block getNets] {
         lappend touched $net
     }
 }
-set cells_changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        incr cells_changed
-    }
-}
-puts "6_4_eco: $added hold buffers, $cells_changed new, moved or changed cells, [llength $touched] nets to route again"
+set summary "$stage: $added hold buffers, $resized drivers sized up, $buffered nets buffered, $changed_cells cells placed again, [llength $touched] nets routed again"
+puts $summary
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $out_dir/6_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/${stage}_congestion.rpt
 global_connect
-check_supply_pins 6_4_eco
-if {[llength $touched]} {
-    detailed_route -output_drc $out_dir/6_4_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-}
-check_antennas -report_file $out_dir/6_4_eco_antennas.txt
+check_supply_pins $stage
+detailed_route -output_drc $out_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $out_dir/${stage}_antennas.txt
 
 # Count the router's remaining markers
 set markers 0
-if {[file exists $out_dir/6_4_eco_drc.rpt]} {
-    set channel [open $out_dir/6_4_eco_drc.rpt]
+if {[file exists $out_dir/${stage}_drc.rpt]} {
+    set channel [open $out_dir/${stage}_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-write_db $out_dir/6_4_eco.odb
-
-# Report from a new extraction, once the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_4_eco_after.spef
-foreach scene {func func_fast} {
-    read_spef -corner $scene $out_dir/6_4_eco_after.spef
-}
-read_mode_sdc func
-report_corners 6_4_eco func
-set report [open $out_dir/6_4_eco_report.txt a]
-puts $report "6_4_eco: $added hold buffers, $cells_changed cells placed again, [llength $touched] nets routed again, $markers router violations"
+set report [open $out_dir/${stage}_report.txt a]
+puts $report $summary
+puts $report "$stage: $markers router violations"
 close $report
-puts "6_4_eco: $markers router violations"
+puts "$stage: $markers router violations"
 if {$markers > 0} {
-    error "6_4_eco: $markers router violations after the ECO"
+    error "$stage: $markers router violations after the ECO"
 }
+write_db $out_dir/$stage.odb
