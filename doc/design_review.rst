@@ -176,8 +176,9 @@ Cases found during the work
      - No stage repairs hold in the shift mode, since each times the functional mode, where ``scan_en`` is held
        at 0. ``scan_en`` reaches some scan enables 35 ps early.
      - medium
-     - Not fixed in this round. Repair hold in the shift mode after the tree and after global routing.
-     - sign-off ``slack``, run 28
+     - Hold of the shift mode is repaired in a stage of its own after the tree, limited to paths that only
+       the shift mode times (run 30), and followed by a slew repair of the same mode (run 31).
+     - sign-off ``slack``, run 28; sign-off ``electrical``, run 30
    * - W7
      - Swaps made by ``repair_timing`` on a routed database left 580 nets whose wires no longer reached their
        pins, which the router's own report does not show.
@@ -191,6 +192,13 @@ Cases found during the work
      - medium
      - The floorplan script removes them with the tree buffers.
      - run 29
+   * - W9
+     - ``extract_parasitics`` rewrites the routed wires that it reads. Detailed routing after it in the same
+       session began with 3.9 million violations.
+     - high
+     - The ECO stages extract in a session of their own and edit a database read from file, and the final
+       stage writes its views before it extracts.
+     - trial of the buffer ECO, run 31
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

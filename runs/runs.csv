@@ -37,3 +37,9 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 30_revision_a_grt,2026-12-25,608643e,grt,4,119857,33298,55.8,0.7,0.0,14.1,0,,setup repaired on the global routes; 20 hold buffers at a 15 ps margin
 30_revision_a_final,2026-12-25,48c3fd8,final,4,119857,33298,55.8,9.7,0.0,0.6,0,0,3 hold and 2 setup threshold voltage swaps in the ECO stage; shift hold +0.6 ps
 30_signoff_revision_a,2026-12-25,48c3fd8,signoff,4,119857,33298,55.8,9.7,,0.6,0,0,SIGNOFF OPEN: 27 passed; electrical open (52 scan-enable pins up to 369 ps at SS); drop 0.91% VDD 0.95% VSS; power 152.1 mW
+31_trial_shift_slew,2026-12-26,working tree (run 30 tree),shift-hold,4,118244,33131,55.5,,,30.0,,,slew repair in the shift mode after its hold repair: 39 buffers on 21 nets; hold repaired again after it (+10.6 to +30.0 ps at FF)
+31_revision_a_grt,2026-12-26,0905be4,grt,4,119588,33270,55.7,0.1,0.0,8.5,0,,hold repair left the job queue bit 9 endpoints within its margin (RSZ-0064)
+31_revision_a_route,2026-12-26,0905be4,eco,4,119588,33270,55.7,-0.1,-0.1,-4.2,0,0,sign-off --only slack,electrical: setup -0.064 ps, hold -4.2 ps, 1 pin at 333.5 ps slew
+31_trial_b,2026-12-26,688add7 (run 30 netlist of revision A; four threads),route,4,116175,32874,61.3,-6.8,-18.9,-5.0,0,0,revision B after routing before the ECO stages; run 29 read -52.4 ps
+31_revision_a_final,2026-12-26,688add7,final,4,119761,33281,55.7,6.8,0.0,4.8,0,0,buffer ECO in three rounds: 173 hold buffers, one flop sized up; no pin over its slew or capacitance limit
+31_signoff_revision_a,2026-12-26,688add7,signoff,4,119761,33281,55.7,6.8,,4.8,0,0,SIGNOFF PASS: 28 passed; drop 0.91% VDD 0.95% VSS; power 152.1 mW

@@ -9,11 +9,12 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-**The design is not signed off.** Revision A goes through the whole flow to GDS with setup and hold met at
-every corner and mode in sign-off (run 30). Its sign-off run ends `SIGNOFF OPEN` with 27 checks passed and
-one open: slew on 52 scan-enable pins is over the limit (see below). Revision B has not been rebuilt on
-this round's netlist: its last sign-off run ends `SIGNOFF OPEN` (run 29), and its run of this round was
-stopped in global placement. The RTL is frozen (see below).
+**Revision A is signed off; revision B is not.** Revision A goes through the whole flow to GDS and its
+sign-off run ends `SIGNOFF PASS` (run 31, commit 688add7). Revision B has not been rebuilt on revision A's
+run-31 netlist: its build still holds run 29's database, whose sign-off run ended `SIGNOFF OPEN`. A trial of
+this round's flow on revision A's run-30 netlist took revision B from -52.4 ps of setup after routing (run
+29) to -6.8 ps before the ECO stages. `make signoff` has not yet been run from a clean checkout. The RTL is
+frozen (see below).
 
 ## Targets and results
 
@@ -23,19 +24,19 @@ stopped in global placement. The RTL is frozen (see below).
 | 64-byte frames, with used ring | at most 3.57 cycles per frame | 3.41 | bench `short`, commit b1cccd2 |
 | 64-byte frames, without used ring | at most 3.00 cycles per frame | 3.00 | bench `short`, commit b1cccd2 |
 | Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 | bench `latency`, commit b1cccd2 |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 30 |
-| Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 30 |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 31, commit 688add7 |
+| Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 31, commit 688add7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +9.7 ps; B -52.4 ps (run 29, open) | `signoff run`, run 30, commit 48c3fd8 |
-| Hold, routed | WNS 0 at every corner | A +0.6 ps (fast corner, both modes); B -2.0 ps fast (run 29, open) | `signoff run`, run 30, commit 48c3fd8 |
-| Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,857 routed | run 30, commit 48c3fd8 |
+| Setup, routed, slow corner | WNS 0 | A +6.8 ps; B -52.4 ps (run 29, open) | `signoff run`, run 31, commit 688add7 |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes); B -2.0 ps fast (run 29, open) | `signoff run`, run 31, commit 688add7 |
+| Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,761 routed | run 31, commit 688add7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 (run 29) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 30), B 1.3% (run 29) | `make check-vt` |
-| Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 30 |
-| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 30 |
+| SLVT share | at most 28% of cells | A 1.3% (run 31), B 1.3% (run 29) | `make check-vt` |
+| Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 31 |
+| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 31, commit 688add7 |
 | Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged | `make compare-pins`, run 29 |
-| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 30 and 29 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -28.7 to +17.7 ps, `cfg_clk` -33.9 to +16.3 ps | `make check-clocks`, run 30 |
+| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 31 and 29 |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +18.0 ps | `make check-clocks`, run 31 |
 
 ## RTL freeze
 
@@ -51,7 +52,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
-| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, global and detailed routing, threshold voltage swaps on the routed database, final views and GDS |
+| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again, final views and GDS |
 | `make revb` | Revision B from revision A's final netlist, into `build/senlis_rxp_revb` |
 | `make signoff` | Both revisions to GDS, every own check below, and `signoff run` on each revision; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
@@ -116,20 +117,22 @@ Closed: the specification with its floorplan and clocking (`doc/plan.rst`), the 
 (`doc/interface.rst`), the design review table, the two protocol models, the reference model, every unit at
 full size with all 17 macros, the twelve-run bench with all four figures within their goals, coverage and
 the mutant check in CI, the constraints by mode, `NUM_CTX` set from synthesis, and `make handoff` with the
-integration notes. Revision A's sign-off run (run 30) passes every check but `electrical`: RTL check,
-equivalence, gate simulation, setup and hold in both modes at every corner, clocks, LVS, DRC, routing,
-grid, static drop, power and the constraint checks. The own checks pass on it: scan shift through all 16
-chains, SLVT share, port registers and clock slew, floorplan and its damaged copies, and the four-state
-reset run.
+integration notes. Revision A's sign-off run (run 31) ends `SIGNOFF PASS` with 28 checks passed: RTL check,
+equivalence, gate simulation, setup and hold in both modes at every corner, slew and capacitance, clocks,
+LVS, DRC, routing, grid, static drop, power and the constraint checks. The own checks pass on it: scan shift through all 16 chains, SLVT share, port registers and clock slew, and the four-state
+reset run; the floorplan check and its damaged copies passed on the same placed database in run 30.
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Revision A: slew up to 369 ps against 320 ps on 52 scan-enable pins at the slow corner (run 30). The
-  shift-mode hold stage buffers the scan enable nets and no slew repair follows it.
-- Revision B has not been rebuilt on this round's netlist. Its floorplan now leaves a strip of logic above
-  the macro row (commit d8a0390), from a study of run 29's worst paths; its last full run (run 29) misses
-  setup by 52.4 ps and fast-corner hold by 2.0 ps, with revision A's earlier tie and RTL-check misses.
-- `make signoff` has not been run from a clean checkout; its parts ran one by one, as listed in the runs.
+- Revision B has not been rebuilt on revision A's run-31 netlist, so its rows in `signoff/pending` still
+  describe run 29. A trial of this round's flow on revision A's run-30 netlist (four threads) reached -6.8
+  ps of setup and -5.0 ps of hold after routing, against -52.4 ps and -2.0 ps in run 29; its buffer ECO
+  stopped on a pin without access (`DRT-1231`), which the stage now handles by routing that pin's net
+  again. The pin comparison, revision B's floorplan check and the checks' self-test need revision B's
+  database and were not run.
+- `make signoff` has not been run from a clean checkout; a clone with an empty build folder repeated
+  synthesis and placement byte for byte and was then stopped for the ECO change (run 31).
+- Release 1.0 is not made: it needs both revisions signed off.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
