@@ -108,3 +108,32 @@ Reproducibility. The clone built from an empty folder gave the same bytes as the
 synthesized netlist and the placed database (``cmp``). Its later stages were not compared, since it was
 stopped for the ECO change. The buffer ECO stage of the run of record gave the same figures in every
 round as its trial on a copy of the same database.
+
+Revision B trial
+----------------
+
+This round's flow ran on revision A's run-30 netlist for revision B in a separate folder at four threads
+(``make revb THREADS=4``, with revision A's run-30 final views copied in). It is not a run of record.
+
+::
+
+    2_floorplan: 121254 cells, 15926 um2 of cells, 16503 um2 of macros, utilization 60.5%
+    4_place: mode func WNS -0.6 ps TNS -1.1 ps hold WNS 36.0 ps
+    5_2_cts: scene func       setup WNS     -6.0 ps TNS        -47.1 ps, hold WNS   -64.4 ps
+    6_1_grt: scene func       setup WNS     -5.2 ps TNS        -12.5 ps, hold WNS    18.9 ps TNS        0.0 ps
+    6_1_grt: scene func_fast  setup WNS    198.2 ps TNS          0.0 ps, hold WNS    10.4 ps TNS        0.0 ps
+    6_2_route: 0 router violations          (4,542 s at four threads)
+    6_3_eco_before: scene func       setup WNS     -6.8 ps TNS        -18.9 ps, hold WNS     0.8 ps TNS        0.0 ps
+    6_3_eco_before: scene func_fast  setup WNS    207.7 ps TNS          0.0 ps, hold WNS    -5.0 ps TNS       -5.5 ps
+    6_4_eco_1: scene func       setup WNS     -0.1 ps TNS         -0.1 ps, hold WNS    10.7 ps TNS        0.0 ps
+    6_4_eco_1: scene func_fast  setup WNS    207.7 ps TNS          0.0 ps, hold WNS     0.3 ps TNS        0.0 ps
+    6_4_eco_1: pins over their slew limit 8, over their capacitance limit 0
+    [ERROR DRT-1231] Pin u_coalesce.g_job\[1\].job_q\[88\]$_DFF_P_/SE does not have access point
+
+The strip of logic left above revision B's macro row works: setup after routing went from -52.4 ps (run
+29) to -6.8 ps before the ECO stages, at 61.3% utilization. The buffer ECO's first round (27 hold buffers,
+two drivers sized up, one hold buffer's net buffered) stopped in detailed routing on a scan enable pin
+without an access point, on a net it had not touched. A retry with that pin's net unrouted met the same
+error on another flop's scan enable, and a retry with every signal net of the cells beside the new ones
+unrouted met it on a third. Neither retry is in the flow. Until the stage routes revision B, revision B
+has no ECO of record.

@@ -126,9 +126,11 @@ Open, each with its cause in `signoff/pending` and the run records:
 
 - Revision B has not been rebuilt on revision A's run-31 netlist, so its rows in `signoff/pending` still
   describe run 29. A trial of this round's flow on revision A's run-30 netlist (four threads) reached -6.8
-  ps of setup and -5.0 ps of hold after routing, against -52.4 ps and -2.0 ps in run 29; its buffer ECO
-  stopped on a pin without access (`DRT-1231`), which the stage now handles by routing that pin's net
-  again. The pin comparison, revision B's floorplan check and the checks' self-test need revision B's
+  ps of setup and -5.0 ps of hold after routing, against -52.4 ps and -2.0 ps in run 29. Its buffer ECO
+  stopped in detailed routing on a scan enable pin without an access point (`DRT-1231`), beside the new
+  hold buffers; routing again with that pin's net, and then with every net of the cells beside the new
+  ones, unrouted met the same error on other scan enable pins, so the stage is not yet fit for revision B.
+  The pin comparison, revision B's floorplan check and the checks' self-test need revision B's
   database and were not run.
 - `make signoff` has not been run from a clean checkout; a clone with an empty build folder repeated
   synthesis and placement byte for byte and was then stopped for the ECO change (run 31).
