@@ -119,8 +119,9 @@ full size with all 17 macros, the twelve-run bench with all four figures within 
 the mutant check in CI, the constraints by mode, `NUM_CTX` set from synthesis, and `make handoff` with the
 integration notes. Revision A's sign-off run (run 31) ends `SIGNOFF PASS` with 28 checks passed: RTL check,
 equivalence, gate simulation, setup and hold in both modes at every corner, slew and capacitance, clocks,
-LVS, DRC, routing, grid, static drop, power and the constraint checks. The own checks pass on it: scan shift through all 16 chains, SLVT share, port registers and clock slew, and the four-state
-reset run; the floorplan check and its damaged copies passed on the same placed database in run 30.
+LVS, DRC, routing, grid, static drop, power and the constraint checks. The own checks pass on it: scan
+shift through all 16 chains, SLVT share, port registers and clock slew, and the four-state reset run; the
+floorplan check and its damaged copies passed on the same placed database in run 30.
 
 Open, each with its cause in `signoff/pending` and the run records:
 
