@@ -172,12 +172,23 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_t
 # Release the hold buffers, which global_connect skips and leaves unconnected while they are untouchable
 unset_dont_touch $hold_buffers
 
+# Note the new and resized cells
+proc edited_cells {block cells_before} {
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+set edited [edited_cells $block $cells_before]
+
 # Legalize the new and resized cells alone: every other cell keeps its place and its wires
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $edited [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -189,20 +200,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # Unroute every net whose pins changed or whose cells moved or changed, and route them again
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-        incr changed_cells
-    }
-}
+set moved [edited_cells $block $cells_before]
+set changed_cells [dict size $moved]
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
             set changed 1
         }
     }
@@ -220,7 +225,57 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $out_dir/${stage}_congestion.rpt
 global_connect
 check_supply_pins $stage
-detailed_route -output_drc $out_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Route the touched nets. The router can stop on a pin of an untouched net that has no access point in its
+# window (DRT-1231; revision B trial of run 31: scan enable pins of SDFHx1, whose M2 strap crosses the
+# router's window edge near one end while the access point lies at the other). On the first such stop,
+# unroute every net on a pin of that name of the cell's family (every drive and threshold voltage); on the
+# next four, the net named; on the sixth, every signal net. Each is routed again on its kept guides.
+proc unroute {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set route_args [list -output_drc $out_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set stops {}
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} route_error]} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [llength $stops] > 5} {
+        error $route_error
+    }
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    lappend stops $pin
+    if {[llength $stops] == 1} {
+        set master [[[$iterm getInst] getMaster] getName]
+        set family [expr {[regexp {^(.*?)x[0-9p]+f?_} $master -> base] ? "${base}x*" : $master}]
+        set term [[$iterm getMTerm] getName]
+        set nets {}
+        foreach other [$block getInsts] {
+            if {[string match $family [[$other getMaster] getName]]} {
+                set net [[$other findITerm $term] getNet]
+                if {$net ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $nets {
+            unroute $net
+        }
+        set action "the [dict size $nets] nets on $term of every $family routed again"
+    } elseif {[llength $stops] < 6} {
+        unroute [$iterm getNet]
+        set action "its net [[$iterm getNet] getName] routed again"
+    } else {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                unroute $net
+            }
+        }
+        set action "every signal net routed again"
+    }
+    puts "$stage: $pin has no access point in the router's window: $action"
+    append summary "; DRT-1231 on $pin: $action"
+}
 check_antennas -report_file $out_dir/${stage}_antennas.txt
 
 # Count the router's remaining markers
