@@ -58,10 +58,11 @@ synth:
 	@cat $(BUILD)/synth_summary.txt
 
 ifeq ($(REVISION),B)
-# Revision B: revision A's final netlist without its clock tree, in a die 0.9 of revision A's height
+# Revision B: revision A's final netlist without its clock tree and repair buffers, in a die 0.9 of revision A's height
 floorplan:
 	$(MAKE) final REVISION=A
-	$(call stage,2_floorplan,$(BUILD)/2_floorplan.odb,$(REVISION_A_BUILD)/6_final.odb.hash flow/floorplan.tcl constraints/pin_order.txt $(STAGE_SCRIPTS),THREADS=$(THREADS) REVISION=B,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,2_floorplan,$(BUILD)/2_floorplan.odb,$(REVISION_A_BUILD)/6_final.odb.hash flow/floorplan.tcl flow/revb_buffers.tcl constraints/pin_order.txt $(STAGE_SCRIPTS),THREADS=$(THREADS) REVISION=B,\
+		sh -c '$(OPENROAD) flow/floorplan.tcl && $(OPENROAD) flow/revb_buffers.tcl')
 	@cat $(BUILD)/2_floorplan_report.txt
 else
 floorplan: synth

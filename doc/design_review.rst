@@ -170,8 +170,9 @@ Cases found during the work
      - Synthesis maps every constant 0 to one tie cell, so one net reaches 165 flop inputs across the die and
        its slew reaches 5.2 ns.
      - medium
-     - Not fixed in this round. Split tie fan-out at the floorplan.
-     - sign-off ``electrical``, run 28
+     - The scan stage gives every constant input a tie cell of its own beside it (164 tie-low and 6
+       tie-high cells, run 30).
+     - sign-off ``electrical``, run 28; ``electrical`` passes from run 31
    * - W6
      - No stage repairs hold in the shift mode, since each times the functional mode, where ``scan_en`` is held
        at 0. ``scan_en`` reaches some scan enables 35 ps early.
@@ -199,6 +200,15 @@ Cases found during the work
      - The ECO stages extract in a session of their own and edit a database read from file, and the final
        stage writes its views before it extracts.
      - trial of the buffer ECO, run 31
+   * - W10
+     - The buffer ECO's detailed routing on revision B stopped with DRT-1231 on scan enable pins of SDFHx1
+       that untouched nets reach. The pin's M2 strap crosses the edge of a router window near one end, and
+       its access point lies at the other. Unrouting the named net, then every net of the cells beside the
+       new ones, met the same stop on other scan enable pins, and so did a free site around each new cell.
+     - high
+     - On the first stop the round unroutes every net on that pin name of the cell's family (1,052 scan
+       enable nets) and routes again; later stops unroute the named net, and the sixth every signal net.
+     - trial of revision B, run 31; run 32
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps
