@@ -14,8 +14,8 @@ Views
 
 ``make handoff`` writes the views of each revision into ``build/handoff/A`` and ``build/handoff/B``. Every
 file name is the same in both folders, and each folder's ``manifest.txt`` lists its files with size and
-SHA-256, the run that built the layout and the commit that wrote the views. The manifests and the two pin
-tables are also kept in the repository under ``handoff/``.
+SHA-256, the run that built the layout and the commit that wrote the views. The target also writes the
+manifests and the two pin tables to ``handoff/``, to be kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ both clocks, for jitter, and nothing beyond that.
 
 The block balances the two trees to each other at its registers. The insertion delay below runs from each
 clock pin, given an ideal edge, to the clock pins of the block's registers. It was measured by
-``make handoff`` (``clocks.txt``) on the run 27 (revision A) / run 29 (revision B) databases, with the
+``make handoff`` (``clocks.txt``) on the run 31 database of revision A, with the
 sign-off derates of 5%. Balance the tile's tree to the mean. The timing models carry each tree's earliest
 and latest arrival, derates included, as its clock tree paths.
 
@@ -80,28 +80,28 @@ and latest arrival, derates included, as its clock tree paths.
      - Revision B min / mean / max (ps)
    * - slow (SS)
      - ``core_clk``
-     - 410.7 / 457.6 / 543.8
-     - 435.7 / 460.6 / 515.4
+     - 412.0 / 480.7 / 591.6
+     - not yet measured
    * - slow (SS)
      - ``cfg_clk``
-     - 399.0 / 455.5 / 491.0
-     - 439.6 / 456.0 / 473.3
+     - 449.4 / 484.8 / 502.7
+     - not yet measured
    * - typical (TT)
      - ``core_clk``
-     - 312.9 / 350.6 / 412.5
-     - 329.3 / 349.4 / 389.6
+     - 316.5 / 368.1 / 450.7
+     - not yet measured
    * - typical (TT)
      - ``cfg_clk``
-     - 304.0 / 352.8 / 383.2
-     - 332.1 / 347.2 / 362.5
+     - 342.6 / 375.2 / 393.1
+     - not yet measured
    * - fast (FF)
      - ``core_clk``
-     - 257.3 / 290.2 / 339.3
-     - 269.1 / 286.8 / 321.6
+     - 262.0 / 304.3 / 372.2
+     - not yet measured
    * - fast (FF)
      - ``cfg_clk``
-     - 249.7 / 293.7 / 320.8
-     - 269.9 / 284.1 / 298.2
+     - 281.1 / 311.9 / 329.9
+     - not yet measured
 
 The slack that the paths between the two clocks have left bounds the skew that the pins can take. A
 ``cfg_clk`` edge that arrives late at its pin costs setup on paths from ``cfg_clk`` to ``core_clk`` and hold
@@ -116,36 +116,35 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
      - Revision B setup / hold (ps)
    * - slow (SS)
      - ``core_clk`` to ``cfg_clk``
-     - 35.2 / 47.1
-     - 55.4 / 44.3
+     - 25.8 / 51.0
+     - not yet measured
    * - slow (SS)
      - ``cfg_clk`` to ``core_clk``
-     - -32.9 / 39.9
-     - -47.0 / 42.1
+     - 32.5 / 58.4
+     - not yet measured
    * - typical (TT)
      - ``core_clk`` to ``cfg_clk``
-     - 287.2 / 23.8
-     - 290.5 / 25.0
+     - 245.8 / 29.8
+     - not yet measured
    * - typical (TT)
      - ``cfg_clk`` to ``core_clk``
-     - 178.0 / 23.9
-     - 203.8 / 25.8
+     - 248.7 / 39.2
+     - not yet measured
    * - fast (FF)
      - ``core_clk`` to ``cfg_clk``
-     - 418.2 / 12.7
-     - 417.4 / 14.9
+     - 361.9 / 16.9
+     - not yet measured
    * - fast (FF)
      - ``cfg_clk`` to ``core_clk``
-     - 286.8 / 10.8
-     - 326.8 / 12.2
+     - 351.4 / 25.8
+     - not yet measured
 
-In both revisions the paths from ``cfg_clk`` to ``core_clk`` already miss setup at the slow corner, so
-``cfg_clk`` must not reach its pin after ``core_clk``. An early ``cfg_clk`` is bounded by the fast-corner
-hold of the same paths, 10.8 ps in revision A and 12.2 ps in revision B. Aim for no skew at all, and give
-both pins the same slew. The pins load the tile differently (6.3 fF on ``core_clk`` and 0.76 fF on
-``cfg_clk`` in the slow-corner model of the run 27 database), and with the constraints'
-``BUFx4_ASAP7_75t_R`` on both, that difference alone puts ``core_clk`` about 13 ps later than ``cfg_clk``
-at the slow corner.
+A ``cfg_clk`` edge that reaches its pin after ``core_clk``'s is bounded by the setup of the paths from
+``cfg_clk`` to ``core_clk`` at the slow corner and the hold of the paths from ``core_clk`` to ``cfg_clk`` at
+the fast corner: 16.9 ps in revision A. An early one is bounded by the other two: 25.8 ps in revision A. Aim for no skew at all, and give both pins the same slew. The
+pins load the tile differently (7.1 fF on ``core_clk`` and 0.86 fF on ``cfg_clk`` in the slow-corner model of
+the run 31 database), so with the constraints' ``BUFx4_ASAP7_75t_R`` on both, that difference alone puts
+``core_clk`` later than ``cfg_clk``; measure it with the tile's own drivers.
 
 Resets
 ------
@@ -219,8 +218,8 @@ Pins
 ----
 
 The pins of both revisions lie at the same coordinates, which ``compare_pins.txt`` shows (972 signal pins
-and 64 supply pin shapes, none moved, on the run 27 / run 29 databases). ``handoff/pins_a.txt`` and
-``handoff/pins_b.txt`` give every pin's edge, layer, centre and width. Coordinates are in um from the
+and 64 supply pin shapes, none moved, between revision A's run 31 and revision B's run 29 databases).
+Each revision's ``pins.txt`` gives every pin's edge, layer, centre and width. Coordinates are in um from the
 block's south-west corner.
 
 .. list-table::
@@ -287,14 +286,14 @@ abstract's obstructions show.
      - Revision A
      - Revision B
    * - Power on the bench's sustained workload, typical corner
-     - 151.4 mW (sign-off, run 28)
-     - 150.5 mW (sign-off, run 29)
+     - 152.1 mW (sign-off, run 31)
+     - not yet measured
    * - Static drop, VDD
-     - 0.96% (sign-off, run 28)
-     - within 3% (sign-off, run 29)
+     - 0.91% (sign-off, run 31)
+     - not yet measured
    * - Static drop, VSS
-     - 0.99% (sign-off, run 28)
-     - within 3% (sign-off, run 29)
+     - 0.95% (sign-off, run 31)
+     - not yet measured
 
 These figures are estimates, because they take the SRAMs at the specification's estimates of 4 mW per
 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32 macro (51.5 mW of the total). The drop was computed with
@@ -314,16 +313,16 @@ chains, stitched by location. SRAM chip enables are forced off and the clock gat
 
    * - Chains
      - Clock
-     - Length (run 27 database)
-   * - 0 to 13
+     - Length (run 31 database)
+   * - 0 and 7
      - ``core_clk``
-     - 1216 each
-   * - 14
+     - 1214 each
+   * - 1 to 6, 8 to 14
      - ``core_clk``
-     - 1217
+     - 1215 each
    * - 15
      - ``cfg_clk``
-     - 329
+     - 328
 
 To shift, hold both resets high, set ``scan_en`` to 1, and run both clocks in phase at 100 MHz (10 ns),
 which is what the scan shift mode times, with 2 ns port budgets, and what ``make scan-shift`` simulates on
@@ -381,14 +380,15 @@ Revisions A and B
      - 348.84 x 174.42 um (60,845 um\ :sup:`2`)
      - 348.84 x 156.98 um (54,761 um\ :sup:`2`), same width and south-west origin
    * - Starting utilization
-     - 49.9% (run 26)
+     - 49.72% (run 30)
      - 55.54% on the same synthesized netlist (run 29)
    * - North strip
      - 17.44 um at the top, with no macro, halo or supply pin
      - removed
    * - Netlist
      - revision A's final netlist
-     - the same without revision A's clock tree, which is rebuilt, and with its buffers repaired again
+     - the same without revision A's clock tree and its 23,579 repair and hold buffers, which revision B's
+       stages build and repair again (run 32)
    * - Macros, placement, clock tree
      - own
      - redone in the shorter die
@@ -396,28 +396,23 @@ Revisions A and B
      - as in ``pin_order.txt`` and ``scan_chains.txt``
      - the same
    * - Setup, slow corner
-     - -30.2 ps (run 28)
-     - -52.4 ps (run 29)
+     - +6.8 ps (sign-off, run 31)
+     - not yet signed off
    * - Hold, fast corner
-     - -10.3 ps (run 28)
-     - -2.0 ps (run 29)
+     - +4.8 ps in both modes (sign-off, run 31)
+     - not yet signed off
 
-Revision B's clock insertion delay differs from revision A's, as the table under Clocks shows, so rebalance
+Revision B's clock insertion delay differs from revision A's, since its tree is built again, so rebalance
 the tile's tree when you change revision. The pins, port budgets, registers and scan chains are the same.
 
 Known limits
 ------------
 
-Neither revision is signed off. The misses stand in ``signoff/pending`` with their causes:
+Revision A is signed off (run 31, commit 688add7). Revision B is not yet: its run of record had passed
+global route and not ended when these notes were last written, so the figures of revision B above are left
+out rather than taken from an earlier database. Its open items stand in ``signoff/pending``.
 
-- Setup misses at the slow corner by 30.2 ps in revision A and 52.4 ps in revision B. Hold misses at the
-  fast corner by 10.3 ps and 2.0 ps, and revision A misses hold by 35 ps in the scan shift mode, from
-  ``scan_en`` to the scan enables (runs 28 and 29). The timing models carry these paths as they are.
-- One tie-low net with 165 loads has a slew of 5.2 ns in revision A and 9.6 ns in revision B, some scan
-  inputs exceed the slew limit after stitching, and 28 ports of revision A (19 of revision B) meet logic
-  without a buffer, so the timing models show the pin capacitance of that logic (runs 28 and 29). The
-  clock slew of revision A is 104 ps at the typical corner against 60 ps (run 28).
-- The design has 88,974 cells after synthesis (run 27) against the specification's estimate of 50,000.
+- The design has 88,396 cells after synthesis (run 31) against the specification's estimate of 50,000.
 - The forced flush that keeps the used-entry pool from filling chooses its queue by size class, exact up to
   7 pending elements and then one class per power of two, so the queue written out holds at least half as
   many pending elements as the largest, not always the most. The choice affects which queue's used index

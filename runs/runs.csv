@@ -43,3 +43,8 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 31_trial_b,2026-12-26,688add7 (run 30 netlist of revision A; four threads),route,4,116175,32874,61.3,-6.8,-18.9,-5.0,0,0,revision B after routing before the ECO stages; run 29 read -52.4 ps
 31_revision_a_final,2026-12-26,688add7,final,4,119761,33281,55.7,6.8,0.0,4.8,0,0,buffer ECO in three rounds: 173 hold buffers, one flop sized up; no pin over its slew or capacitance limit
 31_signoff_revision_a,2026-12-26,688add7,signoff,4,119761,33281,55.7,6.8,,4.8,0,0,SIGNOFF PASS: 28 passed; drop 0.91% VDD 0.95% VSS; power 152.1 mW
+32_revision_a_final,2026-12-26,ec07eb4,final,4,119761,33281,55.7,6.8,0.0,4.8,0,0,buffer ECO and final stage run again on the new ECO script: database netlist DEF and SDC the same bytes as run 31
+32_trial_b_eco,2026-12-26,ec07eb4 (run 30 netlist of revision A; four threads to the swaps),eco,4,116175,32874,61.3,,,,0,0,round 1 stopped on DRT-1231 at a scan enable pin; with the 1052 scan enable nets unrouted it routed clean in 14 min
+32_revision_b_with_a_buffers,2026-12-26,ec07eb4,grt,4,116152,32878,61.3,-42.1,-8652.3,-60.4,0,,revision A's repair buffers kept: placement -30.6 ps; stopped in detailed routing
+32_trial_b_without_a_buffers,2026-12-26,ec07eb4 (floorplan change of c02c401; four threads),place,4,108251,31087,58.0,-0.3,-0.6,-2.8,,,23579 of revision A's repair and hold buffers taken out after the floorplan
+32_revision_b_grt,2026-12-26,c02c401,grt,4,119578,33264,62.0,-5.0,-16.3,9.5,0,,revision A's repair and hold buffers taken out: placement -0.6 ps; detailed routing and ECO in progress at this record

@@ -9,12 +9,14 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-**Revision A is signed off; revision B is not.** Revision A goes through the whole flow to GDS and its
-sign-off run ends `SIGNOFF PASS` (run 31, commit 688add7). Revision B has not been rebuilt on revision A's
-run-31 netlist: its build still holds run 29's database, whose sign-off run ended `SIGNOFF OPEN`. A trial of
-this round's flow on revision A's run-30 netlist took revision B from -52.4 ps of setup after routing (run
-29) to -6.8 ps before the ECO stages. `make signoff` has not yet been run from a clean checkout. The RTL is
-frozen (see below).
+**Revision A is signed off; revision B is not yet.** Revision A goes through the whole flow to GDS and its
+sign-off run ends `SIGNOFF PASS` (run 31, commit 688add7); run 32 built its buffer ECO and final stage
+again on this round's ECO script (commit ec07eb4) and wrote the same final database, netlist, DEF and SDC,
+byte for byte. Revision B now starts from revision A's final netlist without revision A's repair and hold
+buffers (commit c02c401), which took its placement from -30.6 ps to -0.6 ps and its global route from
+-42.1 ps to -5.0 ps (run 32); its detailed routing, buffer ECO and sign-off had not ended at this commit.
+`make signoff` has not yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen
+(see below).
 
 ## Targets and results
 
@@ -27,16 +29,16 @@ frozen (see below).
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 31, commit 688add7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 31, commit 688add7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.8 ps; B -52.4 ps (run 29, open) | `signoff run`, run 31, commit 688add7 |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes); B -2.0 ps fast (run 29, open) | `signoff run`, run 31, commit 688add7 |
+| Setup, routed, slow corner | WNS 0 | A +6.8 ps (run 31, commit 688add7); B open: -5.0 ps at global route (run 32, commit c02c401), not yet routed | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 31, commit 688add7); B open: +9.5 ps at global route (run 32) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,761 routed | run 31, commit 688add7 |
-| Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 (run 29) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 31), B 1.3% (run 29) | `make check-vt` |
+| Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
+| SLVT share | at most 28% of cells | A 1.3% (run 31, commit 688add7); B 1.8% at global route (run 32) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 31 |
 | Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 31, commit 688add7 |
-| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged | `make compare-pins`, run 29 |
+| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 31 against revision B of run 29) | pin comparison of `make handoff`, run 32 |
 | Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 31 and 29 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +18.0 ps | `make check-clocks`, run 31 |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +18.0 ps (run 31, commit 688add7); B not yet measured | `make check-clocks` |
 
 ## RTL freeze
 
@@ -52,9 +54,9 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
-| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again, final views and GDS |
-| `make revb` | Revision B from revision A's final netlist, into `build/senlis_rxp_revb` |
-| `make signoff` | Both revisions to GDS, every own check below, and `signoff run` on each revision; fails at the end if any failed |
+| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind), final views and GDS |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb` |
+| `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
@@ -64,12 +66,24 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 `make NUM_CTX=8 ...` builds with another context count, and `THREADS=N` sets the threads of every tool run.
 The default is eight, the count of the runs of record. A stage's record of its inputs includes the count,
 so another count reruns the stages, and the results repeat exactly only at the same count. The build goes to
-`build/`, which you may point at a cache folder.
+`build/`, which you may point at a cache folder. `make signoff` builds revision B in the background while
+revision A's own checks and sign-off run; the buffer ECO's detailed routing takes about 24 GB, so leave the
+machine about 48 GB.
 
 The project needs these installed tools: the sign-off command `signoff`, Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, KLayout, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model`
 also needs rumur (Debian package `rumur`) and a C compiler. Only `SIGNOFF PASS` from `signoff run` is a
-sign-off.
+sign-off. The runs of this round used these versions:
+
+| Tool | Version |
+|---|---|
+| `signoff` | 1.6d |
+| Yosys | 0.69+post (v0.69) |
+| OpenROAD | 26Q2 |
+| KLayout | 0.30.8 |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| rumur | v2025.02.02-1 |
 
 ## Hand-off
 
@@ -89,9 +103,10 @@ sign-off.
 | Clocks, scan | `clocks.txt` (insertion delay and crossing slack per corner), `scan_chains.txt` |
 | Manifest | `manifest.txt`: run, commit, and every file with size and SHA-256 |
 
-The manifests and both pin tables are kept in `handoff/`. An existing GDS is taken as it stands, so run
-`make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
-holds them as empty cells, and timing through them rests on their typical-only view at every corner.
+The target also writes the manifests and both pin tables to `handoff/` for committing; none is committed
+yet (see Closed and open). An existing GDS is taken as it stands, so run `make gds` and `make revb` first
+when the flow has changed. The kit's SRAM macros have no layout, so the GDS holds them as empty cells, and
+timing through them rests on their typical-only view at every corner.
 
 Two hand-offs from the same databases at the same thread count give the same bytes in every file but the
 SPEF, whose header carries the time of extraction (`*DATE`), and the manifest, which lists the SPEF's hash
@@ -125,17 +140,22 @@ floorplan check and its damaged copies passed on the same placed database in run
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Revision B has not been rebuilt on revision A's run-31 netlist, so its rows in `signoff/pending` still
-  describe run 29. A trial of this round's flow on revision A's run-30 netlist (four threads) reached -6.8
-  ps of setup and -5.0 ps of hold after routing, against -52.4 ps and -2.0 ps in run 29. Its buffer ECO
-  stopped in detailed routing on a scan enable pin without an access point (`DRT-1231`), beside the new
-  hold buffers; routing again with that pin's net, and then with every net of the cells beside the new
-  ones, unrouted met the same error on other scan enable pins, so the stage is not yet fit for revision B.
-  The pin comparison, revision B's floorplan check and the checks' self-test need revision B's
-  database and were not run.
-- `make signoff` has not been run from a clean checkout; a clone with an empty build folder repeated
-  synthesis and placement byte for byte and was then stopped for the ECO change (run 31).
-- Release 1.0 is not made: it needs both revisions signed off.
+- Revision B. Its run on the flow of commit ec07eb4, from revision A's final netlist as it stood, met
+  placement at -30.6 ps and global route at -42.1 ps: revision A's chains of repair buffers, sized for
+  revision A's outline, held the direct-write data registers back, and the run was stopped. Commit c02c401
+  takes revision A's 23,579 repair and hold buffers out first; its run 32 had passed global route at -5.0 ps
+  of setup and +9.5 ps of hold, and its routing, buffer ECO, own checks and sign-off had not ended at this
+  commit. The buffer ECO no longer stops on DRT-1231 (scan enable pins without access point): on the first
+  stop it routes every scan enable net again, which took a revision B trial round to zero router violations
+  (`runs/32_revision_b.rst`).
+- `make signoff` has not been run from a clean checkout. It now builds revision B during revision A's
+  checks and sign-off, and its length from an empty build folder is estimated at about six hours at eight
+  threads (revision A about three, revision B about two and a half).
+- `make handoff` has not been run on a signed-off revision B, so no manifest or pin table is kept under
+  `handoff/` yet. A run on revision A's run-31 database and revision B's run-29 database passed (997 s at two
+  threads), and the integration notes take revision A's clock figures from it.
+- Release 1.0 is not made: it needs revision B's sign-off, `signoff run --release` on both revisions and the
+  clean-checkout run.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
