@@ -92,11 +92,30 @@ Revision B of record, commit c02c401, through global route::
     6_1_grt: pins over their slew limit 0, over their capacitance limit 0
     6_1_grt: global routing overflow 0
 
+Detailed routing, the threshold voltage swaps and the buffer ECO's first round::
+
+    6_2_route: 0 router violations          (2,472 s)
+    6_3_eco_before: scene func       setup WNS    -27.7 ps TNS      -1550.5 ps, hold WNS     5.9 ps TNS        0.0 ps
+    6_3_eco_before: scene func_fast  setup WNS    207.1 ps TNS          0.0 ps, hold WNS   -12.7 ps TNS     -215.1 ps
+    6_3_eco_before: pins over their slew limit 7, over their capacitance limit 0
+    6_3_eco: 178 cells swapped to another threshold voltage
+    6_4_eco_1: scene func       setup WNS    -20.5 ps TNS       -427.5 ps, hold WNS     5.9 ps TNS        0.0 ps
+    6_4_eco_1: scene func_fast  setup WNS    207.1 ps TNS          0.0 ps, hold WNS    -4.9 ps TNS       -9.1 ps
+    6_4_eco_1: 136 hold buffers, 4 drivers sized up, 1 nets buffered, 206 cells placed again, 442 nets routed again
+
 Stage times at eight threads: floorplan 50 s, grid 148 s, placement 585 and 129 s, tree 1,240 s, shift
-stage 203 s, global route 1,759 s.
+stage 203 s, global route 1,759 s, detailed route 2,472 s, swaps 242 s.
+
+Detailed routing took 22.7 ps of setup back from global route (-5.0 to -27.7 ps), against 10 ps in
+revision A's run 31 (+0.1 to -9.9 ps). The swaps won 7.2 ps of it, and the first round's setup repair ended
+at -5.0 ps on its estimates for the nets it made, with two endpoints left (``u_packer.next_plan[4]`` the
+worst). That round's detailed routing stopped on DRT-1231 at ``u_packer.fifo_beat[3][90]``'s scan enable,
+and the stage went on to unroute the scan enable nets and route again.
 
 Next
 ----
 
-Revision B's run on commit c02c401 was in detailed routing when this record was written; its routed
-figures, buffer ECO and sign-off are added here when it ends.
+Revision B's run on commit c02c401 was in the buffer ECO's first detailed routing when this record was
+written; the later rounds, the final database, the own checks and sign-off are not on record. Its stages
+through the swaps are kept in the build folder under the hashes of their inputs, so the next run of
+``make revb`` starts at the buffer ECO.
