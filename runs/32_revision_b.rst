@@ -115,7 +115,8 @@ and the stage went on to unroute the scan enable nets and route again.
 Next
 ----
 
-Revision B's run on commit c02c401 was in the buffer ECO's first detailed routing when this record was
-written; the later rounds, the final database, the own checks and sign-off are not on record. Its stages
-through the swaps are kept in the build folder under the hashes of their inputs, so the next run of
-``make revb`` starts at the buffer ECO.
+Revision B's run on commit c02c401 was stopped in the buffer ECO's first round, during the routing that
+followed the recovery from DRT-1231; its later rounds, final database, own checks and sign-off are not on
+record. Its stages through the swaps are kept in the build folder under the hashes of their inputs, so the
+next run of ``make revb`` starts at the buffer ECO. Before that, read the paths that detailed routing took
+22.7 ps from (``u_packer.next_plan`` and the direct-write data registers).

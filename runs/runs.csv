@@ -47,5 +47,5 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 32_trial_b_eco,2026-12-26,ec07eb4 (run 30 netlist of revision A; four threads to the swaps),eco,4,116175,32874,61.3,,,,0,0,round 1 stopped on DRT-1231 at a scan enable pin; with the 1052 scan enable nets unrouted it routed clean in 14 min
 32_revision_b_with_a_buffers,2026-12-26,ec07eb4,grt,4,116152,32878,61.3,-42.1,-8652.3,-60.4,0,,revision A's repair buffers kept: placement -30.6 ps; stopped in detailed routing
 32_trial_b_without_a_buffers,2026-12-26,ec07eb4 (floorplan change of c02c401; four threads),place,4,108251,31087,58.0,-0.3,-0.6,-2.8,,,23579 of revision A's repair and hold buffers taken out after the floorplan
-32_revision_b_grt,2026-12-26,c02c401,grt,4,119578,33264,62.0,-5.0,-16.3,9.5,0,,revision A's repair and hold buffers taken out: placement -0.6 ps; detailed routing and ECO in progress at this record
-32_revision_b_route,2026-12-26,c02c401,eco,4,119578,33264,62.0,-20.5,-427.5,-4.9,0,0,after detailed routing (-27.7 ps) and 178 threshold voltage swaps; buffer ECO round 1 in progress at this record
+32_revision_b_grt,2026-12-26,c02c401,grt,4,119578,33264,62.0,-5.0,-16.3,9.5,0,,revision A's repair and hold buffers taken out: placement -0.6 ps; routed and stopped in the buffer ECO (row 32_revision_b_route)
+32_revision_b_route,2026-12-26,c02c401,eco,4,119578,33264,62.0,-20.5,-427.5,-4.9,0,0,after detailed routing (-27.7 ps) and 178 threshold voltage swaps; buffer ECO stopped in round 1

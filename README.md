@@ -14,7 +14,8 @@ sign-off run ends `SIGNOFF PASS` (run 31, commit 688add7); run 32 built its buff
 again on this round's ECO script (commit ec07eb4) and wrote the same final database, netlist, DEF and SDC,
 byte for byte. Revision B now starts from revision A's final netlist without revision A's repair and hold
 buffers (commit c02c401), which took its placement from -30.6 ps to -0.6 ps and its global route from
--42.1 ps to -5.0 ps (run 32); its detailed routing, buffer ECO and sign-off had not ended at this commit.
+-42.1 ps to -5.0 ps (run 32); detailed routing then read -27.7 ps, and its buffer ECO and sign-off had not
+ended when the run was stopped (`runs/32_revision_b.rst`).
 `make signoff` has not yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen
 (see below).
 
@@ -29,8 +30,8 @@ buffers (commit c02c401), which took its placement from -30.6 ps to -0.6 ps and 
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 31, commit 688add7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 31, commit 688add7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.8 ps (run 31, commit 688add7); B open: -5.0 ps at global route (run 32, commit c02c401), not yet routed | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 31, commit 688add7); B open: +9.5 ps at global route (run 32) | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.8 ps (run 31, commit 688add7); B open: -27.7 ps after detailed routing, -20.5 ps after the threshold voltage swaps, buffer ECO not finished (run 32, commit c02c401, `runs/32_revision_b.rst`) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 31, commit 688add7); B open: -4.9 ps at the fast corner after routing and the swaps, buffer ECO not finished (run 32, commit c02c401) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,761 routed | run 31, commit 688add7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
 | SLVT share | at most 28% of cells | A 1.3% (run 31, commit 688add7); B 1.8% at global route (run 32) | `make check-vt` |
@@ -143,11 +144,13 @@ Open, each with its cause in `signoff/pending` and the run records:
 - Revision B. Its run on the flow of commit ec07eb4, from revision A's final netlist as it stood, met
   placement at -30.6 ps and global route at -42.1 ps: revision A's chains of repair buffers, sized for
   revision A's outline, held the direct-write data registers back, and the run was stopped. Commit c02c401
-  takes revision A's 23,579 repair and hold buffers out first; its run 32 had passed global route at -5.0 ps
-  of setup and +9.5 ps of hold, and its routing, buffer ECO, own checks and sign-off had not ended at this
-  commit. The buffer ECO no longer stops on DRT-1231 (scan enable pins without access point): on the first
-  stop it routes every scan enable net again, which took a revision B trial round to zero router violations
-  (`runs/32_revision_b.rst`).
+  takes revision A's 23,579 repair and hold buffers out first; its run 32 passed global route at -5.0 ps
+  of setup and +9.5 ps of hold, and detailed routing with no violations at -27.7 ps and -12.7 ps (-20.5 and
+  -4.9 ps after the swaps); it was stopped in the buffer ECO's first round, so its final database, own
+  checks and sign-off are not on record. Detailed routing took 22.7 ps of setup back, against 10 ps in
+  revision A: those paths need reading before the ECO is trusted to close them. The buffer ECO no longer
+  stops on DRT-1231 (scan enable pins without access point): on the first stop it routes every scan enable
+  net again, which took a revision B trial round to zero router violations (`runs/32_revision_b.rst`).
 - `make signoff` has not been run from a clean checkout. It now builds revision B during revision A's
   checks and sign-off, and its length from an empty build folder is estimated at about six hours at eight
   threads (revision A about three, revision B about two and a half).
