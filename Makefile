@@ -201,37 +201,13 @@ include scripts/xcheck.mk
 include scripts/scan_shift.mk
 include scripts/signoff_checks.mk
 
-# Both revisions to GDS, the sign-off command on each, and the project's own checks. Revision B, which needs
-# only revision A's final netlist, builds while revision A's checks and sign-off run. Every check runs, and
-# the target fails at the end if any of them failed.
+# Both revisions to GDS, the sign-off command on each, and the project's own checks (scripts/signoff.sh)
 SIGNOFF_B := signoff/senlis_rxp_revb.toml
 REVISION_B_BUILD := build/senlis_rxp_revb
-OWN_CHECKS_A := xcheck scan-shift check-floorplan-selftest check-vt check-clocks
-OWN_CHECKS_B := checks-selftest compare-pins check-floorplan-b "check-vt REVISION=B" "check-clocks REVISION=B" \
-	"scan-shift SCAN_NETLIST=$(REVISION_B_BUILD)/6_final.v SCAN_CHAINS=$(REVISION_B_BUILD)/scan_chains.txt SCAN_OUT_DIR=$(REVISION_B_BUILD)/scan"
-
-# Run the own checks of argument 1, then the sign-off command on configuration 2; list each failure
-define signoff_revision
-	for check in $(1); do \
-		echo "signoff: make $$check"; \
-		$(MAKE) $$check || echo "make $$check" >> build/signoff_failed.txt; \
-	done; \
-	log=build/$$(basename $(2) .toml).signoff.log; \
-	signoff run $(2) -j $(THREADS) 2>&1 | tee $$log; \
-	tail -n 1 $$log | grep -q "SIGNOFF PASS" || echo "signoff run $(2)" >> build/signoff_failed.txt
-endef
 
 signoff:
-	$(MAKE) gds
-	@rm -f build/signoff_failed.txt; \
-	echo "signoff: revision B builds in the background, log in build/revb.log"; \
-	$(MAKE) revb > build/revb.log 2>&1 & revb=$$!; \
-	$(call signoff_revision,$(OWN_CHECKS_A),$(SIGNOFF_A)); \
-	if ! wait $$revb; then tail -n 30 build/revb.log; echo "signoff: revision B did not build"; exit 1; fi; \
-	grep -E "^[0-9_a-z]+: (running|done|inputs unchanged)|report" build/revb.log | head -n 40; \
-	$(call signoff_revision,$(OWN_CHECKS_B),$(SIGNOFF_B)); \
-	if [ -s build/signoff_failed.txt ]; then echo "signoff: failed: $$(paste -sd, build/signoff_failed.txt)"; exit 1; fi; \
-	echo "signoff: every own check passed, and both sign-off runs ended SIGNOFF PASS"
+	SIGNOFF_A=$(SIGNOFF_A) SIGNOFF_B=$(SIGNOFF_B) REVISION_B_BUILD=$(REVISION_B_BUILD) THREADS=$(THREADS) \
+		scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)
