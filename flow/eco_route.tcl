@@ -20,6 +20,10 @@ set ::env(EXTRACT_DB) $input
 set ::env(EXTRACT_SPEF) $out_dir/$stage.spef
 exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 source $platform/setRC.tcl
+# Estimate every net from the placement, then lay the extracted wires over the estimates: the nets that this
+# round's edits make or change are then estimated from their placement. With no estimate they had no wire
+# (EST-0027), and a setup repair that read -5.0 ps on them measured -39.1 ps once routed (revision B, run 33).
+estimate_parasitics -placement
 foreach scene {func func_fast} {
     read_spef -corner $scene $out_dir/$stage.spef
 }
@@ -217,10 +221,20 @@ foreach net [$block getNets] {
 }
 set summary "$stage: $added hold buffers, $resized drivers sized up, $buffered nets buffered, $changed_cells cells placed again, [llength $touched] nets routed again"
 puts $summary
-foreach net $touched {
+proc unroute {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+}
+proc unroute_signals {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            unroute $net
+        }
+    }
+}
+foreach net $touched {
+    unroute $net
 }
 global_route -end_incremental -congestion_report_file $out_dir/${stage}_congestion.rpt
 global_connect
@@ -231,11 +245,6 @@ check_supply_pins $stage
 # router's window edge near one end while the access point lies at the other). On the first such stop,
 # unroute every net on a pin of that name of the cell's family (every drive and threshold voltage); on the
 # next four, the net named; on the sixth, every signal net. Each is routed again on its kept guides.
-proc unroute {net} {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 set route_args [list -output_drc $out_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 set stops {}
 while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} route_error]} {
@@ -266,25 +275,37 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} rou
         unroute [$iterm getNet]
         set action "its net [[$iterm getNet] getName] routed again"
     } else {
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND}} {
-                unroute $net
-            }
-        }
+        unroute_signals $block
         set action "every signal net routed again"
     }
     puts "$stage: $pin has no access point in the router's window: $action"
     append summary "; DRT-1231 on $pin: $action"
 }
-check_antennas -report_file $out_dir/${stage}_antennas.txt
 
 # Count the router's remaining markers
-set markers 0
-if {[file exists $out_dir/${stage}_drc.rpt]} {
-    set channel [open $out_dir/${stage}_drc.rpt]
+proc count_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
+    return $markers
 }
+set markers [count_markers $out_dir/${stage}_drc.rpt]
+
+# Route every signal net again on its kept guides once, when the router ends with violations (revision B,
+# run 33: 13 shorts left in round 3 after its scan enable nets were routed again)
+if {$markers > 0 && [llength $stops] < 6} {
+    set action "$markers router violations: every signal net routed again"
+    puts "$stage: $action"
+    append summary "; $action"
+    unroute_signals $block
+    file delete $out_dir/${stage}_drc.rpt
+    detailed_route {*}$route_args
+    set markers [count_markers $out_dir/${stage}_drc.rpt]
+}
+check_antennas -report_file $out_dir/${stage}_antennas.txt
 set report [open $out_dir/${stage}_report.txt a]
 puts $report $summary
 puts $report "$stage: $markers router violations"
