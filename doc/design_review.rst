@@ -209,6 +209,22 @@ Cases found during the work
      - On the first stop the round unroutes every net on that pin name of the cell's family (1,052 scan
        enable nets) and routes again; later stops unroute the named net, and the sixth every signal net.
      - trial of revision B, run 31; run 32
+   * - W11
+     - The buffer ECO timed every net that its edits made or changed with no wire (EST-0027), since the
+       session read extracted parasitics and no estimate. Its setup repair on revision B read -5.0 ps where
+       routing then gave -39.1 ps, through a buffer copy that drove 12 loads over a 55.6 ps wire.
+     - high
+     - The session estimates every net from the placement first and reads the extracted wires over the
+       estimates, so that only changed nets carry an estimate. Trial on revision B: -3.8 ps estimated
+       against -7.3 ps routed, then +2.9 ps after round 2.
+     - run 33
+   * - W12
+     - After a round routed revision B's 1,036 scan enable nets again (W10), the router ended with 11 shorts
+       and two spacing violations, and the stage failed.
+     - medium
+     - A round that ends with router violations routes every signal net again on its kept guides once
+       before it fails.
+     - run 33
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

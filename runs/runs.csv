@@ -49,3 +49,6 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 32_trial_b_without_a_buffers,2026-12-26,ec07eb4 (floorplan change of c02c401; four threads),place,4,108251,31087,58.0,-0.3,-0.6,-2.8,,,23579 of revision A's repair and hold buffers taken out after the floorplan
 32_revision_b_grt,2026-12-26,c02c401,grt,4,119578,33264,62.0,-5.0,-16.3,9.5,0,,revision A's repair and hold buffers taken out: placement -0.6 ps; routed and stopped in the buffer ECO (row 32_revision_b_route)
 32_revision_b_route,2026-12-26,c02c401,eco,4,119578,33264,62.0,-20.5,-427.5,-4.9,0,0,after detailed routing (-27.7 ps) and 178 threshold voltage swaps; buffer ECO stopped in round 1
+33_revision_b_eco_old,2026-12-26,773329b (flow of c02c401),eco,4,119805,33279,62.0,-9.0,-9.8,4.6,0,13,buffer ECO without estimates for changed nets: -39.1 ps after round 1 (-5.0 ps estimated); round 3 failed on 13 router violations after the scan enable nets were routed again
+33_trial_b_eco,2026-12-26,8ec84f7 ECO on run 32's revision B database (not a run of record),final,4,119728,33273,62.0,2.9,0.0,5.0,0,0,changed nets estimated under the extracted wires: -7.3 ps after round 1 (-3.8 ps estimated) and +2.9 ps / +5.0 ps after round 2; shift hold +5.0 ps; no pin over its limits
+33_revision_a_final,2026-12-26,8ec84f7,final,4,119760,33280,55.7,6.9,0.0,4.8,0,0,buffer ECO with changed nets estimated under the extracted wires and final stage run again; sign-off PASS (runs/33_signoff_revision_a.rst)

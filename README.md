@@ -9,15 +9,16 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-**Revision A is signed off; revision B is not yet.** Revision A goes through the whole flow to GDS and its
-sign-off run ends `SIGNOFF PASS` (run 31, commit 688add7); run 32 built its buffer ECO and final stage
-again on this round's ECO script (commit ec07eb4) and wrote the same final database, netlist, DEF and SDC,
-byte for byte. Revision B now starts from revision A's final netlist without revision A's repair and hold
-buffers (commit c02c401), which took its placement from -30.6 ps to -0.6 ps and its global route from
--42.1 ps to -5.0 ps (run 32); detailed routing then read -27.7 ps, and its buffer ECO and sign-off had not
-ended when the run was stopped (`runs/32_revision_b.rst`).
-`make signoff` has not yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen
-(see below).
+**Revision A is signed off; revision B is not yet.** Run 33 found why revision B's buffer ECO did not
+converge: the ECO session timed every net that its edits made or changed with no wire at all, so its setup
+repair read -5.0 ps where routing then gave -39.1 ps. The ECO now estimates such nets from their placement
+under the extracted wires, and routes every signal net again once when a round ends with router violations
+(commit 8ec84f7). On revision B's routed database of run 32 a trial of that ECO ended at +2.9 ps of setup and
++5.0 ps of hold with no pin over its limits (`runs/33_revision_b_eco.rst`). Revision A was built again on that
+commit (buffer ECO and final stage; setup +6.9 ps, hold +4.8 ps) and ended `SIGNOFF PASS` again (run 33,
+`runs/33_signoff_revision_a.rst`). Revision B starts from revision A's final netlist, so it runs again from
+its floorplan; that run had not reached routing when this round ended. `make signoff` has not yet been run
+from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -27,19 +28,19 @@ ended when the run was stopped (`runs/32_revision_b.rst`).
 | 64-byte frames, with used ring | at most 3.57 cycles per frame | 3.41 | bench `short`, commit b1cccd2 |
 | 64-byte frames, without used ring | at most 3.00 cycles per frame | 3.00 | bench `short`, commit b1cccd2 |
 | Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 | bench `latency`, commit b1cccd2 |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 31, commit 688add7 |
-| Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 31, commit 688add7 |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
+| Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.8 ps (run 31, commit 688add7); B open: -27.7 ps after detailed routing, -20.5 ps after the threshold voltage swaps, buffer ECO not finished (run 32, commit c02c401, `runs/32_revision_b.rst`) | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 31, commit 688add7); B open: -4.9 ps at the fast corner after routing and the swaps, buffer ECO not finished (run 32, commit c02c401) | `signoff run` |
-| Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,761 routed | run 31, commit 688add7 |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; ECO trial on run 32's routed database +2.9 ps (run 33, `runs/33_revision_b_eco.rst`) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: ECO trial +5.0 ps at the fast corner, both modes (run 33) | `signoff run` |
+| Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 31, commit 688add7); B 1.8% at global route (run 32) | `make check-vt` |
-| Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 31 |
-| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 31, commit 688add7 |
+| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 1.9% in the ECO trial (run 33) | `make check-vt` |
+| Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
+| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 33, commit 8ec84f7 |
 | Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 31 against revision B of run 29) | pin comparison of `make handoff`, run 32 |
 | Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 31 and 29 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +18.0 ps (run 31, commit 688add7); B not yet measured | `make check-clocks` |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33, commit 8ec84f7); B not yet measured | `make check-clocks` |
 
 ## RTL freeze
 
@@ -133,27 +134,28 @@ Closed: the specification with its floorplan and clocking (`doc/plan.rst`), the 
 (`doc/interface.rst`), the design review table, the two protocol models, the reference model, every unit at
 full size with all 17 macros, the twelve-run bench with all four figures within their goals, coverage and
 the mutant check in CI, the constraints by mode, `NUM_CTX` set from synthesis, and `make handoff` with the
-integration notes. Revision A's sign-off run (run 31) ends `SIGNOFF PASS` with 28 checks passed: RTL check,
+integration notes. Revision A's sign-off run (run 33) ends `SIGNOFF PASS` with 28 checks passed: RTL check,
 equivalence, gate simulation, setup and hold in both modes at every corner, slew and capacitance, clocks,
 LVS, DRC, routing, grid, static drop, power and the constraint checks. The own checks pass on it: scan
-shift through all 16 chains, SLVT share, port registers and clock slew, and the four-state reset run; the
-floorplan check and its damaged copies passed on the same placed database in run 30.
+shift through all 16 chains, SLVT share, port registers and clock slew, the four-state reset run, and the
+floorplan checks' damaged copies; the floorplan check itself passed on the same placed database in run 30.
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Revision B. Its run on the flow of commit ec07eb4, from revision A's final netlist as it stood, met
-  placement at -30.6 ps and global route at -42.1 ps: revision A's chains of repair buffers, sized for
-  revision A's outline, held the direct-write data registers back, and the run was stopped. Commit c02c401
-  takes revision A's 23,579 repair and hold buffers out first; its run 32 passed global route at -5.0 ps
-  of setup and +9.5 ps of hold, and detailed routing with no violations at -27.7 ps and -12.7 ps (-20.5 and
-  -4.9 ps after the swaps); it was stopped in the buffer ECO's first round, so its final database, own
-  checks and sign-off are not on record. Detailed routing took 22.7 ps of setup back, against 10 ps in
-  revision A: those paths need reading before the ECO is trusted to close them. The buffer ECO no longer
-  stops on DRT-1231 (scan enable pins without access point): on the first stop it routes every scan enable
-  net again, which took a revision B trial round to zero router violations (`runs/32_revision_b.rst`).
-- `make signoff` has not been run from a clean checkout. It now builds revision B during revision A's
-  checks and sign-off, and its length from an empty build folder is estimated at about six hours at eight
-  threads (revision A about three, revision B about two and a half).
+- Revision B. Its run of record on commit c02c401 (run 32, revision A's repair and hold buffers taken
+  out) passed global route at -5.0 ps of setup and detailed routing at -27.7 ps; its buffer ECO (run 33)
+  read -39.1 ps after its first round, from repairs timed without wires on the nets they touched, and
+  failed in its third round on 13 router violations. Commit 8ec84f7 mends both (design review W11 and
+  W12), and a trial on the same routed database closed at +2.9 ps of setup and +5.0 ps of hold in both
+  modes with no pin over its limits. The trial is no run of record: revision B starts from revision A's
+  final netlist, which the new ECO rebuilt, so revision B runs again from its floorplan (about two hours to
+  the swaps and one for the ECO at eight threads). Every round on revision B still stops once on DRT-1231
+  at a scan enable pin and routes the 1,036 scan enable nets again, about 15 minutes a round
+  (`runs/32_revision_b.rst`, `runs/33_revision_b_eco.rst`).
+- `make signoff` has not been run from a clean checkout. It builds revision B during revision A's checks
+  and sign-off (`scripts/signoff.sh`), and its length from an empty build folder is estimated at about six
+  and a half hours at eight threads: revision A about three, then revision B, which needs revision A's
+  final netlist, about three and a half with its sign-off.
 - `make handoff` has not been run on a signed-off revision B, so no manifest or pin table is kept under
   `handoff/` yet. A run on revision A's run-31 database and revision B's run-29 database passed (997 s at two
   threads), and the integration notes take revision A's clock figures from it.
