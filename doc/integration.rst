@@ -67,7 +67,7 @@ both clocks, for jitter, and nothing beyond that.
 
 The block balances the two trees to each other at its registers. The insertion delay below runs from each
 clock pin, given an ideal edge, to the clock pins of the block's registers. It was measured by
-``make handoff`` (``clocks.txt``) on the run 31 database of revision A, with the
+``make handoff`` (``clocks.txt``) on the run 33 database of revision A, with the
 sign-off derates of 5%. Balance the tile's tree to the mean. The timing models carry each tree's earliest
 and latest arrival, derates included, as its clock tree paths.
 
@@ -92,7 +92,7 @@ and latest arrival, derates included, as its clock tree paths.
      - not yet measured
    * - typical (TT)
      - ``cfg_clk``
-     - 342.6 / 375.2 / 393.1
+     - 342.7 / 375.2 / 393.1
      - not yet measured
    * - fast (FF)
      - ``core_clk``
@@ -116,7 +116,7 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
      - Revision B setup / hold (ps)
    * - slow (SS)
      - ``core_clk`` to ``cfg_clk``
-     - 25.8 / 51.0
+     - 33.0 / 51.0
      - not yet measured
    * - slow (SS)
      - ``cfg_clk`` to ``core_clk``
@@ -132,7 +132,7 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
      - not yet measured
    * - fast (FF)
      - ``core_clk`` to ``cfg_clk``
-     - 361.9 / 16.9
+     - 361.8 / 16.9
      - not yet measured
    * - fast (FF)
      - ``cfg_clk`` to ``core_clk``
@@ -143,7 +143,7 @@ A ``cfg_clk`` edge that reaches its pin after ``core_clk``'s is bounded by the s
 ``cfg_clk`` to ``core_clk`` at the slow corner and the hold of the paths from ``core_clk`` to ``cfg_clk`` at
 the fast corner: 16.9 ps in revision A. An early one is bounded by the other two: 25.8 ps in revision A. Aim for no skew at all, and give both pins the same slew. The
 pins load the tile differently (7.1 fF on ``core_clk`` and 0.86 fF on ``cfg_clk`` in the slow-corner model of
-the run 31 database), so with the constraints' ``BUFx4_ASAP7_75t_R`` on both, that difference alone puts
+the run 33 database), so with the constraints' ``BUFx4_ASAP7_75t_R`` on both, that difference alone puts
 ``core_clk`` later than ``cfg_clk``; measure it with the tile's own drivers.
 
 Resets
@@ -218,7 +218,8 @@ Pins
 ----
 
 The pins of both revisions lie at the same coordinates, which ``compare_pins.txt`` shows (972 signal pins
-and 64 supply pin shapes, none moved, between revision A's run 31 and revision B's run 29 databases).
+and 64 supply pin shapes, none moved, between revision A's run 33 database and the revision B database of
+run 33's ECO trial, as between revision A's run 31 and revision B's run 29 databases before).
 Each revision's ``pins.txt`` gives every pin's edge, layer, centre and width. Coordinates are in um from the
 block's south-west corner.
 
@@ -286,13 +287,13 @@ abstract's obstructions show.
      - Revision A
      - Revision B
    * - Power on the bench's sustained workload, typical corner
-     - 152.1 mW (sign-off, run 31)
+     - 152.1 mW (sign-off, run 33)
      - not yet measured
    * - Static drop, VDD
-     - 0.91% (sign-off, run 31)
+     - 0.91% (sign-off, run 33)
      - not yet measured
    * - Static drop, VSS
-     - 0.95% (sign-off, run 31)
+     - 0.95% (sign-off, run 33)
      - not yet measured
 
 These figures are estimates, because they take the SRAMs at the specification's estimates of 4 mW per
@@ -313,7 +314,7 @@ chains, stitched by location. SRAM chip enables are forced off and the clock gat
 
    * - Chains
      - Clock
-     - Length (run 31 database)
+     - Length (run 33 database)
    * - 0 and 7
      - ``core_clk``
      - 1214 each
@@ -396,10 +397,10 @@ Revisions A and B
      - as in ``pin_order.txt`` and ``scan_chains.txt``
      - the same
    * - Setup, slow corner
-     - +6.8 ps (sign-off, run 31)
+     - +6.9 ps (sign-off, run 33)
      - not yet signed off
    * - Hold, fast corner
-     - +4.8 ps in both modes (sign-off, run 31)
+     - +4.8 ps in both modes (sign-off, run 33)
      - not yet signed off
 
 Revision B's clock insertion delay differs from revision A's, since its tree is built again, so rebalance
@@ -408,11 +409,12 @@ the tile's tree when you change revision. The pins, port budgets, registers and 
 Known limits
 ------------
 
-Revision A is signed off (run 31, commit 688add7). Revision B is not yet: its run of record had passed
-global route and not ended when these notes were last written, so the figures of revision B above are left
-out rather than taken from an earlier database. Its open items stand in ``signoff/pending``.
+Revision A is signed off (run 33, commit 8ec84f7). Revision B is not yet: its run of record on the current
+flow had not reached routing when these notes were last written, so the figures of revision B above are
+left out rather than taken from an earlier database or a trial. Its open items stand in
+``signoff/pending``.
 
-- The design has 88,396 cells after synthesis (run 31) against the specification's estimate of 50,000.
+- The design has 88,396 cells after synthesis (run 33) against the specification's estimate of 50,000.
 - The forced flush that keeps the used-entry pool from filling chooses its queue by size class, exact up to
   7 pending elements and then one class per power of two, so the queue written out holds at least half as
   many pending elements as the largest, not always the most. The choice affects which queue's used index

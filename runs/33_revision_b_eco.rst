@@ -15,6 +15,9 @@ What ran
 #. ``make gds THREADS=8`` in ``build/senlis_rxp`` on commit 8ec84f7, which keeps that change: revision A's
    buffer ECO and final stage ran again, every stage before them kept its record.
 #. ``signoff run signoff/senlis_rxp.toml -j 8 --record`` on that revision A, with its own checks.
+#. ``make handoff`` with ``HANDOFF_B`` set to the trial's folder and the kept files written outside the
+   repository (``scripts/handoff.sh``, four threads): revision A's run-33 views and integration figures,
+   and the pin comparison against the trial's revision B.
 #. ``make revb THREADS=8`` on commit 8ec84f7, which starts revision B again from its floorplan on revision
    A's new final netlist.
 
@@ -74,6 +77,16 @@ Revision A on commit 8ec84f7 (picture ``runs/final_a.png``)::
     6_final: 119760 cells, 16777 um2 of cells, 16503 um2 of macros, utilization 55.7%, SLVT 1.3% of cells
     6_final: scene shift_fast setup WNS   7181.8 ps TNS          0.0 ps, hold WNS     4.8 ps TNS        0.0 ps
 
+The hand-off on revision A's run-33 database and the trial's revision B (``clocks.txt`` of each)::
+
+    handoff: compare_pins: PASS
+    handoff: PASS (both revisions in /var/cache/senlis-rxp/handoff_s33/out, 873 s)
+    A: insertion SS  core_clk      18225     412.0     480.7     591.6
+    A: crossing  SS  core_clk to cfg_clk       33.0      51.0
+    A: crossing  FF  core_clk to cfg_clk      361.8      16.9
+    B: insertion SS  core_clk      18225     418.2     463.0     549.4
+    B: crossing  FF  core_clk to cfg_clk      385.9      12.6
+
 The trial's final stage on revision B::
 
     6_final: 119728 cells, 16770 um2 of cells, 16503 um2 of macros, utilization 62.0%, SLVT 1.9% of cells
@@ -115,3 +128,20 @@ database: the worst, ``ctx_alloc_queue[1]`` to ``u_packer.next_plan[4]``, runs t
 at the super-low threshold voltage, and its loss lies in a few long wires (31 ps and 43.6 ps of wire delay
 on two nets, slews up to 133 ps), not in the cells. Revision B's higher utilization (62.0% against 55.7%
 after global route) leaves the router less room than in revision A.
+
+The trial's revision B, read by the hand-off, leaves 12.6 ps of hold on the paths from ``core_clk`` to
+``cfg_clk`` at the fast corner, against 16.9 ps in revision A, so the skew that the tile may leave between
+the two clock pins would be tighter in revision B. Its ``core_clk`` tree is 18 ps shorter on the mean at the
+slow corner (463.0 against 480.7 ps).
+
+The change was seen to work on revision A too: its rounds converged as in run 31, and its repair now
+made two resizes where it made one. The step that routes every signal net again after router violations
+has not yet run in any stage.
+
+Next
+----
+
+REVB_STATE Revision B's stages that finished before the stop are kept under their input hashes, so the next
+``make revb THREADS=8`` goes on from the first unfinished one; then revision B's own checks, its sign-off,
+``make handoff`` with the kept files, and the release run.
+

@@ -38,7 +38,7 @@ from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below
 | SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 1.9% in the ECO trial (run 33) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
 | Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 33, commit 8ec84f7 |
-| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 31 against revision B of run 29) | pin comparison of `make handoff`, run 32 |
+| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 33's ECO trial; revision A of run 31 against revision B of run 29 before) | pin comparison of `make handoff`, runs 33 and 32 |
 | Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 31 and 29 |
 | Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33, commit 8ec84f7); B not yet measured | `make check-clocks` |
 
@@ -157,8 +157,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   and a half hours at eight threads: revision A about three, then revision B, which needs revision A's
   final netlist, about three and a half with its sign-off.
 - `make handoff` has not been run on a signed-off revision B, so no manifest or pin table is kept under
-  `handoff/` yet. A run on revision A's run-31 database and revision B's run-29 database passed (997 s at two
-  threads), and the integration notes take revision A's clock figures from it.
+  `handoff/` yet. A run on revision A's run-33 database and revision B's ECO trial database passed (873 s
+  at four threads, outside the committed folders), and the integration notes take revision A's figures
+  from it.
 - Release 1.0 is not made: it needs revision B's sign-off, `signoff run --release` on both revisions and the
   clean-checkout run.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
