@@ -19,7 +19,7 @@ What ran
    repository (``scripts/handoff.sh``, four threads): revision A's run-33 views and integration figures,
    and the pin comparison against the trial's revision B.
 #. ``make revb THREADS=8`` on commit 8ec84f7, which starts revision B again from its floorplan on revision
-   A's new final netlist.
+   A's new final netlist, stopped once global route had read its setup.
 
 What the tools said
 -------------------
@@ -134,6 +134,31 @@ The trial's revision B, read by the hand-off, leaves 12.6 ps of hold on the path
 the two clock pins would be tighter in revision B. Its ``core_clk`` tree is 18 ps shorter on the mean at the
 slow corner (463.0 against 480.7 ps).
 
+Revision B again from its floorplan on commit 8ec84f7, stopped before detailed routing::
+
+    revb_buffers: revision B without 23578 of revision A's repair and hold buffers
+    2_floorplan: 97579 cells, 13561 um2 of cells, 16503 um2 of macros, utilization 56.1%, SLVT 0.9% of cells
+    4_place: mode func WNS -4.0 ps TNS -6.4 ps hold WNS -4.3 ps
+    5_2_cts: scene func       setup WNS    -40.5 ps TNS      -1481.3 ps, hold WNS   -34.9 ps TNS     -248.4 ps
+    5_3_shift: scene shift_fast setup WNS   6928.8 ps TNS          0.0 ps, hold WNS    30.2 ps TNS        0.0 ps
+    6_1_grt: 119592 cells, 16779 um2 of cells, 16503 um2 of macros, utilization 62.1%, SLVT 1.9% of cells
+    6_1_grt: scene func       setup WNS    -32.6 ps TNS      -2162.2 ps, hold WNS    24.9 ps TNS        0.0 ps
+    6_1_grt: scene func_fast  setup WNS    184.3 ps TNS          0.0 ps, hold WNS    13.8 ps TNS        0.0 ps
+    6_1_grt: pins over their slew limit 0, over their capacitance limit 0
+    6_1_grt: global routing overflow 0
+
+Stage times at eight threads, beside revision A's sign-off and the hand-off: floorplan 53 s, grid 135 s,
+placement 498 and 181 s, tree 1,235 s, shift stage 197 s, global route 1,104 s.
+
+Revision B is not stable against small changes of its input. Revision A's new final netlist differs from
+run 31's in its ECO hold buffers, which revision B takes out (23,578 against 23,579), and in one more resize;
+from that start revision B placed at -4.0 ps (run 32: -0.6 ps), left the tree stage at -40.5 ps (-9.3 ps)
+and global route at -32.6 ps (-5.0 ps). Global route's repair started from -119.2 ps and stopped at -29.5 ps
+against its 15 ps margin. Every endpoint within 8 ps of the worst is a ``u_packer.next_plan`` register, the
+same logic that was worst after detailed routing in run 32 (``ctx_alloc_queue[1]`` to ``next_plan[4]``, 24
+cells). The run was stopped before detailed routing: at -32.6 ps, with 20 to 25 ps more lost in routing as
+in run 32, the ECO would have to mend about 55 ps.
+
 The change was seen to work on revision A too: its rounds converged as in run 31, and its repair now
 made two resizes where it made one. The step that routes every signal net again after router violations
 has not yet run in any stage.
@@ -141,7 +166,9 @@ has not yet run in any stage.
 Next
 ----
 
-REVB_STATE Revision B's stages that finished before the stop are kept under their input hashes, so the next
-``make revb THREADS=8`` goes on from the first unfinished one; then revision B's own checks, its sign-off,
-``make handoff`` with the kept files, and the release run.
+Revision B's stages through global route are kept under their input hashes, so the next ``make revb
+THREADS=8`` would start at detailed routing. Before that, read the ``u_packer.next_plan`` paths at global
+route (placement of the packer's plan logic in revision B's shorter die, and why the repair stops 45 ps
+short of its margin there) and mend the cause before routing; then revision B's ECO, own checks and
+sign-off, ``make handoff`` with the kept files, and the release run.
 

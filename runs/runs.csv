@@ -52,3 +52,4 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 33_revision_b_eco_old,2026-12-26,773329b (flow of c02c401),eco,4,119805,33279,62.0,-9.0,-9.8,4.6,0,13,buffer ECO without estimates for changed nets: -39.1 ps after round 1 (-5.0 ps estimated); round 3 failed on 13 router violations after the scan enable nets were routed again
 33_trial_b_eco,2026-12-26,8ec84f7 ECO on run 32's revision B database (not a run of record),final,4,119728,33273,62.0,2.9,0.0,5.0,0,0,changed nets estimated under the extracted wires: -7.3 ps after round 1 (-3.8 ps estimated) and +2.9 ps / +5.0 ps after round 2; shift hold +5.0 ps; no pin over its limits
 33_revision_a_final,2026-12-26,8ec84f7,final,4,119760,33280,55.7,6.9,0.0,4.8,0,0,buffer ECO with changed nets estimated under the extracted wires and final stage run again; sign-off PASS (runs/33_signoff_revision_a.rst)
+33_revision_b_grt,2026-12-26,8ec84f7,grt,4,119592,33282,62.1,-32.6,-2162.2,13.8,0,,from revision A's run-33 final netlist: placement -4.0 ps (run 32 -0.6); tree -40.5 ps (-9.3); every near-worst endpoint u_packer.next_plan; stopped before detailed routing

@@ -16,9 +16,10 @@ under the extracted wires, and routes every signal net again once when a round e
 (commit 8ec84f7). On revision B's routed database of run 32 a trial of that ECO ended at +2.9 ps of setup and
 +5.0 ps of hold with no pin over its limits (`runs/33_revision_b_eco.rst`). Revision A was built again on that
 commit (buffer ECO and final stage; setup +6.9 ps, hold +4.8 ps) and ended `SIGNOFF PASS` again (run 33,
-`runs/33_signoff_revision_a.rst`). Revision B starts from revision A's final netlist, so it runs again from
-its floorplan; that run had not reached routing when this round ended. `make signoff` has not yet been run
-from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
+`runs/33_signoff_revision_a.rst`). Revision B starts from revision A's final netlist, so it ran again from its
+floorplan: from that slightly different start it reached global route at -32.6 ps of setup (run 32: -5.0 ps),
+every near-worst endpoint in the packer's plan logic, and was stopped before detailed routing. `make signoff`
+has not yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; ECO trial on run 32's routed database +2.9 ps (run 33, `runs/33_revision_b_eco.rst`) | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow, global route -32.6 ps on commit 8ec84f7; ECO trial on run 32's routed database +2.9 ps (run 33, `runs/33_revision_b_eco.rst`) | `signoff run` |
 | Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: ECO trial +5.0 ps at the fast corner, both modes (run 33) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
@@ -148,8 +149,11 @@ Open, each with its cause in `signoff/pending` and the run records:
   failed in its third round on 13 router violations. Commit 8ec84f7 mends both (design review W11 and
   W12), and a trial on the same routed database closed at +2.9 ps of setup and +5.0 ps of hold in both
   modes with no pin over its limits. The trial is no run of record: revision B starts from revision A's
-  final netlist, which the new ECO rebuilt, so revision B runs again from its floorplan (about two hours to
-  the swaps and one for the ECO at eight threads). Every round on revision B still stops once on DRT-1231
+  final netlist, which the new ECO rebuilt, so revision B ran again from its floorplan, and from that start
+  it placed at -4.0 ps, left the tree stage at -40.5 ps and global route at -32.6 ps, every near-worst
+  endpoint a `u_packer.next_plan` register; it was stopped before detailed routing. Revision B's timing
+  thus swings by tens of picoseconds with small changes of its input, and the packer's plan paths need
+  mending at their cause before it is routed again. Every round on revision B still stops once on DRT-1231
   at a scan enable pin and routes the 1,036 scan enable nets again, about 15 minutes a round
   (`runs/32_revision_b.rst`, `runs/33_revision_b_eco.rst`).
 - `make signoff` has not been run from a clean checkout. It builds revision B during revision A's checks
