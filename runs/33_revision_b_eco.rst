@@ -166,6 +166,14 @@ has not yet run in any stage.
 Next
 ----
 
+A first reading of global route's database, on placement estimates (which put ``u_coalesce.used_after_seq[5]``
+worst at -70.3 ps, so its figures are not global route's), shows the plan path from ``ctx_alloc_queue[0]``
+to ``next_plan[67]``: 26 cells, all but the launch at the super-low threshold voltage, and a launch clock
+that reaches ``ctx_alloc_queue[0]`` 76.7 ps after the capture clock reaches ``next_plan[67]`` (546.5 against
+469.8 ps; 37.6 ps after the reconvergence credit of 39.1 ps). Run 32's worst routed path had the same shape
+(507.2 against 428.2 ps). The tree's skew between the context allocation queue and the packer's plan
+registers is thus worth as much as the miss, and the next run should look there first.
+
 Revision B's stages through global route are kept under their input hashes, so the next ``make revb
 THREADS=8`` would start at detailed routing. Before that, read the ``u_packer.next_plan`` paths at global
 route (placement of the packer's plan logic in revision B's shorter die, and why the repair stops 45 ps
