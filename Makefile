@@ -117,9 +117,8 @@ shift-hold: cts
 	$(call stage,5_3_shift,$(BUILD)/5_3_shift.odb,$(BUILD)/5_2_cts.odb.hash flow/shift_hold.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/shift_hold.tcl)
 	@cat $(BUILD)/5_3_shift_report.txt
 
-# Global route, then setup and hold repair on its routes; revision B then routes again, delays the clock of
-# plan registers that still miss setup, and repairs again with the layers' resistance and capacitance scaled
-# to its routed extraction (factors of resistance, capacitance, via resistance)
+# Global route, then setup and hold repair on its routes; revision B then repairs again with the layers'
+# resistance and capacitance scaled to its routed extraction (factors of resistance, capacitance, via resistance)
 GRT_SCRIPTS := flow/grt.tcl
 GRT_SETTINGS :=
 ifeq ($(REVISION),B)

@@ -1,4 +1,4 @@
-# Revision B: plan register skew and setup repair on calibrated global-route estimates
+# Revision B: setup repair on calibrated global-route estimates
 source flow/common.tcl
 source flow/corners.tcl
 
@@ -51,58 +51,8 @@ estimate_parasitics -global_routing
 read_mode_sdc func
 report_corners 6_1_grt_calibrated_before func
 
-global_route -start_incremental
-
-# Delay the clock of the plan registers that still miss setup and have hold to spare by a second buffer
-# on their clock net. On run 35's global routes 42 of the 66 failing endpoints were plan registers
-# (worst -13.0 ps); those short of 5 ps had 35 to 43 ps of hold, and their outputs 140 ps of setup to
-# spare. A BUFx2 on 54 of them left each at +4.1 ps or more, with 22.7 ps of hold (trial).
-set skew_setup_below 5.0
-set skew_hold_above 33.0
-set skew_registers {}
-foreach cell [get_cells u_packer.next_plan*] {
-    set name [get_full_name $cell]
-    if {[get_property [get_pins $name/D] slack_max] < $skew_setup_below
-            && [get_property [get_pins $name/D] slack_min] > $skew_hold_above
-            && [get_property [get_pins $name/QN] slack_max] > 100.0} {
-        lappend skew_registers $name
-    }
-}
-set groups [dict create]
-foreach name $skew_registers {
-    set iterm [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] $iterm
-}
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set index 0
-dict for {net_name iterms} $groups {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] ix iy
-        incr x $ix
-        incr y $iy
-    }
-    set name "clock_skew_grt_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    set skew_net [odb::dbNet_create $block "${name}_net"]
-    $skew_net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    [$buffer findITerm Y] connect $skew_net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $skew_net
-    }
-    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    incr index
-}
-global_connect
-detailed_placement
-puts "revb_grt: [llength $skew_registers] plan registers behind $index more clock buffers"
-
 # Repair as the stage did, on the scaled estimates, and route what the repair changed
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
     -skip_last_gasp
