@@ -243,6 +243,15 @@ Cases found during the work
        -26.7 and -10.3 ps instead, but its first repair read an SRAM input at -49.6 ps that routing put
        above -26.7 ps, and it stalled at -9.9 ps on a plan path with a 74.6 ps repair wire.
      - run 34
+   * - W15
+     - Global-route estimates with the platform's layer values read revision B's near-critical endpoints
+       12.0 ps better at the median than the routed extraction (8.5 ps of spread), so global route's repair,
+       which aims at a 15 ps margin, left detailed routing at -29.1 ps (run 34).
+     - high
+     - Revision B's global route stage repairs a second time on estimates with the layers' capacitance
+       x1.07. Detailed routing then read -11.7 ps (TNS -34.8 ps) where global route read -12.4 ps. Revision
+       A keeps the platform's values, since its sign-off stands on them.
+     - run 35
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

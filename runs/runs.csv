@@ -57,3 +57,7 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 34_revision_b_grt,2026-12-26,009fa4f,grt,4,120308,33350,62.2,-10.8,-140.6,14.7,0,,plan registers' clock delayed +25.4 ps by a BUFx2 on each of their 88 leaves: tree -31.0 ps (run 33 -40.5); global route -10.8 ps (run 33 -32.6)
 34_revision_b_eco,2026-12-27,009fa4f,eco,4,120370,33354,62.2,-42.0,-4253.3,5.2,0,0,detailed route -29.1 ps; 230 threshold voltage swaps -20.1 ps; buffer ECO rounds started at -20.1/-49.8/-37.8/-42.0 ps through one routed net (place5631) timed on its placement estimate once changed; stopped in round 4
 34_trial_b_eco,2026-12-27,009fa4f ECO with changed nets estimated on M2 (not a run of record),eco,4,120367,33354,62.2,-9.9,-108.3,5.3,0,0,on a copy of run 34's swapped database: rounds started at -20.1/-26.7/-10.3/-9.9 ps (run 34: -20.1/-49.8/-37.8/-42.0); stalled on u_packer.next_plan[188] with a 74.6 ps repair wire; stopped in round 4
+35_revision_b_grt,2026-12-27,398ed4f,grt,4,120401,33363,62.2,-12.4,-335.6,15.0,0,,second setup and hold repair on global-route estimates with the layers' capacitance x1.07 (platform values read near-critical endpoints 12.0 ps better than run 34's extraction at the median); -16.9 ps before it
+35_revision_b_route,2026-12-27,398ed4f,route,4,120401,33363,62.2,-11.7,-34.8,-7.4,,0,detailed route on the calibrated repair: -11.7 ps (run 34 -29.1); 7 endpoints below zero; 32 threshold voltage swaps then -2.8 ps TNS -4.6
+35_trial_b_retree,2026-12-27,398ed4f with 14 buffers hung on a nearer ancestor net (not a run of record),grt,4,120378,33361,62.2,-40.0,-612.6,14.9,0,,buffers moved beside their loads: -24.6 ps before the calibrated repair (-16.9 without); -15.0 after setup repair; three read_data registers at -40.0 after hold and slew repair; dropped
+36_revision_b_grt,2026-12-27,69f57ac (reverted),grt,4,,,,,,,,,second clock buffer for 50 plan registers at global route: the stage stopped with EST-0104 (inconsistent parasitics state) at the first repair after the insertion; reverted in 0d249b8

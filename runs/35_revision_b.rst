@@ -1,0 +1,131 @@
+Revision B with calibrated global-route estimates, run 35
+=========================================================
+
+What ran
+--------
+
+#. Analysis sessions on revision B's run-34 databases: the routed database (``6_2_route``) timed on its
+   extraction, and the global-route database (``6_1_grt``) routed again in the session and timed on the
+   global-route estimates, compared endpoint by endpoint; then the same estimates with the layers'
+   resistance, capacitance or via resistance scaled.
+#. A trial of the new step on a copy of run 34's global-route database at four threads.
+#. ``make grt REVISION=B THREADS=8`` on commit 398ed4f, then the later stages of revision B. Stages before
+   global route kept run 34's records.
+
+Cause
+-----
+
+Run 34's global route ended at -10.8 ps and its detailed routing at -29.1 ps. The 1,348 endpoints that came
+within 30 ps of setup on the extraction were read again on global-route estimates (routed again in the
+session, platform values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Extracted minus estimated slack, median (ps)
+     - 10th / 90th percentile (ps)
+     - Standard deviation (ps)
+     - Worst estimated endpoint (ps)
+   * - Platform values
+     - -12.0
+     - -23.8 / -4.9
+     - 8.5
+     - -2.1
+   * - Resistance x1.2
+     - +0.1
+     - -13.7 / +10.2
+     - 10.1
+     - -24.0
+   * - Capacitance x1.06
+     - -1.1
+     - -11.9 / +7.2
+     - 8.4
+     - -14.6
+   * - Resistance x1.1, capacitance x1.03
+     - -0.2
+     - -13.0 / +8.0
+     - 9.0
+     - -17.3
+   * - Via resistance x3
+     - +7.5
+     - -2.0 / +17.9
+     - 8.6
+     - -24.9
+
+So the global-route estimates read the near-critical paths 12 ps better than the extraction, as a bias
+with about 8.5 ps of spread around it. The worst routed endpoint, ``u_desc_cache.queue_tail[79][1]``, read
++6.6 ps on the estimates and -29.1 ps extracted: its data path was 29.8 ps slower on the extraction (14.2 ps
+of it on the net of ``place5631``) and its clock difference 4.7 ps worse. Both clocks arrived about 20 ps
+earlier on the extraction than on the estimates. The global-route repair aims at a 15 ps margin, and so its
+target lay inside the bias.
+
+Fix
+---
+
+``flow/revb_grt.tcl`` runs after ``flow/grt.tcl`` in revision B's global-route stage. It routes again,
+scales the platform's layer capacitance by 1.07 (``REVB_WIRE_SCALE`` in the Makefile: resistance,
+capacitance and via resistance factors), and repairs slew, setup and hold on those estimates as
+``flow/grt.tcl`` does, then routes the changes incrementally. Capacitance was chosen over resistance since
+it removed the bias without widening the spread. Revision A's stages keep their hashes.
+
+Results
+-------
+
+Stage reports of revision B, run 34 (commit 009fa4f) against run 35 (commit 398ed4f), slow corner,
+``func``; the tree stage and those before it kept run 34's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 34 setup WNS / TNS (ps)
+     - Run 35 setup WNS / TNS (ps)
+     - Run 35 hold, fast corner (ps)
+   * - Global route, platform values, after repair
+     - -10.8 / -141
+     - the same
+     - +14.7
+   * - The same routes again, capacitance x1.07, before repair
+     -
+     - -16.9 / -701
+     - +3.0
+   * - Global route, end (capacitance x1.07)
+     - -10.8 / -141
+     - -12.4 / -336
+     - +15.0
+   * - Detailed route (no router violations)
+     - -29.1 / -1,530
+     - -11.7 / -34.8
+     - -7.4
+   * - Threshold voltage swaps
+     - -20.1 / -673 (230 cells)
+     - -2.8 / -4.6 (32 cells)
+     - -5.6
+
+The second repair made 9 buffers for slew, resized 388 cells (272 of them to another threshold voltage),
+inserted 27 buffers, cloned 2 cells and placed 9 hold buffers. On the routed database only 7 endpoints
+missed setup; the worst was an SRAM address input, ``u_desc_cache.u_slot_1.u_macro/addr_in[5]``, at -11.7 ps
+(+21.5 ps on the calibrated estimates), then plan registers at -6.5 and -5.4 ps. Read again endpoint by
+endpoint, the extraction against the global routes gave a median of -4.4 ps with the platform's values
+and +2.7 ps with capacitance x1.07 (standard deviation 8.2 and 9.6 ps). Detailed routing took 3,030 s at
+eight threads, beside the trials below.
+
+Trials at global route, not adopted
+-----------------------------------
+
+Both ran on copies of the global-route database at four threads and are no runs of record.
+
+* **Buffers hung nearer their loads.** The trial's worst path on the calibrated estimates (-22.9 ps, into
+  ``u_packer.element_entry[0][59]``) ran from a buffer tree root at y = 56 um up to a BUFx12f at y = 146 um
+  and back down to its loads at y = 52 to 74 um: 77 ps of wire on one path. A script found 14 buffers whose
+  loads lay far from them while an ancestor buffer of their tree stood near the loads, and hung each on that
+  ancestor's net beside its loads (1,237 um of wire less in all). Global route then read -24.6 ps before
+  repair (-16.9 without the change) and -15.0 ps after setup repair (-12.5), and the stage ended at
+  -40.0 ps on three ``read_data`` registers after hold and slew repair. The change was dropped.
+* **A second skew buffer for the plan registers.** On this run's global-route database with calibrated
+  estimates, 42 of the 66 failing endpoints were ``u_packer.next_plan`` registers (worst -13.0 ps). The
+  74 plan registers within 5 ps of setup had 26.6 to 44.1 ps of hold at their data inputs, and every plan
+  register's output had at least 140.5 ps of setup to spare. A BUFx2 on the clock net of the 54 that had
+  more than 33 ps of hold (32 buffers) left each of them at +4.1 ps or more, with 22.7 ps of hold at the
+  least; the design's TNS went from -435.9 to -208.7 ps. This became run 36.
