@@ -234,12 +234,15 @@ clean:
 HANDOFF_A ?= $(REVISION_A_BUILD)
 HANDOFF_B ?= $(REVISION_B_BUILD)
 HANDOFF_RECORD ?= handoff
+# Revisions to hand off: a hand-off of one revision writes its views but compares no pins, and so fails
+HANDOFF_REVISIONS ?= A B
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_A)/6_final.gds $(HANDOFF_B)/6_final.gds
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_$(revision))/6_final.gds)
 	HANDOFF_A=$(HANDOFF_A) HANDOFF_B=$(HANDOFF_B) HANDOFF_RECORD=$(HANDOFF_RECORD) THREADS=$(THREADS) \
-		HANDOFF_RUN_A='$(HANDOFF_RUN_A)' HANDOFF_RUN_B='$(HANDOFF_RUN_B)' scripts/handoff.sh
+		HANDOFF_REVISIONS='$(HANDOFF_REVISIONS)' HANDOFF_RUN_A='$(HANDOFF_RUN_A)' HANDOFF_RUN_B='$(HANDOFF_RUN_B)' \
+		scripts/handoff.sh
 
 $(REVISION_A_BUILD)/6_final.gds:
 	$(MAKE) gds

@@ -6,13 +6,20 @@ source_a=${HANDOFF_A:-build/senlis_rxp}
 source_b=${HANDOFF_B:-build/senlis_rxp_revb}
 out_dir=${HANDOFF_OUT:-build/handoff}
 record_dir=${HANDOFF_RECORD-handoff}
+revisions=${HANDOFF_REVISIONS:-A B}
 threads=${THREADS:-4}
 openroad="openroad -no_init -exit"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} QT_QPA_PLATFORM=offscreen
 start=$(date +%s)
 
+# Folder of a revision's final views
+source_of() {
+    if [ "$1" = A ]; then echo "$source_a"; else echo "$source_b"; fi
+}
+
 # Check the inputs
-for folder in "$source_a" "$source_b"; do
+for revision in $revisions; do
+    folder=$(source_of "$revision")
     for file in 6_final.odb 6_final.gds 6_final.v; do
         if [ ! -s "$folder/$file" ]; then
             echo "handoff: FAIL (no $folder/$file)"
@@ -24,7 +31,9 @@ if [ ! -s "$source_a/scan_chains.txt" ]; then
     echo "handoff: FAIL (no $source_a/scan_chains.txt)"
     exit 1
 fi
-echo "handoff: revision A from $source_a, revision B from $source_b, into $out_dir"
+for revision in $revisions; do
+    echo "handoff: revision $revision from $(source_of "$revision"), into $out_dir"
+done
 
 # Run one OpenROAD session of a revision, and note a failure in the revision's list.
 # Arguments: revision, log name, script, settings.
@@ -98,33 +107,41 @@ revision_views() {
     fi
 }
 
-# Both revisions side by side, each session with half the threads
-session_threads=$(( threads > 1 ? threads / 2 : 1 ))
-revision_views A "$source_a" &
-job_a=$!
-revision_views B "$source_b" &
-job_b=$!
+# The revisions side by side, each session with a share of the threads
+count=$(echo $revisions | wc -w)
+session_threads=$(( threads > count ? threads / count : 1 ))
+jobs=""
+for revision in $revisions; do
+    revision_views "$revision" "$(source_of "$revision")" &
+    jobs="$jobs $!"
+done
 copied=1
-wait $job_a || copied=0
-wait $job_b || copied=0
+for job in $jobs; do
+    wait "$job" || copied=0
+done
 if [ $copied = 0 ]; then
     exit 1
 fi
 
-# Compare the pins of the two revisions, and put the result beside each revision's pin table
-echo "handoff: comparing the pins of both revisions"
-REVISION_A_DB="$out_dir/A/senlis_rxp.odb" REVISION_B_DB="$out_dir/B/senlis_rxp.odb" \
-    $openroad scripts/compare_pins.tcl > "$out_dir/logs/compare_pins.log" 2>&1
-grep '^compare_pins:' "$out_dir/logs/compare_pins.log" > "$out_dir/logs/compare_pins.txt"
-for revision in A B; do
-    cp "$out_dir/logs/compare_pins.txt" "$out_dir/$revision/compare_pins.txt"
-done
-compared=$(tail -n 1 "$out_dir/logs/compare_pins.txt")
-echo "handoff: $compared"
-if [ "$compared" != "compare_pins: PASS" ]; then
+# Compare the pins of the two revisions, and put the result beside each revision's pin table. With one
+# revision there is nothing to compare, and its compare_pins.txt is listed as not written.
+if [ "$revisions" = "A B" ]; then
+    echo "handoff: comparing the pins of both revisions"
+    REVISION_A_DB="$out_dir/A/senlis_rxp.odb" REVISION_B_DB="$out_dir/B/senlis_rxp.odb" \
+        $openroad scripts/compare_pins.tcl > "$out_dir/logs/compare_pins.log" 2>&1
+    grep '^compare_pins:' "$out_dir/logs/compare_pins.log" > "$out_dir/logs/compare_pins.txt"
     for revision in A B; do
-        echo "the pin comparison did not pass, see $out_dir/logs/compare_pins.log" >> "$out_dir/logs/$revision/failed.txt"
+        cp "$out_dir/logs/compare_pins.txt" "$out_dir/$revision/compare_pins.txt"
     done
+    compared=$(tail -n 1 "$out_dir/logs/compare_pins.txt")
+    echo "handoff: $compared"
+    if [ "$compared" != "compare_pins: PASS" ]; then
+        for revision in A B; do
+            echo "the pin comparison did not pass, see $out_dir/logs/compare_pins.log" >> "$out_dir/logs/$revision/failed.txt"
+        done
+    fi
+else
+    echo "handoff: pins not compared, since only revision $revisions is in this hand-off"
 fi
 
 # List the views that are missing or empty
@@ -136,7 +153,7 @@ for mode in func shift; do
         expected="$expected senlis_rxp_${mode}_$corner.lib"
     done
 done
-for revision in A B; do
+for revision in $revisions; do
     : > "$out_dir/logs/$revision/missing.txt"
     for file in $expected; do
         if [ ! -s "$out_dir/$revision/$file" ]; then
@@ -150,7 +167,7 @@ commit=$(git rev-parse HEAD)
 if [ -n "$(git status --porcelain --untracked-files=no -- . ':(exclude)handoff')" ]; then
     commit="$commit with uncommitted changes"
 fi
-for revision in A B; do
+for revision in $revisions; do
     views=$out_dir/$revision
     if [ "$revision" = A ]; then
         run=${HANDOFF_RUN_A:-not named}
@@ -178,21 +195,22 @@ done
 if [ -n "$record_dir" ]; then
     mkdir -p "$record_dir"
     {
-        echo "# Hand-off of senlis_rxp, written by scripts/handoff.sh (make handoff): the manifests of $out_dir/A and B"
-        for revision in A B; do
+        echo "# Hand-off of senlis_rxp, written by scripts/handoff.sh (make handoff): the manifests of revisions $revisions in $out_dir"
+        for revision in $revisions; do
             echo
             sed -e "s|^\([0-9][0-9]* [0-9a-f]\{64\} \)|\1$revision/|" "$out_dir/$revision/manifest.txt"
         done
     } > "$record_dir/manifest.txt"
-    cp "$out_dir/A/pins.txt" "$record_dir/pins_a.txt"
-    cp "$out_dir/B/pins.txt" "$record_dir/pins_b.txt"
+    for revision in $revisions; do
+        cp "$out_dir/$revision/pins.txt" "$record_dir/pins_$(echo "$revision" | tr AB ab).txt"
+    done
     echo "handoff: manifest and pin tables in $record_dir"
 fi
 
 # Verdict
 elapsed=$(( $(date +%s) - start ))
 faults=0
-for revision in A B; do
+for revision in $revisions; do
     sed "s/^/handoff: revision $revision not written: /" "$out_dir/logs/$revision/missing.txt"
     sed "s/^/handoff: revision $revision /" "$out_dir/logs/$revision/failed.txt"
     faults=$(( faults + $(cat "$out_dir/logs/$revision/missing.txt" "$out_dir/logs/$revision/failed.txt" | wc -l) ))
@@ -201,4 +219,4 @@ if [ "$faults" -gt 0 ]; then
     echo "handoff: FAIL ($faults views or checks missing, $elapsed s)"
     exit 1
 fi
-echo "handoff: PASS (both revisions in $out_dir, $elapsed s)"
+echo "handoff: PASS (revisions $revisions in $out_dir, $elapsed s)"
