@@ -111,6 +111,41 @@ endpoint, the extraction against the global routes gave a median of -4.4 ps with
 and +2.7 ps with capacitance x1.07 (standard deviation 8.2 and 9.6 ps). Detailed routing took 3,030 s at
 eight threads, beside the trials below.
 
+Buffer ECO, not finished
+------------------------
+
+Round 1 of the buffer ECO started from the swapped database at -2.8 ps of setup (TNS -4.6 ps), -5.6 ps of
+hold at the fast corner (TNS -6.7 ps) and 17 pins over their slew limit. Its repair placed 19 hold buffers
+and sized up 6 drivers, placed 155 cells again and marked 433 nets for routing. Its detailed routing then
+stopped five times on DRT-1231 (a pin with no access point in the router's window), each time on a pin of
+an SDFHx1 that the round had not touched, and each stop cost 10 to 15 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Pin
+     - What the round then routed again
+   * - 1
+     - ``table_queue[1]/SE`` (with two other SE pins)
+     - the 1,026 nets on SE of every SDFHx cell
+   * - 2
+     - ``held_read_data[212]/SI``
+     - its net
+   * - 3
+     - ``u_coalesce.g_mirror[168].holding_q/D``, the second pin named by stop 2
+     - its net
+   * - 4
+     - ``dma_wr_strb[3]/D``
+     - its net
+   * - 5
+     - ``u_rotator.stage1_beat[23]/D``
+     - its net
+
+The sixth attempt was still routing when this record was written, and the run was then stopped. The second
+stop named two pins and the round unrouted the net of the first only; the third stop came on the second. So
+the step by named nets (design review W10) costs a routing attempt for each pin.
+
 Trials at global route, not adopted
 -----------------------------------
 
@@ -129,3 +164,15 @@ Both ran on copies of the global-route database at four threads and are no runs 
   register's output had at least 140.5 ps of setup to spare. A BUFx2 on the clock net of the 54 that had
   more than 33 ps of hold (32 buffers) left each of them at +4.1 ps or more, with 22.7 ps of hold at the
   least; the design's TNS went from -435.9 to -208.7 ps. This became run 36.
+
+What is open
+------------
+
+Revision B has no final database on the current flow. The calibrated repair at global route is kept: it
+took detailed routing from -29.1 to -11.7 ps and the swapped database to -2.8 ps, so the buffer ECO's repair
+had a few picoseconds to mend instead of tens. What stopped the run is the ECO's routing: DRT-1231 on
+untouched pins, five times in one round. Routing every signal net again on its kept guides, the remedy that
+``signoff help closing`` gives for DRT-1231, comes only at the sixth stop in ``flow/eco_route.tcl``, which is shared with revision A; taking it
+at the second stop changes an input of revision A's ECO stage and, through revision A's final hash,
+reruns revision B from its floorplan. The picture of the swapped routed database is
+``runs/35_revision_b.png`` (``save_image`` with the final stage's options, run by hand).

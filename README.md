@@ -12,14 +12,13 @@ outlines, revision A and revision B.
 **Revision A is signed off; revision B is not yet.** Revision A ends `SIGNOFF PASS` on its run-33 build
 (commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release`
 on the same build passed too (run 34, `runs/34_release_revision_a.rst`). Revision B starts from revision A's
-final netlist. In run 34 (commit 009fa4f) its tree stage delays the clock of the packer's plan registers,
-which were launched from the other half of the tree 70.5 ps after their capture clock, and global route
-improved from -32.6 to -10.8 ps of setup. Detailed routing gave -29.1 ps with no router violation, but the
-buffer ECO did not converge (-20.1, -49.8, -37.8 and -42.0 ps at the start of its rounds): each round's
-repair changes one heavily loaded routed net in the descriptor cache's tail update and then times that net
-on its placement estimate, which reads 49.7 ps of wire delay where the extraction gives 76.2 ps
-(`runs/34_revision_b.rst`). The run was stopped in round 4. `make signoff` has not yet been run from a
-clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
+final netlist. Its tree stage delays the clock of the packer's plan registers (run 34), and its global route
+stage repairs a second time on estimates whose layer capacitance is scaled by 1.07, since the platform's
+values read its near-critical paths 12 ps better than the routed extraction (run 35, commit 398ed4f). Detailed
+routing then gave -11.7 ps of setup (run 34: -29.1 ps) and -2.8 ps after the threshold voltage swaps
+(`runs/35_revision_b.rst`). The buffer ECO's first round then met DRT-1231 on five untouched pins in its
+routing, 10 to 15 minutes each, and the run was stopped before its routed figures were read. `make signoff`
+has not yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -32,11 +31,11 @@ clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 34 (commit 009fa4f) global route -10.8 ps, detailed route -29.1 ps, buffer ECO stopped at -42.0 ps (`runs/34_revision_b.rst`); ECO trial on run 32's routed database +2.9 ps (run 33) | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: +5.2 ps at the fast corner in `func` at the start of run 34's ECO round 4; ECO trial +5.0 ps, both modes (run 33) | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 35 (commit 398ed4f) global route -12.4 ps on calibrated estimates, detailed route -11.7 ps, -2.8 ps after the threshold voltage swaps, buffer ECO stopped in its first round's routing (`runs/35_revision_b.rst`); run 34 detailed route -29.1 ps | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: -5.6 ps at the fast corner in `func` on run 35's swapped database, before the ECO's hold buffers were routed; run 34's ECO +5.2 ps at the start of its round 4 | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 1.9% in the ECO trial (run 33) | `make check-vt` |
+| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.4% at detailed route (run 35, stage report) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
 | Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 33, commit 8ec84f7 |
 | Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 33's ECO trial; revision A of run 31 against revision B of run 29 before) | pin comparison of `make handoff`, runs 33 and 32 |
@@ -58,7 +57,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
 | `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind), final views and GDS |
-| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`) |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), and its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`) |
 | `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
@@ -144,18 +143,17 @@ floorplan checks' damaged copies; the floorplan check itself passed on the same 
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Revision B. Run 34 (commit 009fa4f) delays the plan registers' clock after the tree (design review W13)
-  and reached global route at -10.8 ps and detailed routing at -29.1 ps with no router violation; the
-  threshold voltage swaps left -20.1 ps. Its buffer ECO did not converge: each round's setup repair split
-  loads below one routed net (`place5631`, 17 to 18 buffer loads, 46 to 51 fF) and then timed that changed
-  net on its placement estimate, 49.7 ps of wire delay against 76.2 ps extracted, so the rounds started at
-  -20.1, -49.8, -37.8 and -42.0 ps and the run was stopped in round 4 (design review W14,
-  `runs/34_revision_b.rst`). Before that, run 33 on commit 8ec84f7 reached global route at -32.6 ps, and
-  run 33's ECO trial on run 32's routed database closed at +2.9 ps of setup and +5.0 ps of hold
-  (`runs/33_revision_b_eco.rst`). A trial of the ECO that estimates changed nets at M2's resistance went
-  -20.1, -26.7, -10.3 and -9.9 ps on run 34's database and stalled on a plan path with a 74.6 ps repair
-  wire. The buffer ECO is shared with revision A, so mending W14 there reruns revision A's ECO and sign-off
-  and then revision B from its floorplan.
+- Revision B. Run 35 (commit 398ed4f) repairs a second time at global route on estimates with the layers'
+  capacitance scaled by 1.07, since the platform's values read its near-critical endpoints 12.0 ps better
+  than run 34's extraction at the median (design review W15). Detailed routing then read -11.7 ps of setup
+  (run 34: -29.1 ps) and -2.8 ps after the threshold voltage swaps, with -5.6 ps of hold at the fast corner
+  and 17 pins over their slew limit. The buffer ECO's first round placed 19 hold buffers and sized up 6
+  drivers, but its routing stopped on DRT-1231 at five pins it had not touched (design review W10), and the
+  run was stopped before its routed figures were read (`runs/35_revision_b.rst`). Routing every signal
+  net again at the second stop, as `signoff help closing` advises, is a change to the ECO stage that
+  revision A shares; revision B's floorplan stage hashes revision A's final-stage inputs, so the change
+  reruns revision B from its floorplan. Earlier attempts: run 32's ECO, run 33's changed-net estimate and
+  run 34's plan-register skew (design review W13, W14), each mending a measured cause.
 - `make signoff` has not been run from a clean checkout. It builds revision B during revision A's checks
   and sign-off (`scripts/signoff.sh`), and its length from an empty build folder is estimated at about six
   and a half hours at eight threads: revision A about three, then revision B, which needs revision A's
