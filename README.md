@@ -105,8 +105,11 @@ sign-off. The runs of this round used these versions:
 | Clocks, scan | `clocks.txt` (insertion delay and crossing slack per corner), `scan_chains.txt` |
 | Manifest | `manifest.txt`: run, commit, and every file with size and SHA-256 |
 
-The target also writes the manifests and both pin tables to `handoff/` for committing; none is committed
-yet (see Closed and open). An existing GDS is taken as it stands, so run `make gds` and `make revb` first
+The target also writes the manifests and both pin tables to `handoff/` for committing.
+`HANDOFF_REVISIONS=A` (default `A B`) hands off one revision; it compares no pins and so ends FAIL. The
+committed `handoff/manifest.txt` and `handoff/pins_a.txt` come from such a run on revision A's run-33 build
+(commit 5cc1dc5, 989 s at six threads), which wrote every view of revision A but `compare_pins.txt`;
+revision B's pin table and the comparison wait on revision B's final database. An existing GDS is taken as it stands, so run `make gds` and `make revb` first
 when the flow has changed. The kit's SRAM macros have no layout, so the GDS holds them as empty cells, and
 timing through them rests on their typical-only view at every corner.
 
@@ -158,10 +161,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   and sign-off (`scripts/signoff.sh`), and its length from an empty build folder is estimated at about six
   and a half hours at eight threads: revision A about three, then revision B, which needs revision A's
   final netlist, about three and a half with its sign-off.
-- `make handoff` has not been run on a signed-off revision B, so no manifest or pin table is kept under
-  `handoff/` yet. A run on revision A's run-33 database and revision B's ECO trial database passed (873 s
-  at four threads, outside the committed folders), and the integration notes take revision A's figures
-  from it.
+- `make handoff` has not been run on a signed-off revision B. Revision A's views alone were written from its
+  run-33 build (`handoff/manifest.txt`, `handoff/pins_a.txt`; that run ends FAIL, since it compares no
+  pins), and the integration notes take revision A's figures from an earlier run on the same database.
 - Release 1.0 is not made: it needs revision B's sign-off, `signoff run --release` on revision B (revision
   A's passed in run 34) and the clean-checkout run.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
