@@ -142,7 +142,11 @@ an SDFHx1 that the round had not touched, and each stop cost 10 to 15 minutes:
      - ``u_rotator.stage1_beat[23]/D``
      - its net
 
-The sixth attempt was still routing when this record was written, and the run was then stopped. The second
+The sixth attempt, after the fifth stop, routed without a stop but ended after 64 iterations with 5,079
+violations that no iteration reduced (2,726 to recheck, 845 end-of-line keep-out, 778 metal spacing, 505
+shorts, 149 end-of-line spacing, 73 cut spacing, 3 cut shorts; the worst nets held 40 to 62 each). The round
+then began to route every signal net again on its kept guides (design review W12), about as long as a detailed
+route, and the run was stopped there to land the session; the round's routed timing was not read. The second
 stop named two pins and the round unrouted the net of the first only; the third stop came on the second. So
 the step by named nets (design review W10) costs a routing attempt for each pin.
 
@@ -160,19 +164,23 @@ Both ran on copies of the global-route database at four threads and are no runs 
   -40.0 ps on three ``read_data`` registers after hold and slew repair. The change was dropped.
 * **A second skew buffer for the plan registers.** On this run's global-route database with calibrated
   estimates, 42 of the 66 failing endpoints were ``u_packer.next_plan`` registers (worst -13.0 ps). The
-  74 plan registers within 5 ps of setup had 26.6 to 44.1 ps of hold at their data inputs, and every plan
+  74 plan registers within 5 ps of setup had 25.0 to 44.1 ps of hold at their data inputs, and every plan
   register's output had at least 140.5 ps of setup to spare. A BUFx2 on the clock net of the 54 that had
   more than 33 ps of hold (32 buffers) left each of them at +4.1 ps or more, with 22.7 ps of hold at the
-  least; the design's TNS went from -435.9 to -208.7 ps. This became run 36.
+  least; the design's TNS went from -435.9 to -208.7 ps. As a step of the stage (run 36, commit 69f57ac) it
+  chose 50 registers behind 31 buffers and then stopped with EST-0104 (inconsistent parasitics state) at the
+  first repair; the new clock nets had no global route at that point, the likely cause (not tested). Run 35 had by
+  then reached detailed routing at -11.7 ps, and the change was reverted (commit 0d249b8).
 
 What is open
 ------------
 
-Revision B has no final database on the current flow. The calibrated repair at global route is kept: it
-took detailed routing from -29.1 to -11.7 ps and the swapped database to -2.8 ps, so the buffer ECO's repair
-had a few picoseconds to mend instead of tens. What stopped the run is the ECO's routing: DRT-1231 on
-untouched pins, five times in one round. Routing every signal net again on its kept guides, the remedy that
-``signoff help closing`` gives for DRT-1231, comes only at the sixth stop in ``flow/eco_route.tcl``, which is shared with revision A; taking it
-at the second stop changes an input of revision A's ECO stage and, through revision A's final hash,
-reruns revision B from its floorplan. The picture of the swapped routed database is
-``runs/35_revision_b.png`` (``save_image`` with the final stage's options, run by hand).
+Revision B has no final database on the current flow. The calibrated repair at global route is kept: it took
+detailed routing from -29.1 to -11.7 ps and the swapped database to -2.8 ps, so the buffer ECO's repair had a
+few picoseconds to mend instead of tens. What stopped the run is the ECO's routing: DRT-1231 on untouched pins
+five times in one round, and then 5,079 violations that the router did not reduce. Routing every signal net
+again on its kept guides, the remedy that ``signoff help closing`` gives for DRT-1231, comes only at the sixth
+stop in ``flow/eco_route.tcl``, which is shared with revision A; taking it at the second stop changes an input
+of revision A's ECO stage and, through revision A's final hash, reruns revision B from its floorplan. The
+picture of the swapped routed database is ``runs/35_revision_b.png`` (``save_image`` with the final stage's
+options, run by hand).

@@ -17,8 +17,9 @@ stage repairs a second time on estimates whose layer capacitance is scaled by 1.
 values read its near-critical paths 12 ps better than the routed extraction (run 35, commit 398ed4f). Detailed
 routing then gave -11.7 ps of setup (run 34: -29.1 ps) and -2.8 ps after the threshold voltage swaps
 (`runs/35_revision_b.rst`). The buffer ECO's first round then met DRT-1231 on five untouched pins in its
-routing, 10 to 15 minutes each, and the run was stopped before its routed figures were read. `make signoff`
-has not yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
+routing, 10 to 15 minutes each, and its sixth attempt ended with 5,079 router violations; the run was stopped
+at the full reroute that follows, before the round's routed timing was read. `make signoff` has not yet been
+run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ has not yet been run from a clean checkout, and release 1.0 is not made. The RTL
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 35 (commit 398ed4f) global route -12.4 ps on calibrated estimates, detailed route -11.7 ps, -2.8 ps after the threshold voltage swaps, buffer ECO stopped in its first round's routing (`runs/35_revision_b.rst`); run 34 detailed route -29.1 ps | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 35 (commit 398ed4f) global route -12.4 ps on calibrated estimates, detailed route -11.7 ps, -2.8 ps after the threshold voltage swaps, buffer ECO stopped in its first round's routing after five DRT-1231 stops and 5,079 router violations (`runs/35_revision_b.rst`); run 34 detailed route -29.1 ps | `signoff run` |
 | Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: -5.6 ps at the fast corner in `func` on run 35's swapped database, before the ECO's hold buffers were routed; run 34's ECO +5.2 ps at the start of its round 4 | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
@@ -151,8 +152,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   than run 34's extraction at the median (design review W15). Detailed routing then read -11.7 ps of setup
   (run 34: -29.1 ps) and -2.8 ps after the threshold voltage swaps, with -5.6 ps of hold at the fast corner
   and 17 pins over their slew limit. The buffer ECO's first round placed 19 hold buffers and sized up 6
-  drivers, but its routing stopped on DRT-1231 at five pins it had not touched (design review W10), and the
-  run was stopped before its routed figures were read (`runs/35_revision_b.rst`). Routing every signal
+  drivers, but its routing stopped on DRT-1231 at five pins it had not touched (design review W10), its
+  sixth attempt ended with 5,079 router violations, and the run was stopped at the full reroute that
+  follows, before the round's routed timing was read (`runs/35_revision_b.rst`). Routing every signal
   net again at the second stop, as `signoff help closing` advises, is a change to the ECO stage that
   revision A shares; revision B's floorplan stage hashes revision A's final-stage inputs, so the change
   reruns revision B from its floorplan. Earlier attempts: run 32's ECO, run 33's changed-net estimate and
