@@ -209,8 +209,9 @@ Cases found during the work
      - On the first stop the round unroutes every net on that pin name of the cell's family (1,052 scan
        enable nets) and routes again; later stops unroute the named net, and the sixth every signal net.
        In run 35 one round stopped five times, on SE, SI and D pins of SDFHx1, and one stop named two pins
-       of which the round unrouted one; the sixth attempt then ended with 5,079 router violations. Open,
-       since routing every signal net at the second stop changes the stage that revision A shares.
+       of which the round unrouted one; the sixth attempt then ended with 5,079 router violations, 4,148
+       of them on the 1,026 scan enable nets that the first stop had unrouted. Open, since routing every
+       signal net at the first stop instead changes the stage that revision A shares.
      - trial of revision B, run 31; run 32; run 35
    * - W11
      - The buffer ECO timed every net that its edits made or changed with no wire (EST-0027), since the

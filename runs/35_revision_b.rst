@@ -148,7 +148,11 @@ shorts, 149 end-of-line spacing, 73 cut spacing, 3 cut shorts; the worst nets he
 then began to route every signal net again on its kept guides (design review W12), about as long as a detailed
 route, and the run was stopped there to land the session; the round's routed timing was not read. The second
 stop named two pins and the round unrouted the net of the first only; the third stop came on the second. So
-the step by named nets (design review W10) costs a routing attempt for each pin.
+the step by named nets (design review W10) costs a routing attempt for each pin. Of the 5,079 violations,
+4,148 involve one of the 1,026 scan enable nets that the first stop had unrouted (the five nets with the most,
+40 to 62 each, are all scan enable nets of 19 to 25 pins), read from the router's report against the scan
+enable nets of the swapped database. So the first stop's step, routing every scan enable net again, left nets
+that the router could not finish in this database, as it left 13 violations in run 33 (design review W12).
 
 Trials at global route, not adopted
 -----------------------------------
@@ -180,7 +184,7 @@ detailed routing from -29.1 to -11.7 ps and the swapped database to -2.8 ps, so 
 few picoseconds to mend instead of tens. What stopped the run is the ECO's routing: DRT-1231 on untouched pins
 five times in one round, and then 5,079 violations that the router did not reduce. Routing every signal net
 again on its kept guides, the remedy that ``signoff help closing`` gives for DRT-1231, comes only at the sixth
-stop in ``flow/eco_route.tcl``, which is shared with revision A; taking it at the second stop changes an input
-of revision A's ECO stage and, through revision A's final hash, reruns revision B from its floorplan. The
-picture of the swapped routed database is ``runs/35_revision_b.png`` (``save_image`` with the final stage's
-options, run by hand).
+stop in ``flow/eco_route.tcl``, which is shared with revision A; taking it at the first stop, in place of
+routing the scan enable nets again, changes an input of revision A's ECO stage and, through revision A's final
+hash, reruns revision B from its floorplan. The picture of the swapped routed database is
+``runs/35_revision_b.png`` (``save_image`` with the final stage's options, run by hand).

@@ -154,8 +154,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   and 17 pins over their slew limit. The buffer ECO's first round placed 19 hold buffers and sized up 6
   drivers, but its routing stopped on DRT-1231 at five pins it had not touched (design review W10), its
   sixth attempt ended with 5,079 router violations, and the run was stopped at the full reroute that
-  follows, before the round's routed timing was read (`runs/35_revision_b.rst`). Routing every signal
-  net again at the second stop, as `signoff help closing` advises, is a change to the ECO stage that
+  follows, before the round's routed timing was read (`runs/35_revision_b.rst`). Of those violations, 4,148
+  lay on the 1,026 scan enable nets that the first stop had unrouted. Routing every signal net again at the
+  first stop instead, as `signoff help closing` advises for DRT-1231, is a change to the ECO stage that
   revision A shares; revision B's floorplan stage hashes revision A's final-stage inputs, so the change
   reruns revision B from its floorplan. Earlier attempts: run 32's ECO, run 33's changed-net estimate and
   run 34's plan-register skew (design review W13, W14), each mending a measured cause.
