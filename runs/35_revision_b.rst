@@ -9,8 +9,11 @@ What ran
    global-route estimates, compared endpoint by endpoint; then the same estimates with the layers'
    resistance, capacitance or via resistance scaled.
 #. A trial of the new step on a copy of run 34's global-route database at four threads.
-#. ``make grt REVISION=B THREADS=8`` on commit 398ed4f, then the later stages of revision B. Stages before
-   global route kept run 34's records.
+#. ``make grt REVISION=B THREADS=8`` on commit 398ed4f, then ``make route``, ``make eco`` and
+   ``make eco-route`` (the last two from a work tree at the same commit). Stages before global route kept
+   run 34's records. The buffer ECO was stopped in its first round.
+#. Two trials at global route and run 36 (``make grt REVISION=B`` on commit 69f57ac in a build folder of
+   its own), below.
 
 Cause
 -----
@@ -173,8 +176,8 @@ Both ran on copies of the global-route database at four threads and are no runs 
   more than 33 ps of hold (32 buffers) left each of them at +4.1 ps or more, with 22.7 ps of hold at the
   least; the design's TNS went from -435.9 to -208.7 ps. As a step of the stage (run 36, commit 69f57ac) it
   chose 50 registers behind 31 buffers and then stopped with EST-0104 (inconsistent parasitics state) at the
-  first repair; the new clock nets had no global route at that point, the likely cause (not tested). Run 35 had by
-  then reached detailed routing at -11.7 ps, and the change was reverted (commit 0d249b8).
+  first repair; the new clock nets had no global route at that point, the likely cause (not tested). Run 35
+  had by then reached detailed routing at -11.7 ps, and the change was reverted (commit 0d249b8).
 
 What is open
 ------------
