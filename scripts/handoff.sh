@@ -12,6 +12,19 @@ openroad="openroad -no_init -exit"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} QT_QPA_PLATFORM=offscreen
 start=$(date +%s)
 
+# Take each revision once, A before B, and refuse any other name
+for revision in $revisions; do
+    case $revision in
+        A|B) ;;
+        *) echo "handoff: FAIL (no revision $revision: HANDOFF_REVISIONS takes A, B or both)"; exit 1 ;;
+    esac
+done
+revisions=$(for revision in A B; do case " $revisions " in *" $revision "*) echo "$revision" ;; esac; done | xargs)
+if [ -z "$revisions" ]; then
+    echo "handoff: FAIL (HANDOFF_REVISIONS names no revision)"
+    exit 1
+fi
+
 # Folder of a revision's final views
 source_of() {
     if [ "$1" = A ]; then echo "$source_a"; else echo "$source_b"; fi
@@ -202,7 +215,7 @@ if [ -n "$record_dir" ]; then
         done
     } > "$record_dir/manifest.txt"
     for revision in $revisions; do
-        cp "$out_dir/$revision/pins.txt" "$record_dir/pins_$(echo "$revision" | tr AB ab).txt"
+        cp "$out_dir/$revision/pins.txt" "$record_dir/pins_${revision,,}.txt"
     done
     echo "handoff: manifest and pin tables in $record_dir"
 fi
