@@ -60,5 +60,5 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 35_revision_b_grt,2026-12-27,398ed4f,grt,4,120401,33363,62.2,-12.4,-335.6,15.0,0,,second setup and hold repair on global-route estimates with the layers' capacitance x1.07 (platform values read near-critical endpoints 12.0 ps better than run 34's extraction at the median); -16.9 ps before it
 35_revision_b_route,2026-12-27,398ed4f,route,4,120401,33363,62.2,-11.7,-34.8,-7.4,,0,detailed route on the calibrated repair: -11.7 ps (run 34 -29.1); 7 endpoints below zero; 32 threshold voltage swaps then -2.8 ps TNS -4.6
 35_trial_b_retree,2026-12-27,398ed4f with 14 buffers hung on a nearer ancestor net (not a run of record),grt,4,120378,33361,62.2,-40.0,-612.6,14.9,0,,buffers moved beside their loads: -24.6 ps before the calibrated repair (-16.9 without); -15.0 after setup repair; three read_data registers at -40.0 after hold and slew repair; dropped
-36_revision_b_grt,2026-12-27,69f57ac (reverted),grt,4,,,,,,,,,second clock buffer for 50 plan registers at global route: the stage stopped with EST-0104 (inconsistent parasitics state) at the first repair after the insertion; reverted in 0d249b8
 35_revision_b_eco,2026-12-27,398ed4f,eco,4,120401,33363,62.2,-2.8,-4.6,-5.6,,5079,after 32 threshold voltage swaps: -2.8 ps; buffer ECO round 1 (19 hold buffers and 6 drivers sized up) stopped five times on DRT-1231 in its routing; the sixth attempt ended with 5079 router violations; stopped at the full reroute before its routed timing was read
+36_revision_b_grt,2026-12-27,69f57ac (reverted),grt,4,,,,,,,,,second clock buffer for 50 plan registers at global route: the stage stopped with EST-0104 (inconsistent parasitics state) at the first repair after the insertion; reverted in 0d249b8

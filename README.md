@@ -106,13 +106,13 @@ sign-off. The runs of this round used these versions:
 | Clocks, scan | `clocks.txt` (insertion delay and crossing slack per corner), `scan_chains.txt` |
 | Manifest | `manifest.txt`: run, commit, and every file with size and SHA-256 |
 
-The target also writes the manifests and both pin tables to `handoff/` for committing.
-`HANDOFF_REVISIONS=A` (default `A B`) hands off one revision; it compares no pins and so ends FAIL. The
+The target also writes the manifests and both pin tables to `handoff/` for committing. `HANDOFF_REVISIONS=A`
+(default `A B`; any other name fails) hands off one revision; it compares no pins and so ends FAIL. The
 committed `handoff/manifest.txt` and `handoff/pins_a.txt` come from such a run on revision A's run-33 build
-(commit 5cc1dc5, 989 s at six threads), which wrote every view of revision A but `compare_pins.txt`;
-revision B's pin table and the comparison wait on revision B's final database. An existing GDS is taken as it stands, so run `make gds` and `make revb` first
-when the flow has changed. The kit's SRAM macros have no layout, so the GDS holds them as empty cells, and
-timing through them rests on their typical-only view at every corner.
+(commit 5cc1dc5, 989 s at six threads), which wrote every view of revision A but `compare_pins.txt`; revision
+B's pin table and the comparison wait on revision B's final database. An existing GDS is taken as it stands,
+so run `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so
+the GDS holds them as empty cells, and timing through them rests on their typical-only view at every corner.
 
 Two hand-offs from the same databases at the same thread count give the same bytes in every file but the
 SPEF, whose header carries the time of extraction (`*DATE`), and the manifest, which lists the SPEF's hash
