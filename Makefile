@@ -140,9 +140,16 @@ eco: route
 	$(call stage,6_3_eco,$(BUILD)/6_3_eco.odb,$(BUILD)/6_2_route.odb.hash flow/eco.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/6_3_eco_report.txt
 
-# Rounds of hold buffers, drive and setup repair on the routed database, with the touched nets routed again
+# Rounds of hold buffers, drive and setup repair on the routed database, with the touched nets routed again;
+# revision B's rounds route every signal net again at the router's first DRT-1231 stop
+ECO_ROUTE := flow/eco_route.sh
+ECO_ROUTE_SCRIPTS := flow/eco_route.sh flow/eco_route.tcl
+ifeq ($(REVISION),B)
+ECO_ROUTE := flow/revb_eco_route.sh
+ECO_ROUTE_SCRIPTS := flow/revb_eco_route.sh flow/revb_eco_route.tcl flow/eco_route.tcl
+endif
 eco-route: eco
-	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash flow/eco_route.sh flow/eco_route.tcl flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),flow/eco_route.sh)
+	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash $(ECO_ROUTE_SCRIPTS) flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(ECO_ROUTE))
 	@cat $(BUILD)/6_4_eco_report.txt
 
 # Fill, final database, netlist, DEF, SDC, parasitics, reports and picture
