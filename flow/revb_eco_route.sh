@@ -3,10 +3,14 @@
 set -e
 
 # Run flow/eco_route.sh's rounds through revision B's router wrapper, until one writes 6_4_eco.odb
-rm -f "$OUT_DIR"/6_4_eco.odb "$OUT_DIR"/6_4_eco_*.odb "$OUT_DIR"/6_4_eco_*_report.txt
+rm -f "$OUT_DIR"/6_4_eco.odb "$OUT_DIR"/6_4_eco_*.odb "$OUT_DIR"/6_4_eco_*_report.txt "$OUT_DIR"/6_4_eco_*_reroute.guide
 for round in 1 2 3 4 5; do
     echo "6_4_eco: round $round"
     ECO_ROUND=$round openroad -no_init -exit flow/revb_eco_route.tcl
+    # Route the round in a session of its own where its router stopped on DRT-1231
+    if [ -f "$OUT_DIR/6_4_eco_${round}_reroute.odb" ]; then
+        ECO_ROUND=$round openroad -no_init -exit flow/revb_reroute.tcl
+    fi
     if [ -f "$OUT_DIR/6_4_eco.odb" ]; then
         cat "$OUT_DIR"/6_4_eco_*_report.txt > "$OUT_DIR/6_4_eco_report.txt"
         exit 0
