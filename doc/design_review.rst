@@ -208,11 +208,12 @@ Cases found during the work
      - high
      - On the first stop the round unroutes every net on that pin name of the cell's family (1,052 scan
        enable nets) and routes again; later stops unroute the named net, and the sixth every signal net.
-       In run 35 one round stopped five times, on SE, SI and D pins of SDFHx1, and one stop named two pins
-       of which the round unrouted one; the sixth attempt then ended with 5,079 router violations, 4,148
-       of them on the 1,026 scan enable nets that the first stop had unrouted. Open, since routing every
-       signal net at the first stop instead changes the stage that revision A shares.
-     - trial of revision B, run 31; run 32; run 35
+       In run 35 one round stopped five times, on SE, SI and D pins of SDFHx1, and the sixth attempt ended
+       with 5,079 router violations, counted in the stopped session (W16). Revision B's rounds now run every
+       attempt after the first in a session of its own (``flow/revb_eco_route.tcl``, runs 37 and 38, and a
+       trial of rounds 2 onward). Routing every signal net again there cleared the round (run 38), but moved
+       setup from -2.8 to -11.2 ps. Open: no round of revision B has yet ended within its targets.
+     - trial of revision B, run 31; runs 32, 35, 37, 38
    * - W11
      - The buffer ECO timed every net that its edits made or changed with no wire (EST-0027), since the
        session read extracted parasitics and no estimate. Its setup repair on revision B read -5.0 ps where
@@ -256,6 +257,28 @@ Cases found during the work
        x1.07. Detailed routing then read -11.7 ps (TNS -34.8 ps) where global route read -12.4 ps. Revision
        A keeps the platform's values, since its sign-off stands on them.
      - run 35
+   * - W16
+     - A routing attempt after a DRT-1231 stop, in the same session, starts from the stopped attempt's
+       markers. Routing every signal net of revision B again in the stopped session held exactly the 502
+       violations that the stopped attempt had counted, through 60 iterations, on ordinary nets along the
+       south and east edges.
+     - high
+     - Revision B's rounds write the database and its guides and route it in a session of its own
+       (``flow/revb_reroute.tcl``), which routed all 120,773 nets to 0 violations in 57 minutes.
+       ``flow/eco_route.tcl``, which revision A shares, still retries in the same session; revision A's
+       rounds met no stop.
+     - runs 37, 38
+   * - W17
+     - An ECO round that only sized up a driver with ``replace_cell`` stopped at its setup repair with
+       EST-0104 (inconsistent parasitics state): nothing had updated the estimator after the resize, as the
+       hold buffers' insertion does in a round that places them. A timing query between the two did not
+       clear it.
+     - high
+     - Revision B's rounds estimate every net from the placement and lay the extraction over it again before
+       the repair. Probe on run 38's round-1 database: the repair then ran (-11.2 to +5.8 ps on its
+       estimates). ``flow/eco_route.tcl`` keeps the sequence for revision A, whose two editing rounds of run
+       33 each placed hold buffers (161 and 11).
+     - run 38
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

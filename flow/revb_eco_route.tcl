@@ -1,31 +1,42 @@
 # Revision B's buffer ECO round
 #
 # Revision B's rounds stopped on DRT-1231 (a pin with no access point in the router's window) on pins of
-# nets they had not touched, in runs 33 to 37. Routing the scan enable nets again after the first stop,
-# as flow/eco_route.tcl does, led in run 35 to four more stops and 5,079 violations. Routing every signal
-# net again in the same session (run 37) held exactly the 502 violations that the stopped attempt had
-# counted, through 60 iterations: the router keeps the stopped attempt's markers. Here the first stop of a
-# round writes the database with every signal net unrouted and its guides, and a session of its own
-# (flow/revb_reroute.tcl) routes it and ends the round. Revision A's rounds met no stop and do not read
-# this file.
+# nets they had not touched, in runs 33 to 38. A routing attempt after such a stop in the same session
+# starts from the stopped attempt's markers: run 37 routed every signal net again in the stopped session
+# and held exactly the 502 violations that the stopped attempt had counted, through 60 iterations, while a
+# session of its own routed the same nets to none (run 38). So here the round's first attempt runs in this
+# session, flow/eco_route.tcl then unroutes the nets of its policy, and every later attempt runs in a
+# session of its own: this one writes the database and its guides and ends, and flow/revb_eco_route.sh runs
+# flow/revb_reroute.tcl on them. Revision A's rounds met no stop and do not read this file.
 
-# Wrap the router: on a DRT-1231 stop, write the round with every signal net unrouted, and its guides, and end
-# the session, so that flow/revb_eco_route.sh routes them with this session's memory freed
+# Wrap the router: run the first attempt here, and hand any later one to a session of its own
 rename detailed_route revb_route_once
+set revb_route_calls 0
 proc detailed_route {args} {
-    set failed [catch {revb_route_once {*}$args} result options]
-    if {!$failed || ![string match *DRT-1231* $result]} {
-        return -options $options $result
+    if {[incr ::revb_route_calls] == 1} {
+        return [revb_route_once {*}$args]
     }
-    set action "DRT-1231 stop: every signal net routed again on its kept guides in a session of its own"
+    set action "routed again in a session of its own"
     puts "$::stage: $action"
-    unroute_signals [ord::get_db_block]
     write_guides $::out_dir/${::stage}_reroute.guide
     write_db $::out_dir/${::stage}_reroute.odb
     set report [open $::out_dir/${::stage}_report.txt a]
     puts $report "$::summary; $action"
     close $report
     exit
+}
+
+# Wrap the setup repair: estimate every net from the placement and lay the extraction over it again first.
+# A round that has only sized up a driver with replace_cell stopped at the repair with EST-0104
+# (inconsistent parasitics state; round 2 of run 38, and a probe session on its database); in round 1 the
+# hold buffers' insertion had updated the estimator.
+rename repair_timing revb_repair_timing
+proc repair_timing {args} {
+    estimate_parasitics -placement
+    foreach scene {func func_fast} {
+        read_spef -corner $scene $::out_dir/$::stage.spef
+    }
+    revb_repair_timing {*}$args
 }
 
 # Run the round
