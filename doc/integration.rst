@@ -409,9 +409,9 @@ the tile's tree when you change revision. The pins, port budgets, registers and 
 Known limits
 ------------
 
-Revision A is signed off (run 33, commit 8ec84f7). Revision B is not yet: its run of record on the current
-flow (run 35) was stopped in the buffer ECO, before its final stage, so the figures of revision B above are
-left out rather than taken from an earlier database or a trial. Its open items stand in
+Revision A is signed off (run 33, commit 8ec84f7). Revision B is not yet: its runs on the current flow
+(runs 35, 37 and 38) ended in the buffer ECO, before the final stage, so the figures of revision B above
+are left out rather than taken from an earlier database or a trial. Its open items stand in
 ``signoff/pending``. Revision B's tree delays the clock of the packer's plan registers by about 25 ps
 against their neighbours, which stays inside the block, since none of them is a port register.
 

@@ -62,3 +62,7 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 35_trial_b_retree,2026-12-27,398ed4f with 14 buffers hung on a nearer ancestor net (not a run of record),grt,4,120378,33361,62.2,-40.0,-612.6,14.9,0,,buffers moved beside their loads: -24.6 ps before the calibrated repair (-16.9 without); -15.0 after setup repair; three read_data registers at -40.0 after hold and slew repair; dropped
 35_revision_b_eco,2026-12-27,398ed4f,eco,4,120401,33363,62.2,-2.8,-4.6,-5.6,,5079,after 32 threshold voltage swaps: -2.8 ps; buffer ECO round 1 (19 hold buffers and 6 drivers sized up) stopped five times on DRT-1231 in its routing; the sixth attempt ended with 5079 router violations; stopped at the full reroute before its routed timing was read
 36_revision_b_grt,2026-12-27,69f57ac (reverted),grt,4,,,,,,,,,second clock buffer for 50 plan registers at global route: the stage stopped with EST-0104 (inconsistent parasitics state) at the first repair after the insertion; reverted in 0d249b8
+37_revision_b_eco,2026-12-27,e7840d4,eco,4,120401,33363,62.2,-2.8,-4.6,-5.6,,502,buffer ECO round 1 (run 35's repair); DRT-1231 stop as in run 35; every signal net routed again in the stopped session: held at exactly the stopped attempt's 502 violations through 60 iterations; stopped at the second full reroute
+38_revision_b_eco,2026-12-27,d352d94,eco,4,120421,33365,62.2,-11.2,-142.8,5.9,,0,round 1 routed again in full in a session of its own: 0 router violations in 57 min; round 2 started at -11.2 ps (round 1 -2.8) and stopped at its setup repair with EST-0104 after a resize-only edit; stage failed
+38_trial_b_eco,2026-12-27,31e0f50 on a copy of run 38's round-1 database (not a run of record),eco,4,120421,33365,62.2,-11.2,-142.8,5.9,,,round 2 repair +5.8 ps on its estimates after re-estimating; first attempt stopped on DRT-1231 (SE); scan enable nets routed in a session of their own 6250 -> 384 violations then DRT-1231 on two D pins
+39_release_a,2026-12-27,d352d94 (revision A build of 8ec84f7),signoff,4,119760,33280,55.7,6.9,0.0,4.8,0,0,signoff run --release: SIGNOFF PASS with 29 checks passed in 2725 s beside revision B's ECO (runs/39_release_revision_a.rst)

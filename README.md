@@ -11,15 +11,15 @@ outlines, revision A and revision B.
 
 **Revision A is signed off; revision B is not yet.** Revision A ends `SIGNOFF PASS` on its run-33 build
 (commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release`
-on the same build passed too (run 34, `runs/34_release_revision_a.rst`). Revision B starts from revision A's
-final netlist. Its tree stage delays the clock of the packer's plan registers (run 34), and its global route
-stage repairs a second time on estimates whose layer capacitance is scaled by 1.07, since the platform's
-values read its near-critical paths 12 ps better than the routed extraction (run 35, commit 398ed4f). Detailed
-routing then gave -11.7 ps of setup (run 34: -29.1 ps) and -2.8 ps after the threshold voltage swaps
-(`runs/35_revision_b.rst`). The buffer ECO's first round then met DRT-1231 on five untouched pins in its
-routing, 10 to 15 minutes each, and its sixth attempt ended with 5,079 router violations; the run was stopped
-at the full reroute that follows, before the round's routed timing was read. `make signoff` has not yet been
-run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
+on the same build passed too (run 34, and again on commit d352d94 in run 39,
+`runs/39_release_revision_a.rst`). Revision B starts from revision A's final netlist. Its tree stage delays
+the clock of the packer's plan registers (run 34), and its global route stage repairs a second time on
+estimates whose layer capacitance is scaled by 1.07 (run 35, commit 398ed4f). Detailed routing then gave
+-11.7 ps of setup and -2.8 ps after the threshold voltage swaps (`runs/35_revision_b.rst`). The buffer ECO
+that should mend the rest does not yet converge on revision B: its routing stops on DRT-1231 on pins of nets
+it did not touch, and routing the whole design again, which a session of its own now does with no
+violation, moves setup by about 8 ps (runs 37 and 38, `runs/38_revision_b_eco.rst`). `make signoff` has not
+yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see b
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 35 (commit 398ed4f) global route -12.4 ps on calibrated estimates, detailed route -11.7 ps, -2.8 ps after the threshold voltage swaps, buffer ECO stopped in its first round's routing after five DRT-1231 stops and 5,079 router violations (`runs/35_revision_b.rst`); run 34 detailed route -29.1 ps | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: -5.6 ps at the fast corner in `func` on run 35's swapped database, before the ECO's hold buffers were routed; run 34's ECO +5.2 ps at the start of its round 4 | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 35 (commit 398ed4f) detailed route -11.7 ps, -2.8 ps after the threshold voltage swaps; its buffer ECO (runs 37 and 38) routed round 1 again in full to 0 router violations at -11.2 ps, and round 2 stopped (`runs/38_revision_b_eco.rst`) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: -5.6 ps at the fast corner in `func` on run 35's swapped database, +5.9 ps after the buffer ECO's round 1 (run 38) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
 | SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.4% at detailed route (run 35, stage report) | `make check-vt` |
@@ -57,8 +57,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
-| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; in revision B every signal net), final views and GDS |
-| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO routes every signal net again on its kept guides at a round's first DRT-1231 stop (`flow/revb_eco_route.tcl`) |
+| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; revision B makes each later attempt in a session of its own), final views and GDS |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO makes every routing attempt after a round's first in a session of its own (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`) |
 | `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
@@ -143,23 +143,21 @@ equivalence, gate simulation, setup and hold in both modes at every corner, slew
 LVS, DRC, routing, grid, static drop, power and the constraint checks. The own checks pass on it: scan
 shift through all 16 chains, SLVT share, port registers and clock slew, the four-state reset run, and the
 floorplan checks' damaged copies; the floorplan check itself passed on the same placed database in run 30.
-`signoff run --release` on the same build ends `SIGNOFF PASS` with 29 checks passed (run 34).
+`signoff run --release` on the same build ends `SIGNOFF PASS` with 29 checks passed (runs 34 and 39).
 
 Open, each with its cause in `signoff/pending` and the run records:
 
 - Revision B. Run 35 (commit 398ed4f) repairs a second time at global route on estimates with the layers'
-  capacitance scaled by 1.07, since the platform's values read its near-critical endpoints 12.0 ps better
-  than run 34's extraction at the median (design review W15). Detailed routing then read -11.7 ps of setup
-  (run 34: -29.1 ps) and -2.8 ps after the threshold voltage swaps, with -5.6 ps of hold at the fast corner
-  and 17 pins over their slew limit. The buffer ECO's first round placed 19 hold buffers and sized up 6
-  drivers, but its routing stopped on DRT-1231 at five pins it had not touched (design review W10), its
-  sixth attempt ended with 5,079 router violations, and the run was stopped at the full reroute that
-  follows, before the round's routed timing was read (`runs/35_revision_b.rst`). Of those violations, 4,148
-  lay on the 1,026 scan enable nets that the first stop had unrouted. Routing every signal net again at the
-  first stop instead, as `signoff help closing` advises for DRT-1231, is a change to the ECO stage that
-  revision A shares; revision B's floorplan stage hashes revision A's final-stage inputs, so the change
-  reruns revision B from its floorplan. Earlier attempts: run 32's ECO, run 33's changed-net estimate and
-  run 34's plan-register skew (design review W13, W14), each mending a measured cause.
+  capacitance scaled by 1.07 (design review W15); detailed routing then read -11.7 ps of setup and -2.8 ps
+  after the threshold voltage swaps, with -5.6 ps of hold at the fast corner and 17 pins over their slew
+  limit. The buffer ECO's routing stops on DRT-1231 on pins of untouched nets (W10). Run 37 routed every
+  signal net again in the stopped session and kept the stopped attempt's 502 markers (W16); run 38 routed
+  them in a session of its own to 0 violations, which moved setup to -11.2 ps, and its round 2 stopped with
+  EST-0104 after a resize-only edit (W17). A trial with every later attempt in a session of its own met a
+  stop in each attempt (`runs/38_revision_b_eco.rst`). Earlier attempts: run 32's ECO, run 33's changed-net
+  estimate and run 34's plan-register skew (W13, W14), each mending a measured cause. Revision B's ECO steps
+  live in its own files (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), so revision A's signed-off
+  stages keep their inputs.
 - `make signoff` has not been run from a clean checkout. It builds revision B during revision A's checks
   and sign-off (`scripts/signoff.sh`), and its length from an empty build folder is estimated at about six
   and a half hours at eight threads: revision A about three, then revision B, which needs revision A's
@@ -168,7 +166,7 @@ Open, each with its cause in `signoff/pending` and the run records:
   run-33 build (`handoff/manifest.txt`, `handoff/pins_a.txt`; that run ends FAIL, since it compares no
   pins), and the integration notes take revision A's figures from an earlier run on the same database.
 - Release 1.0 is not made: it needs revision B's sign-off, `signoff run --release` on revision B (revision
-  A's passed in run 34) and the clean-checkout run.
+  A's passed in runs 34 and 39) and the clean-checkout run.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
