@@ -141,7 +141,7 @@ eco: route
 	@cat $(BUILD)/6_3_eco_report.txt
 
 # Rounds of hold buffers, drive and setup repair on the routed database, with the touched nets routed again;
-# revision B's rounds route every signal net again at the router's first DRT-1231 stop
+# revision B's rounds make every routing attempt after a round's first in a session of its own
 ECO_ROUTE := flow/eco_route.sh
 ECO_ROUTE_SCRIPTS := flow/eco_route.sh flow/eco_route.tcl
 ifeq ($(REVISION),B)
