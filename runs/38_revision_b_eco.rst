@@ -109,4 +109,6 @@ each round routed in full in a session of its own, or fewer edits that need rout
 database missed hold by 5.6 ps and had 17 pins over their slew limit, and threshold voltage swaps, which
 keep every wire, mended setup from -11.7 to -2.8 ps there.
 
-The logs of runs 37 and 38 and of the trial are in the build cache, not in the repository.
+The picture of run 38's round-1 database, routed again in full, is ``runs/38_revision_b.png`` (``save_image``
+with the final stage's options, run by hand). The logs of runs 37 and 38 and of the trial are in the build
+cache, not in the repository.
