@@ -3,7 +3,8 @@
 set -e
 
 # Run flow/eco_route.sh's rounds through revision B's router wrapper, until one writes 6_4_eco.odb
-rm -f "$OUT_DIR"/6_4_eco.odb "$OUT_DIR"/6_4_eco_*.odb "$OUT_DIR"/6_4_eco_*_report.txt "$OUT_DIR"/6_4_eco_*_reroute.guide
+rm -f "$OUT_DIR"/6_4_eco.odb "$OUT_DIR"/6_4_eco_*.odb "$OUT_DIR"/6_4_eco_*_report.txt "$OUT_DIR"/6_4_eco_*.guide
+rm -rf "$OUT_DIR"/6_4_eco_*_swap
 for round in 1 2 3 4 5; do
     echo "6_4_eco: round $round"
     ECO_ROUND=$round openroad -no_init -exit flow/revb_eco_route.tcl
@@ -17,6 +18,22 @@ for round in 1 2 3 4 5; do
         cat "$OUT_DIR"/6_4_eco_*_report.txt > "$OUT_DIR/6_4_eco_report.txt"
         exit 0
     fi
+
+    # Close the routed round by threshold voltage swaps, which keep its wires: clock buffers first
+    # (flow/revb_swap.tcl), then the ECO stage's data cell swaps (flow/eco.tcl, in a folder of its own
+    # whose inputs are this round's database and guides)
+    mv "$OUT_DIR/6_4_eco_$round.odb" "$OUT_DIR/6_4_eco_${round}_routed.odb"
+    ECO_ROUND=$round openroad -no_init -exit flow/revb_swap.tcl
+    swap="$OUT_DIR/6_4_eco_${round}_swap"
+    mkdir "$swap"
+    ln -s "../6_4_eco_${round}_clock.odb" "$swap/6_2_route.odb"
+    ln -s "../6_4_eco_$round.guide" "$swap/6_1_grt.guide"
+    OUT_DIR="$swap" openroad -no_init -exit flow/eco.tcl
+    cat "$OUT_DIR/6_4_eco_${round}_clock_before_report.txt" "$OUT_DIR/6_4_eco_${round}_clock_report.txt" \
+        >> "$OUT_DIR/6_4_eco_${round}_report.txt"
+    sed "s/^6_3_eco/6_4_eco_${round}_swap/" "$swap/6_3_eco_report.txt" >> "$OUT_DIR/6_4_eco_${round}_report.txt"
+    rm "$OUT_DIR/6_4_eco_${round}_clock_before_report.txt" "$OUT_DIR/6_4_eco_${round}_clock_report.txt"
+    mv "$swap/6_3_eco.odb" "$OUT_DIR/6_4_eco_$round.odb"
 done
 echo "6_4_eco: timing or limits still missed after round 5"
 exit 1

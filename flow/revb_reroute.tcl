@@ -7,7 +7,7 @@ set attempt $::env(REROUTE_ATTEMPT)
 read_libraries 0
 read_db $out_dir/${stage}_reroute.odb
 set_routing_rules
-read_guides $out_dir/${stage}_reroute.guide
+read_guides $out_dir/${stage}.guide
 set block [ord::get_db_block]
 
 # Write the database back for the next attempt, with the nets named unrouted, and end the session
@@ -79,4 +79,4 @@ if {$markers > 0} {
     error "$stage: $markers router violations after the ECO"
 }
 write_db $out_dir/$stage.odb
-file delete $out_dir/${stage}_reroute.odb $out_dir/${stage}_reroute.guide
+file delete $out_dir/${stage}_reroute.odb
