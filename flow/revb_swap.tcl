@@ -121,8 +121,11 @@ proc failing_registers {} {
     return $pairs
 }
 
-# Try each candidate swap once: keep it when setup TNS improves, the worst setup slack does not fall, and
-# hold at the fast corner stays at or above 5 ps (or where it was, when below)
+# Try each candidate swap once: keep it when setup TNS improves, the worst setup slack does not fall, hold
+# at the fast corner stays at or above 5 ps (or where it was, when below), and, for a slower buffer, the
+# slew at its loads stays within the specification's 60 ps clock slew limit even at the slow corner, where
+# it is larger than at the typical corner that the limit names
+set clock_slew_limit 60.0
 set swaps [dict create]
 set tried [dict create]
 proc try_swap {buffer flavour} {
@@ -143,7 +146,13 @@ proc try_swap {buffer flavour} {
     lassign [figures] setup tns hold
     replace_cell [get_cells $name] [slow_cell ${base}_ASAP7_75t_$next]
     lassign [figures] setup_after tns_after hold_after
-    if {$tns_after > $tns + 0.05 && $setup_after >= $setup - 0.05 && $hold_after >= min($hold, 5.0)} {
+    set slew 0.0
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$tns_after > $tns + 0.05 && $setup_after >= $setup - 0.05 && $hold_after >= min($hold, 5.0)
+        && ($flavour eq "faster" || $slew <= $::clock_slew_limit)} {
         dict set ::swaps $name ${base}_ASAP7_75t_$next
         puts [format "%s: %s %s -> %s: setup %.1f -> %.1f ps, TNS %.1f -> %.1f ps, hold %.1f -> %.1f ps" $::stage \
             $name $master ${base}_ASAP7_75t_$next $setup $setup_after $tns $tns_after $hold $hold_after]

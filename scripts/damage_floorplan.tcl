@@ -118,7 +118,7 @@ switch $damage {
         }
     }
     clock_delay {
-        # Output register of dma_wr_data[0], back through buffers and inverters
+        # Output register of dma_wr_data[0], back through buffers, hold buffers and inverters
         set net [[$block findBTerm {dma_wr_data[0]}] getNet]
         while 1 {
             set register ""
@@ -127,7 +127,7 @@ switch $damage {
                     set register [$iterm getInst]
                 }
             }
-            if {$register eq "" || ![regexp {^(BUF|INV)} [[$register getMaster] getName]]} break
+            if {$register eq "" || ![regexp {^(BUF|INV|HB)} [[$register getMaster] getName]]} break
             set net [[$register findITerm A] getNet]
         }
         if {$register eq "" || ![regexp {^(SDFH|DFF)} [[$register getMaster] getName]]} {
