@@ -149,7 +149,7 @@ ECO_ROUTE_SCRIPTS := flow/eco_route.sh flow/eco_route.tcl
 ifeq ($(REVISION),B)
 ECO_ROUTE := flow/revb_eco_route.sh
 ECO_ROUTE_SCRIPTS := flow/revb_eco_route.sh flow/revb_eco_route.tcl flow/revb_reroute.tcl flow/eco_route.tcl \
-	flow/revb_swap.tcl flow/eco.tcl flow/revb_clock_slew.tcl scripts/handoff_corners.tcl
+	flow/revb_swap.tcl flow/eco.tcl flow/revb_clock_slew.tcl scripts/handoff_corners.tcl flow/revb_wires.tcl
 endif
 eco-route: eco
 	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash $(ECO_ROUTE_SCRIPTS) flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(ECO_ROUTE))

@@ -33,6 +33,9 @@ for round in 1 2 3 4 5; do
         exit "${status:-0}"
     fi
 
+    # Fail where the round left a signal net without a wire
+    WIRES_DB="$OUT_DIR/6_4_eco_$round.odb" openroad -no_init -exit flow/revb_wires.tcl
+
     # Close the routed round by threshold voltage swaps, which keep its wires: clock buffers first
     # (flow/revb_swap.tcl), then the ECO stage's data cell swaps (flow/eco.tcl, in a folder of its own
     # whose inputs are this round's database and guides)

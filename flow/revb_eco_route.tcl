@@ -112,5 +112,16 @@ proc repair_timing {args} {
     revb_repair_timing {*}$args
 }
 
+# Read the previous round's guides in a later round: they hold the nets that the earlier rounds made, which
+# 6_1_grt.guide lacks. With 6_1's guides, run 41's second round routed every signal net again and left the
+# 23 nets of its first round's hold buffers and clock splits without a wire.
+rename read_guides revb_read_guides
+proc read_guides {file} {
+    if {$::round > 1 && [file tail $file] eq "6_1_grt.guide"} {
+        set file $::out_dir/6_4_eco_[expr {$::round - 1}].guide
+    }
+    revb_read_guides $file
+}
+
 # Run the round
 source flow/eco_route.tcl
