@@ -212,8 +212,8 @@ Cases found during the work
        with 5,079 router violations, counted in the stopped session (W16). Revision B's rounds now run every
        attempt after the first in a session of its own (``flow/revb_eco_route.tcl``, runs 37 and 38, and a
        trial of rounds 2 onward). Routing every signal net again there cleared the round (run 38), but moved
-       setup from -2.8 to -11.2 ps. Open: no round of revision B has yet ended within its targets.
-     - trial of revision B, run 31; runs 32, 35, 37, 38
+       setup from -2.8 to -11.2 ps, which threshold voltage swaps then closed (W18, run 40).
+     - trial of revision B, run 31; runs 32, 35, 37, 38, 40
    * - W11
      - The buffer ECO timed every net that its edits made or changed with no wire (EST-0027), since the
        session read extracted parasitics and no estimate. Its setup repair on revision B read -5.0 ps where
@@ -274,11 +274,47 @@ Cases found during the work
        hold buffers' insertion does in a round that places them. A timing query between the two did not
        clear it.
      - high
-     - Revision B's rounds estimate every net from the placement and lay the extraction over it again before
-       the repair. Probe on run 38's round-1 database: the repair then ran (-11.2 to +5.8 ps on its
+     - Revision B's rounds that place no buffer estimate every net from the placement and lay the extraction
+       over it again before the repair. Probe on run 38's round-1 database: the repair then ran (-11.2 to +5.8 ps on its
        estimates). ``flow/eco_route.tcl`` keeps the sequence for revision A, whose two editing rounds of run
        33 each placed hold buffers (161 and 11).
      - run 38
+   * - W18
+     - A full reroute of revision B moved setup by about 8 ps (-2.8 to -11.2 ps, run 38), on the packer's
+       plan paths, whose data cells were all SLVT already, so the data cell swaps alone stopped at -11.2 ps.
+       Each further buffer round would need another full reroute, with the same spread.
+     - high
+     - Revision B closes each routed round by threshold voltage swaps alone, which keep every pin and wire:
+       clock buffers first (``flow/revb_swap.tcl``: slower on the capture side of a failing register, faster
+       on its launch side, above no port register or macro, kept only where TNS improves and hold stays at
+       5 ps), then the ECO stage's data cell swaps. Run 40: 26 clock-side swaps took -11.2 to -9.4 ps
+       (TNS -142.8 to -12.0 ps), 24 data cell swaps to +0.4 ps, hold +5.9 ps, and the next round found
+       nothing to repair.
+     - run 40
+   * - W19
+     - One gated clock leaf of revision B (``u_coalesce.g_job[1].job_clk``, a BUFx12f with 18 registers)
+       read 64.3 ps at the typical corner after detailed routing (run 35) and 62.0 ps in sign-off after the
+       ECO (run 40), over the specification's 60 ps, though the tree stage had met 60 ps at the slow corner
+       on placement estimates. Its wire sets the slew: a faster driver took it only to 60.8 ps.
+     - high
+     - Each ECO round of revision B lists the register clock nets over 55 ps at the typical corner on its
+       input (``flow/revb_clock_slew.tcl``) and gives each a copy of its driver for the eastern half of its
+       registers, so the tree keeps its depth; the clock swaps keep a slower buffer's loads within 60 ps at
+       the slow corner, and the stage fails where a pin stays over 60 ps. Run 41: the three
+       nets listed (65.3, 58.5 and 55.5 ps) were split, and the worst pin read 53.1 ps after routing; run 41
+       has no final database for W20.
+     - runs 40, 41
+   * - W20
+     - A later ECO round of revision B read ``6_1_grt.guide``, as every round of ``flow/eco_route.tcl`` does,
+       so the guides that it wrote for its full reroute had none for the nets that earlier rounds had made.
+       The router left those 23 nets (run 41: 19 hold buffer nets and the split clock nets) without a wire
+       and without a violation, the rounds timed them on placement estimates, and only the final stage's
+       extraction count caught them.
+     - high
+     - Revision B's later rounds read the previous round's guides, and a routed round fails where a signal
+       net with two or more pins has no wire (``flow/revb_wires.tcl``, seen to fail on run 41's round-2
+       database). Not yet run end to end.
+     - run 41
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

@@ -8,5 +8,6 @@ senlis-rxp
    interface
    integration
    design_review
+   release_1_0
    models
    verification

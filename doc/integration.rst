@@ -67,7 +67,8 @@ both clocks, for jitter, and nothing beyond that.
 
 The block balances the two trees to each other at its registers. The insertion delay below runs from each
 clock pin, given an ideal edge, to the clock pins of the block's registers. It was measured by
-``make handoff`` (``clocks.txt``) on the run 33 database of revision A, with the
+``make handoff`` (``clocks.txt``) on the run 33 database of revision A and the run 40 database of revision B,
+with the
 sign-off derates of 5%. Balance the tile's tree to the mean. The timing models carry each tree's earliest
 and latest arrival, derates included, as its clock tree paths.
 
@@ -81,27 +82,27 @@ and latest arrival, derates included, as its clock tree paths.
    * - slow (SS)
      - ``core_clk``
      - 412.0 / 480.7 / 591.6
-     - not yet measured
+     - 391.5 / 452.8 / 535.7
    * - slow (SS)
      - ``cfg_clk``
      - 449.4 / 484.8 / 502.7
-     - not yet measured
+     - 439.8 / 477.5 / 493.0
    * - typical (TT)
      - ``core_clk``
      - 316.5 / 368.1 / 450.7
-     - not yet measured
+     - 303.1 / 347.5 / 407.0
    * - typical (TT)
      - ``cfg_clk``
      - 342.7 / 375.2 / 393.1
-     - not yet measured
+     - 337.9 / 371.3 / 386.5
    * - fast (FF)
      - ``core_clk``
      - 262.0 / 304.3 / 372.2
-     - not yet measured
+     - 253.2 / 288.0 / 335.0
    * - fast (FF)
      - ``cfg_clk``
      - 281.1 / 311.9 / 329.9
-     - not yet measured
+     - 279.1 / 309.9 / 325.1
 
 The slack that the paths between the two clocks have left bounds the skew that the pins can take. A
 ``cfg_clk`` edge that arrives late at its pin costs setup on paths from ``cfg_clk`` to ``core_clk`` and hold
@@ -117,31 +118,32 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
    * - slow (SS)
      - ``core_clk`` to ``cfg_clk``
      - 33.0 / 51.0
-     - not yet measured
+     - 68.6 / 37.2
    * - slow (SS)
      - ``cfg_clk`` to ``core_clk``
      - 32.5 / 58.4
-     - not yet measured
+     - 2.6 / 71.4
    * - typical (TT)
      - ``core_clk`` to ``cfg_clk``
      - 245.8 / 29.8
-     - not yet measured
+     - 276.1 / 22.5
    * - typical (TT)
      - ``cfg_clk`` to ``core_clk``
      - 248.7 / 39.2
-     - not yet measured
+     - 228.0 / 51.5
    * - fast (FF)
      - ``core_clk`` to ``cfg_clk``
      - 361.8 / 16.9
-     - not yet measured
+     - 382.2 / 12.7
    * - fast (FF)
      - ``cfg_clk`` to ``core_clk``
      - 351.4 / 25.8
-     - not yet measured
+     - 357.0 / 37.9
 
 A ``cfg_clk`` edge that reaches its pin after ``core_clk``'s is bounded by the setup of the paths from
 ``cfg_clk`` to ``core_clk`` at the slow corner and the hold of the paths from ``core_clk`` to ``cfg_clk`` at
-the fast corner: 16.9 ps in revision A. An early one is bounded by the other two: 25.8 ps in revision A. Aim for no skew at all, and give both pins the same slew. The
+the fast corner: 16.9 ps in revision A and 2.6 ps in revision B. An early one is bounded by the other two:
+25.8 ps in revision A and 37.9 ps in revision B. Aim for no skew at all, and give both pins the same slew. The
 pins load the tile differently (7.1 fF on ``core_clk`` and 0.86 fF on ``cfg_clk`` in the slow-corner model of
 the run 33 database), so with the constraints' ``BUFx4_ASAP7_75t_R`` on both, that difference alone puts
 ``core_clk`` later than ``cfg_clk``; measure it with the tile's own drivers.
@@ -288,13 +290,13 @@ abstract's obstructions show.
      - Revision B
    * - Power on the bench's sustained workload, typical corner
      - 152.1 mW (sign-off, run 33)
-     - not yet measured
+     - 152.2 mW (sign-off, run 40)
    * - Static drop, VDD
      - 0.91% (sign-off, run 33)
-     - not yet measured
+     - 0.76% (sign-off, run 40)
    * - Static drop, VSS
      - 0.95% (sign-off, run 33)
-     - not yet measured
+     - 0.68% (sign-off, run 40)
 
 These figures are estimates, because they take the SRAMs at the specification's estimates of 4 mW per
 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32 macro (51.5 mW of the total). The drop was computed with
@@ -398,10 +400,10 @@ Revisions A and B
      - the same
    * - Setup, slow corner
      - +6.9 ps (sign-off, run 33)
-     - not yet signed off
+     - +0.4 ps (sign-off, run 40)
    * - Hold, fast corner
      - +4.8 ps in both modes (sign-off, run 33)
-     - not yet signed off
+     - +5.9 ps in both modes (sign-off, run 40)
 
 Revision B's clock insertion delay differs from revision A's, since its tree is built again, so rebalance
 the tile's tree when you change revision. The pins, port budgets, registers and scan chains are the same.
@@ -409,11 +411,14 @@ the tile's tree when you change revision. The pins, port budgets, registers and 
 Known limits
 ------------
 
-Revision A is signed off (run 33, commit 8ec84f7). Revision B is not yet: its runs on the current flow
-(runs 35, 37 and 38) ended in the buffer ECO, before the final stage, so the figures of revision B above
-are left out rather than taken from an earlier database or a trial. Its open items stand in
-``signoff/pending``. Revision B's tree delays the clock of the packer's plan registers by about 25 ps
-against their neighbours, which stays inside the block, since none of them is a port register.
+Revision A is signed off (run 33, commit 8ec84f7). Revision B's figures above come from run 40 (commit
+fff5aa4), whose sign-off passed every check but one: three register clock pins of one gated leaf
+(``u_coalesce.g_job[1].job_q``) read 62.0 ps of clock slew at the typical corner against the
+specification's 60 ps. That item stays open in ``signoff/pending``: the ECO now splits such clock nets, which cleared
+it in run 41, whose database is not final for another cause (see the run records). The slew is inside
+the block and does not change its pins, budgets or the tile's tree. Revision B's tree delays the clock of
+the packer's plan registers by about 25 ps against their neighbours, and its ECO slowed 25 clock buffers
+above plan registers, none of them a port register, so these stay inside the block too.
 
 - The design has 88,396 cells after synthesis (run 33) against the specification's estimate of 50,000.
 - The forced flush that keeps the used-entry pool from filling chooses its queue by size class, exact up to

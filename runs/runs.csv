@@ -66,3 +66,7 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 38_revision_b_eco,2026-12-27,d352d94,eco,4,120421,33365,62.2,-11.2,-142.8,5.9,,0,round 1 routed again in full in a session of its own: 0 router violations in 57 min; round 2 started at -11.2 ps (round 1 -2.8) and stopped at its setup repair with EST-0104 after a resize-only edit; stage failed
 38_trial_b_eco,2026-12-27,31e0f50 on a copy of run 38's round-1 database (not a run of record),eco,4,120421,33365,62.2,-11.2,-142.8,5.9,,,round 2 repair +5.8 ps on its estimates after re-estimating; first attempt stopped on DRT-1231 (SE); scan enable nets routed in a session of their own 6250 -> 384 violations then DRT-1231 on two D pins
 39_release_a,2026-12-27,d352d94 (revision A build of 8ec84f7),signoff,4,119760,33280,55.7,6.9,0.0,4.8,0,0,signoff run --release: SIGNOFF PASS with 29 checks passed in 2725 s beside revision B's ECO (runs/39_release_revision_a.rst)
+40_trial_b_swap,2026-12-27,fff5aa4's swaps on a copy of run 38's round-1 database (not a run of record),eco,4,120421,33365,62.2,0.4,0.0,5.9,,0,data cell swaps alone stopped at -11.2 ps (TNS -66.7) with every data cell of the worst path SLVT; 26 clock buffer swaps then -9.4 / -12.0 and 24 data cell swaps +0.4 ps in analysis sessions
+40_revision_b_eco,2026-12-27,fff5aa4,eco,4,120421,33365,62.2,0.4,0.0,5.9,,0,round 1 as in run 38 (full reroute in a session of its own: 0 violations; -11.2 / -142.8); 26 clock buffer swaps -9.4 / -12.0; 24 data cell swaps +0.4; round 2 found nothing to repair; 3733 s
+40_signoff_b,2026-12-27,fff5aa4,signoff,4,120421,33365,62.2,0.4,0.0,5.9,0,0,signoff run --record: SIGNOFF FAIL with 28 passed; clocks failed on 62.0 ps of clock slew at the typical corner on 3 register clock pins of u_coalesce.g_job[1].job_clk (runs/40_revision_b.rst)
+41_revision_b_eco,2026-12-27,340e8d6,eco,4,120425,33365,62.2,5.0,0.0,3.5,,0,three clock nets split for their typical-corner slew (worst 65.3 -> 53.1 ps); round 1 -16.4 after its reroute and -3.8 after swaps; round 2 -1.5 then +5.0; final stage failed: 23 nets made in round 1 left unrouted by round 2 (guides from 6_1); timing of rounds 2 and 3 on placement estimates for them

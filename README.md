@@ -9,17 +9,15 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-**Revision A is signed off; revision B is not yet.** Revision A ends `SIGNOFF PASS` on its run-33 build
-(commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release`
-on the same build passed too (run 34, and again on commit d352d94 in run 39,
-`runs/39_release_revision_a.rst`). Revision B starts from revision A's final netlist. Its tree stage delays
-the clock of the packer's plan registers (run 34), and its global route stage repairs a second time on
-estimates whose layer capacitance is scaled by 1.07 (run 35, commit 398ed4f). Detailed routing then gave
--11.7 ps of setup and -2.8 ps after the threshold voltage swaps (`runs/35_revision_b.rst`). The buffer ECO
-that should mend the rest does not yet converge on revision B: its routing stops on DRT-1231 on pins of nets
-it did not touch, and routing the whole design again, which a session of its own now does with no
-violation, moves setup by about 8 ps (runs 37 and 38, `runs/38_revision_b_eco.rst`). `make signoff` has not
-yet been run from a clean checkout, and release 1.0 is not made. The RTL is frozen (see below).
+**Revision A is signed off; revision B passes every sign-off check but one.** Revision A ends `SIGNOFF
+PASS` on its run-33 build (commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`),
+and `signoff run --release` on the same build passed too (runs 34 and 39). Revision B starts from revision
+A's final netlist; its ECO now closes each fully rerouted round by threshold voltage swaps of clock buffers
+and data cells, which keep every wire (design review W18). Run 40 (commit fff5aa4) gave revision B its
+first final database: setup +0.4 ps, hold +5.9 ps, and sign-off passed 28 checks and failed one, the clock
+slew at the typical corner, 62.0 ps against 60 ps on three register clock pins of one gated leaf
+(`runs/40_revision_b.rst`, W19). Run 41 (commit 340e8d6) splits such clock nets in the ECO, which cleared the slew (53.1 ps), but its second round left 23 nets of its first unrouted, so it has no final database; commit 665514b mends that and has not been run. `make signoff` has not yet been run from a clean checkout
+to its end, and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -32,16 +30,17 @@ yet been run from a clean checkout, and release 1.0 is not made. The RTL is froz
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B open: no final database on the current flow; run 35 (commit 398ed4f) detailed route -11.7 ps, -2.8 ps after the threshold voltage swaps; its buffer ECO (runs 37 and 38) routed round 1 again in full to 0 router violations at -11.2 ps, and round 2 stopped (`runs/38_revision_b_eco.rst`) | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps (fast corner, both modes; run 33, commit 8ec84f7); B open: -5.6 ps at the fast corner in `func` on run 35's swapped database, +5.9 ps after the buffer ECO's round 1 (run 38) | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +0.4 ps (run 40, commit fff5aa4) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps, B +5.9 ps (fast corner, both modes; runs 33 and 40) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.4% at detailed route (run 35, stage report) | `make check-vt` |
+| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.6% (run 40, commit fff5aa4) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
-| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS | `signoff run`, run 33, commit 8ec84f7 |
-| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 33's ECO trial; revision A of run 31 against revision B of run 29 before) | pin comparison of `make handoff`, runs 33 and 32 |
-| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 31 and 29 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33, commit 8ec84f7); B no final database; on run 34's ECO round-3 database `core_clk` -29.6 to +11.4 ps, `cfg_clk` -39.4 to +14.3 ps | `make check-clocks` (`scripts/check_clocks.tcl` run by hand on that database) |
+| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS (run 33); B 0.76% VDD, 0.68% VSS (run 40) | `signoff run` |
+| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 40) | `make compare-pins`, and the pin comparison of `make handoff` |
+| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 40 |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.1 to +1.7 ps, `cfg_clk` -37.7 to +13.1 ps (run 40) | `make check-clocks`, and the `clocks` check of sign-off |
+| Clock slew at register clock pins | at most 60 ps at the typical corner | A passes (run 33); B 62.0 ps on 3 of 18,555 pins, open (run 40) | `clocks` check of sign-off |
 
 ## RTL freeze
 
@@ -57,8 +56,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
-| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; revision B makes each later attempt in a session of its own), final views and GDS |
-| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO makes every routing attempt after a round's first in a session of its own (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`) |
+| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; revision B routes every signal net again in a session of its own), final views and GDS |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), routes every signal net again in a session of its own after a round's first attempt (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) and data cells |
 | `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
@@ -108,11 +107,12 @@ sign-off. The runs of this round used these versions:
 
 The target also writes the manifests and both pin tables to `handoff/` for committing. `HANDOFF_REVISIONS=A`
 (default `A B`; any other name fails) hands off one revision; it compares no pins and so ends FAIL. The
-committed `handoff/manifest.txt` and `handoff/pins_a.txt` come from such a run on revision A's run-33 build
-(commit 5cc1dc5, 989 s at six threads), which wrote every view of revision A but `compare_pins.txt`; revision
-B's pin table and the comparison wait on revision B's final database. An existing GDS is taken as it stands,
-so run `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so
-the GDS holds them as empty cells, and timing through them rests on their typical-only view at every corner.
+committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from a hand-off of
+revision A's run-33 build and revision B's run-40 build (commit 340e8d6, 645 s at six threads, PASS), which
+wrote every view above for both revisions and found no signal pin moved; revision B's build of run 40
+still fails one sign-off item (clock slew, see above). An existing GDS is taken as it stands, so run
+`make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
+holds them as empty cells, and timing through them rests on their typical-only view at every corner.
 
 Two hand-offs from the same databases at the same thread count give the same bytes in every file but the
 SPEF, whose header carries the time of extraction (`*DATE`), and the manifest, which lists the SPEF's hash
@@ -145,26 +145,19 @@ shift through all 16 chains, SLVT share, port registers and clock slew, the four
 floorplan checks' damaged copies; the floorplan check itself passed on the same placed database in run 30.
 `signoff run --release` on the same build ends `SIGNOFF PASS` with 29 checks passed (runs 34 and 39).
 
+Revision B's run 40 (commit fff5aa4) passes 28 of the sign-off command's checks, setup +0.4 ps and hold
++5.9 ps among them, and the own checks: pin comparison, revision B's floorplan, SLVT share, port registers,
+scan shift through all 16 chains, and the checks' damaged copies.
+
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Revision B. Run 35 (commit 398ed4f) repairs a second time at global route on estimates with the layers'
-  capacitance scaled by 1.07 (design review W15); detailed routing then read -11.7 ps of setup and -2.8 ps
-  after the threshold voltage swaps, with -5.6 ps of hold at the fast corner and 17 pins over their slew
-  limit. The buffer ECO's routing stops on DRT-1231 on pins of untouched nets (W10). Run 37 routed every
-  signal net again in the stopped session and kept the stopped attempt's 502 markers (W16); run 38 routed
-  them in a session of its own to 0 violations, which moved setup to -11.2 ps, and its round 2 stopped with
-  EST-0104 after a resize-only edit (W17). A trial with every later attempt in a session of its own met a
-  stop in each attempt (`runs/38_revision_b_eco.rst`). Earlier attempts: run 32's ECO, run 33's changed-net
-  estimate and run 34's plan-register skew (W13, W14), each mending a measured cause. Revision B's ECO steps
-  live in its own files (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), so revision A's signed-off
-  stages keep their inputs.
-- `make signoff` has not been run from a clean checkout. It builds revision B during revision A's checks
-  and sign-off (`scripts/signoff.sh`), and its length from an empty build folder is estimated at about six
-  and a half hours at eight threads: revision A about three, then revision B, which needs revision A's
-  final netlist, about three and a half with its sign-off.
-- `make handoff` has not been run on a signed-off revision B. Revision A's views alone were written from its
-  run-33 build (`handoff/manifest.txt`, `handoff/pins_a.txt`; that run ends FAIL, since it compares no
-  pins), and the integration notes take revision A's figures from an earlier run on the same database.
+- Revision B's clock slew: three register clock pins of one gated leaf read 62.0 ps at the typical corner
+  against 60 ps (run 40, `runs/40_revision_b.rst`, design review W19). Run 41's split cleared it but left 23 nets unrouted in its second round (W20); the stage with that mended (commit 665514b) has not been run.
+- `make signoff` has not been run from a clean checkout to its end. One began from an empty build folder
+  on commit fff5aa4 and was stopped by the kernel for memory in revision A's detailed routing, beside
+  revision B's sign-off run; its finished stages (through revision A's global route) are kept for a
+  resumed run. From an empty folder it takes about six and a half hours at eight threads, and it needs the
+  machine's whole memory while revision B's routing and revision A's sign-off run side by side.
 - Release 1.0 is not made: it needs revision B's sign-off, `signoff run --release` on revision B (revision
   A's passed in runs 34 and 39) and the clean-checkout run.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
