@@ -28,8 +28,8 @@ Runs of record
    * - B
      - run 40, commit fff5aa4
      - run 40
-     - run 40 (``--release``), on the run-40 build
-     - @B_VERDICT@
+     - run 40 (``--release``), on the run-40 build, with the pending row of commit 690977d
+     - ``SIGNOFF FAIL``: 29 checks passed, ``clocks`` open (typical-corner clock slew)
 
 Results
 -------
@@ -82,7 +82,8 @@ mutants caught.
 Hand-off
 --------
 
-``make handoff`` wrote every view of both revisions (@HANDOFF@). ``handoff/manifest.txt`` lists each file
+``make handoff`` wrote every view of both revisions from revision A's run-33 build and revision B's run-40
+build (commit 690977d, 656 s at six threads, PASS). ``handoff/manifest.txt`` lists each file
 with its size and SHA-256, and ``handoff/pins_a.txt`` and ``handoff/pins_b.txt`` give each revision's pin
 table; the pin comparison found no signal pin moved.
 

@@ -103,6 +103,37 @@ route, before any ECO, so the tree stage's slew target (60 ps at the slow corner
 estimates) left it short once routed. A faster flavour of its driver took it only to 60.8 ps: the wire
 sets the slew.
 
+The five worst paths of ``core_clk`` in sign-off's own reports (``func``; slack in ns; setup at the slow
+corner, hold at the fast corner)::
+
+    setup  u_packer.next_plan[78]$_DFFE_PP_            0.0004
+    setup  u_packer.next_plan[173]$_DFFE_PP_           0.0007
+    setup  u_packer.next_plan[49]$_DFFE_PP_            0.0007
+    setup  u_packer.next_plan[56]$_DFFE_PP_            0.0008
+    setup  u_desc_cache.queue_tail[240][1]$_SDFF_PP0_  0.0009
+    hold   u_coalesce.g_mirror[70].holding_q$_DFF_P_   0.0059
+    hold   u_coalesce.g_mirror[118].holding_q$_DFF_P_  0.0061
+    hold   u_ingress.assembly_low[74]$_DFF_P_          0.0061
+    hold   u_coalesce.g_mirror[79].holding_q$_DFF_P_   0.0063
+    hold   u_coalesce.g_mirror[145].owed_q$_DFF_P_     0.0067
+
+``cfg_clk``'s worst were 50.6 ps of setup (``s_axil_rdata[6]``) and 14.9 ps of hold
+(``u_regs.write_decode[8]``).
+
+Run 40's release run
+--------------------
+
+``signoff run --release -j 6`` on the same build (commit 340e8d6), with the clock slew row in
+``signoff/pending`` (committed in 690977d): ``SIGNOFF FAIL``, 29 checks passed (``record`` among them: 20 of
+20 figures equal to those recorded above), and ``clocks`` failed on the same three pins, marked open with
+the pending row's reason; 1,654 s::
+
+    FAIL  clocks       14 of 16 items passed, 1332 s
+            fail slew/func/TT: 61.993 ps (at most 60), u_coalesce.g_job[1].job_q[68]$_DFF_P_/CLK; 3 of 18555 pins over [open: ...]
+            fail slew/shift/TT: 61.993 ps (at most 60), u_coalesce.g_job[1].job_q[68]$_DFF_P_/CLK; 3 of 18555 pins over [open: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL senlis_rxp_revb (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults
+
 Own checks of run 40
 --------------------
 

@@ -69,4 +69,5 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 40_trial_b_swap,2026-12-27,fff5aa4's swaps on a copy of run 38's round-1 database (not a run of record),eco,4,120421,33365,62.2,0.4,0.0,5.9,,0,data cell swaps alone stopped at -11.2 ps (TNS -66.7) with every data cell of the worst path SLVT; 26 clock buffer swaps then -9.4 / -12.0 and 24 data cell swaps +0.4 ps in analysis sessions
 40_revision_b_eco,2026-12-27,fff5aa4,eco,4,120421,33365,62.2,0.4,0.0,5.9,,0,round 1 as in run 38 (full reroute in a session of its own: 0 violations; -11.2 / -142.8); 26 clock buffer swaps -9.4 / -12.0; 24 data cell swaps +0.4; round 2 found nothing to repair; 3733 s
 40_signoff_b,2026-12-27,fff5aa4,signoff,4,120421,33365,62.2,0.4,0.0,5.9,0,0,signoff run --record: SIGNOFF FAIL with 28 passed; clocks failed on 62.0 ps of clock slew at the typical corner on 3 register clock pins of u_coalesce.g_job[1].job_clk (runs/40_revision_b.rst)
+40_release_b,2026-12-27,340e8d6 with the pending row of 690977d (revision B build of fff5aa4),signoff,4,120421,33365,62.2,0.4,0.0,5.9,0,0,signoff run --release: SIGNOFF FAIL with 29 passed (record 20 of 20); clocks failed on the pending clock slew row (runs/40_revision_b.rst)
 41_revision_b_eco,2026-12-27,340e8d6,eco,4,120425,33365,62.2,5.0,0.0,3.5,,0,three clock nets split for their typical-corner slew (worst 65.3 -> 53.1 ps); round 1 -16.4 after its reroute and -3.8 after swaps; round 2 -1.5 then +5.0; final stage failed: 23 nets made in round 1 left unrouted by round 2 (guides from 6_1); timing of rounds 2 and 3 on placement estimates for them

@@ -107,8 +107,8 @@ sign-off. The runs of this round used these versions:
 
 The target also writes the manifests and both pin tables to `handoff/` for committing. `HANDOFF_REVISIONS=A`
 (default `A B`; any other name fails) hands off one revision; it compares no pins and so ends FAIL. The
-committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from a hand-off of
-revision A's run-33 build and revision B's run-40 build (commit 340e8d6, 645 s at six threads, PASS), which
+committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from `make handoff` on
+revision A's run-33 build and revision B's run-40 build (commit 690977d, 656 s at six threads, PASS), which
 wrote every view above for both revisions and found no signal pin moved; revision B's build of run 40
 still fails one sign-off item (clock slew, see above). An existing GDS is taken as it stands, so run
 `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
@@ -158,8 +158,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   revision B's sign-off run; its finished stages (through revision A's global route) are kept for a
   resumed run. From an empty folder it takes about six and a half hours at eight threads, and it needs the
   machine's whole memory while revision B's routing and revision A's sign-off run side by side.
-- Release 1.0 is not made: it needs revision B's sign-off, `signoff run --release` on revision B (revision
-  A's passed in runs 34 and 39) and the clean-checkout run.
+- Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it with these items open.
+  `signoff run --release` on revision B's run-40 build ends `SIGNOFF FAIL` with 29 checks passed and the
+  clock slew open (`runs/40_revision_b.rst`); revision A's passed in runs 34 and 39.
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
