@@ -413,12 +413,12 @@ Known limits
 
 Revision A is signed off (run 33, commit 8ec84f7). Revision B's figures above come from run 40 (commit
 fff5aa4), whose sign-off passed every check but one: three register clock pins of one gated leaf
-(``u_coalesce.g_job[1].job_q``) read 62.0 ps of clock slew at the typical corner against the
-specification's 60 ps. That item stays open in ``signoff/pending``: the ECO now splits such clock nets, which cleared
-it in run 41, whose database is not final for another cause (see the run records). The slew is inside
-the block and does not change its pins, budgets or the tile's tree. Revision B's tree delays the clock of
-the packer's plan registers by about 25 ps against their neighbours, and its ECO slowed 25 clock buffers
-above plan registers, none of them a port register, so these stay inside the block too.
+(``u_coalesce.g_job[1].job_q``) read 62.0 ps of clock slew at the typical corner against the specification's
+60 ps. That item stays open in ``signoff/pending``: the ECO now splits such clock nets, which cleared it in
+run 41, whose database is not final for another cause (see the run records). The slew is inside the block and
+does not change its pins, budgets or the tile's tree. Revision B's tree delays the clock of the packer's plan
+registers by about 25 ps against their neighbours, and its ECO slowed 25 clock buffers above registers of
+failing paths, none of them above a port register, so these stay inside the block too.
 
 - The design has 88,396 cells after synthesis (run 33) against the specification's estimate of 50,000.
 - The forced flush that keeps the used-entry pool from filling chooses its queue by size class, exact up to

@@ -6,8 +6,8 @@ RTL frozen at commit 62849e6. ``make gds`` builds revision A, ``make revb`` revi
 final netlist, and ``make handoff`` writes the views of both (:doc:`integration` lists them).
 
 These notes are written ahead of the release, which is not yet made: revision B has one open sign-off item,
-and ``make signoff`` has not yet run from a clean checkout to its end. Both stand below and in
-``signoff/pending``.
+and ``make signoff`` has not yet run from a clean checkout to its end. Both stand below, and revision B's
+item also in ``signoff/pending``.
 
 Runs of record
 --------------

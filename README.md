@@ -9,15 +9,19 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-**Revision A is signed off; revision B passes every sign-off check but one.** Revision A ends `SIGNOFF
-PASS` on its run-33 build (commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`),
-and `signoff run --release` on the same build passed too (runs 34 and 39). Revision B starts from revision
-A's final netlist; its ECO now closes each fully rerouted round by threshold voltage swaps of clock buffers
-and data cells, which keep every wire (design review W18). Run 40 (commit fff5aa4) gave revision B its
-first final database: setup +0.4 ps, hold +5.9 ps, and sign-off passed 28 checks and failed one, the clock
-slew at the typical corner, 62.0 ps against 60 ps on three register clock pins of one gated leaf
-(`runs/40_revision_b.rst`, W19). Run 41 (commit 340e8d6) splits such clock nets in the ECO, which cleared the slew (53.1 ps), but its second round left 23 nets of its first unrouted, so it has no final database; commit 665514b mends that and has not been run. `make signoff` has not yet been run from a clean checkout
-to its end, and release 1.0 is not made. The RTL is frozen (see below).
+![Revision B after routing, run 40](runs/final_b.png)
+
+**Revision A is signed off; revision B passes every sign-off check but one.** Revision A ends `SIGNOFF PASS`
+on its run-33 build (commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and
+`signoff run --release` on the same build passed too (runs 34 and 39). Revision B starts from revision A's
+final netlist; its ECO now closes each fully rerouted round by threshold voltage swaps of clock buffers and
+data cells, which keep every wire (design review W18). Run 40 (commit fff5aa4) gave revision B its first final
+database: setup +0.4 ps, hold +5.9 ps, and sign-off passed 28 checks and failed one, the clock slew at the
+typical corner, 62.0 ps against 60 ps on three register clock pins of one gated leaf
+(`runs/40_revision_b.rst`, W19). Run 41 (commit 340e8d6) splits such clock nets in the ECO, which cleared the
+slew (53.1 ps), but its second round left 23 nets of its first unrouted, so it has no final database; commit
+665514b mends that and has not been run. `make signoff` has not yet been run from a clean checkout to its end,
+and release 1.0 is not made. The RTL is frozen (see below).
 
 ## Targets and results
 
