@@ -95,6 +95,7 @@ Open items
   unrouted in its second; the flow now reads each round's guides from the round before (commit 665514b),
   and its next run of revision B is the one to sign off.
 - ``make signoff`` from a clean checkout: one began on commit fff5aa4 and was stopped by the kernel for
-  memory in revision A's detailed routing, beside revision B's sign-off run.
+  memory in revision A's detailed routing, beside revision B's sign-off run; resumed, it routed revision A
+  to the same database as run 33, byte for byte, and was stopped at the end of the session.
 - Release 1.0 itself: these notes, the hand-off and the release runs are to be repeated on the build that
   ends ``SIGNOFF PASS`` for both revisions.

@@ -158,10 +158,12 @@ Open, each with its cause in `signoff/pending` and the run records:
 - Revision B's clock slew: three register clock pins of one gated leaf read 62.0 ps at the typical corner
   against 60 ps (run 40, `runs/40_revision_b.rst`, design review W19). Run 41's split cleared it but left 23 nets unrouted in its second round (W20); the stage with that mended (commit 665514b) has not been run.
 - `make signoff` has not been run from a clean checkout to its end. One began from an empty build folder
-  on commit fff5aa4 and was stopped by the kernel for memory in revision A's detailed routing, beside
-  revision B's sign-off run; its finished stages (through revision A's global route) are kept for a
-  resumed run. From an empty folder it takes about six and a half hours at eight threads, and it needs the
-  machine's whole memory while revision B's routing and revision A's sign-off run side by side.
+  in a clone of commit fff5aa4 and was stopped by the kernel for memory in revision A's detailed routing,
+  beside revision B's sign-off run. Resumed on commit 690977d, it kept its finished stages and routed
+  revision A to the same database, byte for byte, as run 33, and was stopped at the end of the session in
+  the next stage. From an empty folder it takes about six and a half hours at eight threads, more than a
+  session allows, and it needs the machine's whole memory while revision B's routing and revision A's
+  sign-off run side by side.
 - Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it with these items open.
   `signoff run --release` on revision B's run-40 build ends `SIGNOFF FAIL` with 29 checks passed and the
   clock slew open (`runs/40_revision_b.rst`); revision A's passed in runs 34 and 39.
