@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $::env(SLEW_SPEF)
 
-# Register clock pins over the limit less the margin, worst first, by net
+# Register clock pins over the limit less the margin, by net, each with its worst pin
 set nets [dict create]
 set worst 0.0
 set worst_pin ""

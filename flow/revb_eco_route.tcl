@@ -62,6 +62,9 @@ proc split_clock_nets {} {
         if {$driver eq "" || [llength $sinks] < 2} {
             error "$::stage: clock net [$net getName] has no driver or a single load"
         }
+        if {[$driver findITerm A] eq "NULL"} {
+            error "$::stage: clock net $net_name is driven by [$driver getName] ([[$driver getMaster] getName]), no buffer"
+        }
         set input [[$driver findITerm A] getNet]
         set sinks [lsort -integer -index 1 $sinks]
         set half [expr {[llength $sinks] / 2}]
