@@ -2,9 +2,11 @@
 # Both revisions to sign-off
 #
 # Builds revision A's GDS, then revision B in the background (it needs only revision A's final netlist)
-# while revision A's own checks and sign-off run, then revision B's own checks and sign-off. Every check
-# runs, each failure is listed in build/signoff_failed.txt, and the script fails at the end if any did.
-# Called by make signoff; kept out of the Makefile so that make -n signoff runs nothing.
+# while revision A's own checks run. Each sign-off run waits for revision B's build, since the sign-off
+# command (about 22 GB) beside revision B's detailed routing (about 24 GB) overran a 47 GB machine; revision
+# B's own checks run beside revision A's sign-off. Every check runs, each failure is listed in
+# build/signoff_failed.txt, and the script fails at the end if any did. Called by make signoff; kept out
+# of the Makefile so that make -n signoff runs nothing.
 set -uo pipefail
 
 make=${MAKE:-make}
@@ -17,15 +19,19 @@ checks_a=(xcheck scan-shift check-floorplan-selftest check-vt check-clocks)
 checks_b=(checks-selftest compare-pins check-floorplan-b "check-vt REVISION=B" "check-clocks REVISION=B"
     "scan-shift SCAN_NETLIST=$build_b/6_final.v SCAN_CHAINS=$build_b/scan_chains.txt SCAN_OUT_DIR=$build_b/scan")
 
-# Run the own checks listed after the configuration, then the sign-off command on it
-run_revision() {
-    local config=$1 check log
-    shift
+# Run the own checks given
+run_checks() {
+    local check
     for check in "$@"; do
         echo "signoff: make $check"
         # shellcheck disable=SC2086
         $make $check THREADS=$threads || echo "make $check" >> $failed
     done
+}
+
+# Run the sign-off command on one configuration
+run_signoff() {
+    local config=$1 log
     log=build/$(basename "$config" .toml).signoff.log
     signoff run "$config" -j "$threads" 2>&1 | tee "$log"
     tail -n 1 "$log" | grep -q "SIGNOFF PASS" || echo "signoff run $config" >> $failed
@@ -35,11 +41,11 @@ run_revision() {
 $make gds THREADS=$threads || exit 1
 rm -f $failed
 
-# Build revision B beside revision A's checks
+# Build revision B beside revision A's own checks
 echo "signoff: revision B builds in the background, log in build/revb.log"
 $make revb THREADS=$threads > build/revb.log 2>&1 &
 revb=$!
-run_revision "$config_a" "${checks_a[@]}"
+run_checks "${checks_a[@]}"
 if ! wait $revb; then
     tail -n 30 build/revb.log
     echo "signoff: revision B did not build"
@@ -47,8 +53,14 @@ if ! wait $revb; then
 fi
 grep -E "^[0-9_a-z]+: (running|done|inputs unchanged)|report" build/revb.log | head -n 40
 
-# Check revision B
-run_revision "$config_b" "${checks_b[@]}"
+# Sign off revision A beside revision B's own checks, then revision B
+echo "signoff: revision B's own checks run in the background, log in build/revb_checks.log"
+run_checks "${checks_b[@]}" > build/revb_checks.log 2>&1 &
+checks=$!
+run_signoff "$config_a"
+wait $checks
+cat build/revb_checks.log
+run_signoff "$config_b"
 if [ -s $failed ]; then
     echo "signoff: failed: $(paste -sd, $failed)"
     exit 1
