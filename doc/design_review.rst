@@ -302,8 +302,8 @@ Cases found during the work
        registers, so the tree keeps its depth; the clock swaps keep a slower buffer's loads within 60 ps at
        the slow corner, and the stage fails where a pin stays over 60 ps. Run 41: the three
        nets listed (65.3, 58.5 and 55.5 ps) were split, and the worst pin read 53.1 ps after routing; run 41
-       has no final database for W20.
-     - runs 40, 41
+       has no final database for W20. Run 42 split the same three nets and signed off at 54.1 ps.
+     - runs 40, 41, 42
    * - W20
      - A later ECO round of revision B read ``6_1_grt.guide``, as every round of ``flow/eco_route.tcl`` does,
        so the guides that it wrote for its full reroute had none for the nets that earlier rounds had made.
@@ -313,8 +313,22 @@ Cases found during the work
      - high
      - Revision B's later rounds read the previous round's guides, and a routed round fails where a signal
        net with two or more pins has no wire (``flow/revb_wires.tcl``, seen to fail on run 41's round-2
-       database). Not yet run end to end.
-     - run 41
+       database). Run 42: every signal net had a wire after each of its two routed rounds (120,577 and
+       120,578), and the final stage extracted them all.
+     - runs 41, 42
+   * - W21
+     - Revision B's hand-off timing at the slow corner, with ideal edges at both clock pins and no driving
+       cell on them, misses setup by 3.7 ps from ``cfg_clk`` to ``core_clk`` (``status_queue[0]`` to
+       ``u_coalesce.status_stored``, launched at 497.8 ps of ``cfg_clk`` insertion, captured at 399.3 ps of
+       ``core_clk``'s, whose means are 476.5 and 452.3 ps). Sign-off passes the path (+9.6 ps), since its
+       constraints drive each clock port with a BUFx4 and ``core_clk``'s larger pin load puts its edge
+       13.4 ps later. Run 40's hand-off read +2.6 ps on the same crossing.
+     - high
+     - Open. The integration notes give the tile the window that the block needs (``cfg_clk`` 3.7 to
+       37.3 ps ahead of ``core_clk`` at the pins). The fix lies in the block: time the crossings with ideal
+       clock pins in revision B's ECO as well (the path's six buffers are LVT), or balance the two trees
+       with ideal pins at the tree stage.
+     - run 42
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

@@ -67,9 +67,8 @@ both clocks, for jitter, and nothing beyond that.
 
 The block balances the two trees to each other at its registers. The insertion delay below runs from each
 clock pin, given an ideal edge, to the clock pins of the block's registers. It was measured by
-``make handoff`` (``clocks.txt``) on the run 33 database of revision A and the run 40 database of revision B,
-with the
-sign-off derates of 5%. Balance the tile's tree to the mean. The timing models carry each tree's earliest
+``make handoff`` (``clocks.txt``) on the run 33 database of revision A and the run 42 database of revision B,
+with the sign-off derates of 5%. Balance the tile's tree to the mean. The timing models carry each tree's earliest
 and latest arrival, derates included, as its clock tree paths.
 
 .. list-table::
@@ -82,27 +81,27 @@ and latest arrival, derates included, as its clock tree paths.
    * - slow (SS)
      - ``core_clk``
      - 412.0 / 480.7 / 591.6
-     - 391.5 / 452.8 / 535.7
+     - 390.6 / 452.3 / 536.9
    * - slow (SS)
      - ``cfg_clk``
      - 449.4 / 484.8 / 502.7
-     - 439.8 / 477.5 / 493.0
+     - 439.1 / 476.5 / 491.2
    * - typical (TT)
      - ``core_clk``
      - 316.5 / 368.1 / 450.7
-     - 303.1 / 347.5 / 407.0
+     - 302.3 / 347.1 / 407.9
    * - typical (TT)
      - ``cfg_clk``
      - 342.7 / 375.2 / 393.1
-     - 337.9 / 371.3 / 386.5
+     - 337.2 / 370.4 / 384.9
    * - fast (FF)
      - ``core_clk``
      - 262.0 / 304.3 / 372.2
-     - 253.2 / 288.0 / 335.0
+     - 252.4 / 287.7 / 335.8
    * - fast (FF)
      - ``cfg_clk``
      - 281.1 / 311.9 / 329.9
-     - 279.1 / 309.9 / 325.1
+     - 278.5 / 309.1 / 323.6
 
 The slack that the paths between the two clocks have left bounds the skew that the pins can take. A
 ``cfg_clk`` edge that arrives late at its pin costs setup on paths from ``cfg_clk`` to ``core_clk`` and hold
@@ -118,99 +117,56 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
    * - slow (SS)
      - ``core_clk`` to ``cfg_clk``
      - 33.0 / 51.0
-     - 68.6 / 37.2
+     - 75.1 / 38.4
    * - slow (SS)
      - ``cfg_clk`` to ``core_clk``
      - 32.5 / 58.4
-     - 2.6 / 71.4
+     - -3.7 / 70.7
    * - typical (TT)
      - ``core_clk`` to ``cfg_clk``
      - 245.8 / 29.8
-     - 276.1 / 22.5
+     - 278.0 / 23.2
    * - typical (TT)
      - ``cfg_clk`` to ``core_clk``
      - 248.7 / 39.2
-     - 228.0 / 51.5
+     - 222.7 / 50.8
    * - fast (FF)
      - ``core_clk`` to ``cfg_clk``
      - 361.8 / 16.9
-     - 382.2 / 12.7
+     - 383.5 / 12.7
    * - fast (FF)
      - ``cfg_clk`` to ``core_clk``
      - 351.4 / 25.8
-     - 357.0 / 37.9
+     - 352.3 / 37.3
 
 A ``cfg_clk`` edge that reaches its pin after ``core_clk``'s is bounded by the setup of the paths from
 ``cfg_clk`` to ``core_clk`` at the slow corner and the hold of the paths from ``core_clk`` to ``cfg_clk`` at
-the fast corner: 16.9 ps in revision A and 2.6 ps in revision B. An early one is bounded by the other two:
-25.8 ps in revision A and 37.9 ps in revision B. Aim for no skew at all, and give both pins the same slew. The
-pins load the tile differently (7.1 fF on ``core_clk`` and 0.86 fF on ``cfg_clk`` in the slow-corner model of
-the run 33 database), so with the constraints' ``BUFx4_ASAP7_75t_R`` on both, that difference alone puts
-``core_clk`` later than ``cfg_clk``; measure it with the tile's own drivers.
-
-Resets
-------
-
-``core_rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted asynchronously, and each passes
-through a two-flop synchronizer inside the block, so it may also be released at any time. Hold
-``core_rst_n`` low for at least 4 ``core_clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles
-(8 ``core_clk`` cycles). ``core_rst_n`` must also reset the stream source, the descriptor prefetcher and the
-DMA engine, because the descriptor credits (four per queue) and the frame boundaries restart together on
-both sides only if it does.
-
-Bring the block up in this order:
-
-1. Assert both resets, with the stream source, prefetcher and DMA engine held in reset by ``core_rst_n``.
-2. Release them after their minimum lengths, in either order.
-3. Read ``STATUS`` until ``core_ready`` is 1. The block clears its tables in a 256-cycle walk after
-   ``core_rst_n`` ends, and every ``core_clk`` port stays not ready until then. A table access before it
-   ends with SLVERR.
-4. Set up each queue as :doc:`interface` describes, then let the prefetcher post descriptors.
-
-A ``cfg_rst_n`` alone resets the registers and disables every queue, but the datapath keeps running, so
-frames in flight finish and new ones are dropped. A ``core_rst_n`` alone loses the frames in flight, clears
-``PS1``, ``PS2`` and ``COUNTERS``, and resets the queue enables and ring sizes. ``PS0``, ``PARAMS`` and the
-other registers keep their values.
-
-Port timing
------------
-
-Each interface's budget is the delay inside the block, in and out, counted from the mean clock arrival at
-the clock's registers, and every port register lies within 5% of the period of that mean. The tile has the rest of the period, less the uncertainty. Every budget holds
-with the inputs driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, and the minimum delay is
-0 ps on every port.
+the fast corner; an early one by the other two.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Clock
-     - Budget, functional mode
-     - Budget, scan shift
-   * - ``s_axis_``, ``dma_wr_``
-     - ``core_clk``
-     - 376 ps
-     - 2 ns
-   * - ``desc_``
-     - ``core_clk``
-     - 423 ps
-     - 2 ns
-   * - ``ntf_``
-     - ``core_clk``
-     - 470 ps
-     - 2 ns
-   * - ``s_axil_``
-     - ``cfg_clk``
-     - 941 ps
-     - 2 ns
-   * - ``core_rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
-     - ``core_clk``
-     - 470 ps
-     - 2 ns
-   * - ``cfg_rst_n``, ``scan_in[15]``, ``scan_out[15]``
-     - ``cfg_clk``
-     - 470 ps
-     - 2 ns
+   * - Revision
+     - ``cfg_clk`` late by at most
+     - ``cfg_clk`` early by at most
+     - Middle of the window
+   * - A (run 33)
+     - 16.9 ps
+     - 25.8 ps
+     - ``cfg_clk`` 4.5 ps early
+   * - B (run 42)
+     - -3.7 ps: ``cfg_clk`` must be at least 3.7 ps early
+     - 37.3 ps
+     - ``cfg_clk`` 20.5 ps early
+
+With both edges at their pins at the same time, revision B misses setup by 3.7 ps at the slow corner on
+its worst path from ``cfg_clk`` to ``core_clk`` (``status_queue[0]`` to ``u_coalesce.status_stored``,
+launched at 497.8 ps of ``cfg_clk`` insertion and captured at 399.3 ps of ``core_clk``'s). Its sign-off
+passes that path, with 9.6 ps to spare in a session with the slow corner alone and the written ``func``
+constraints, because those constraints drive each clock port with a ``BUFx4_ASAP7_75t_R``, and
+``core_clk``'s larger pin load (7.1 fF against 0.86 fF on ``cfg_clk`` in the slow-corner model of the run 33
+database) puts its edge 13.4 ps later (launch at 503.3 ps, capture at 418.2 ps). So lead ``cfg_clk`` by the middle of the window above, measured
+at the pins with the tile's own drivers, and give both pins the same slew.
 
 In the written constraints each port delay refers to the clock pin of one register, the one nearest its
 clock's mean arrival at all three corners, so the budgets hold at every corner without a number per corner.
@@ -220,8 +176,8 @@ Pins
 ----
 
 The pins of both revisions lie at the same coordinates, which ``compare_pins.txt`` shows (972 signal pins
-and 64 supply pin shapes, none moved, between revision A's run 33 database and the revision B database of
-run 33's ECO trial, as between revision A's run 31 and revision B's run 29 databases before).
+and 64 supply pin shapes, none moved, between revision A's run 33 database and revision B's run 42
+database).
 Each revision's ``pins.txt`` gives every pin's edge, layer, centre and width. Coordinates are in um from the
 block's south-west corner.
 
@@ -290,13 +246,13 @@ abstract's obstructions show.
      - Revision B
    * - Power on the bench's sustained workload, typical corner
      - 152.1 mW (sign-off, run 33)
-     - 152.2 mW (sign-off, run 40)
+     - 152.2 mW (sign-off, run 42)
    * - Static drop, VDD
      - 0.91% (sign-off, run 33)
-     - 0.76% (sign-off, run 40)
+     - 0.76% (sign-off, run 42)
    * - Static drop, VSS
      - 0.95% (sign-off, run 33)
-     - 0.68% (sign-off, run 40)
+     - 0.68% (sign-off, run 42)
 
 These figures are estimates, because they take the SRAMs at the specification's estimates of 4 mW per
 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32 macro (51.5 mW of the total). The drop was computed with
@@ -400,10 +356,10 @@ Revisions A and B
      - the same
    * - Setup, slow corner
      - +6.9 ps (sign-off, run 33)
-     - +0.4 ps (sign-off, run 40)
+     - +5.4 ps (sign-off, run 42)
    * - Hold, fast corner
      - +4.8 ps in both modes (sign-off, run 33)
-     - +5.9 ps in both modes (sign-off, run 40)
+     - +4.2 ps in both modes (sign-off, run 42)
 
 Revision B's clock insertion delay differs from revision A's, since its tree is built again, so rebalance
 the tile's tree when you change revision. The pins, port budgets, registers and scan chains are the same.
@@ -411,14 +367,12 @@ the tile's tree when you change revision. The pins, port budgets, registers and 
 Known limits
 ------------
 
-Revision A is signed off (run 33, commit 8ec84f7). Revision B's figures above come from run 40 (commit
-fff5aa4), whose sign-off passed every check but one: three register clock pins of one gated leaf
-(``u_coalesce.g_job[1].job_q``) read 62.0 ps of clock slew at the typical corner against the specification's
-60 ps. That item stays open in ``signoff/pending``: the ECO now splits such clock nets, which cleared it in
-run 41, whose database is not final for another cause (see the run records). The slew is inside the block and
-does not change its pins, budgets or the tile's tree. Revision B's tree delays the clock of the packer's plan
-registers by about 25 ps against their neighbours, and its ECO slowed 25 clock buffers above registers of
-failing paths, none of them above a port register, so these stay inside the block too.
+Both revisions are signed off: revision A by run 33 (commit 8ec84f7), revision B by run 42 (commit
+7d3bd0f), whose figures above are those of revision B. Revision B's tree delays the clock of the packer's
+plan registers by about 25 ps against their neighbours, its ECO gave three gated clock leaves a second
+driver for their slew at the typical corner, and its threshold voltage swaps slowed 53 clock buffers above
+registers of failing paths, none of them above a port register, so these stay inside the block and change
+none of its pins, budgets or the tile's tree.
 
 - The design has 88,396 cells after synthesis (run 33) against the specification's estimate of 50,000.
 - The forced flush that keeps the used-entry pool from filling chooses its queue by size class, exact up to

@@ -39,9 +39,9 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 30_signoff_revision_a,2026-12-25,48c3fd8,signoff,4,119857,33298,55.8,9.7,,0.6,0,0,SIGNOFF OPEN: 27 passed; electrical open (52 scan-enable pins up to 369 ps at SS); drop 0.91% VDD 0.95% VSS; power 152.1 mW
 31_trial_shift_slew,2026-12-26,working tree (run 30 tree),shift-hold,4,118244,33131,55.5,,,30.0,,,slew repair in the shift mode after its hold repair: 39 buffers on 21 nets; hold repaired again after it (+10.6 to +30.0 ps at FF)
 31_revision_a_grt,2026-12-26,0905be4,grt,4,119588,33270,55.7,0.1,0.0,8.5,0,,hold repair left the job queue bit 9 endpoints within its margin (RSZ-0064)
-31_revision_a_route,2026-12-26,0905be4,eco,4,119588,33270,55.7,-0.1,-0.1,-4.2,0,0,sign-off --only slack,electrical: setup -0.064 ps, hold -4.2 ps, 1 pin at 333.5 ps slew
+31_revision_a_route,2026-12-26,0905be4,eco,4,119588,33270,55.7,-0.1,-0.1,-4.2,0,0,"sign-off --only slack,electrical: setup -0.064 ps, hold -4.2 ps, 1 pin at 333.5 ps slew"
 31_trial_b,2026-12-26,688add7 (run 30 netlist of revision A; four threads),route,4,116175,32874,61.3,-6.8,-18.9,-5.0,0,0,revision B after routing before the ECO stages; run 29 read -52.4 ps
-31_revision_a_final,2026-12-26,688add7,final,4,119761,33281,55.7,6.8,0.0,4.8,0,0,buffer ECO in three rounds: 173 hold buffers, one flop sized up; no pin over its slew or capacitance limit
+31_revision_a_final,2026-12-26,688add7,final,4,119761,33281,55.7,6.8,0.0,4.8,0,0,"buffer ECO in three rounds: 173 hold buffers, one flop sized up; no pin over its slew or capacitance limit"
 31_signoff_revision_a,2026-12-26,688add7,signoff,4,119761,33281,55.7,6.8,,4.8,0,0,SIGNOFF PASS: 28 passed; drop 0.91% VDD 0.95% VSS; power 152.1 mW
 32_revision_a_final,2026-12-26,ec07eb4,final,4,119761,33281,55.7,6.8,0.0,4.8,0,0,buffer ECO and final stage run again on the new ECO script: database netlist DEF and SDC the same bytes as run 31
 32_trial_b_eco,2026-12-26,ec07eb4 (run 30 netlist of revision A; four threads to the swaps),eco,4,116175,32874,61.3,,,,0,0,round 1 stopped on DRT-1231 at a scan enable pin; with the 1052 scan enable nets unrouted it routed clean in 14 min
@@ -71,3 +71,6 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 40_signoff_b,2026-12-27,fff5aa4,signoff,4,120421,33365,62.2,0.4,0.0,5.9,0,0,signoff run --record: SIGNOFF FAIL with 28 passed; clocks failed on 62.0 ps of clock slew at the typical corner on 3 register clock pins of u_coalesce.g_job[1].job_clk (runs/40_revision_b.rst)
 40_release_b,2026-12-27,340e8d6 with the pending row of 690977d (revision B build of fff5aa4),signoff,4,120421,33365,62.2,0.4,0.0,5.9,0,0,signoff run --release: SIGNOFF FAIL with 29 passed (record 20 of 20); clocks failed on the pending clock slew row (runs/40_revision_b.rst)
 41_revision_b_eco,2026-12-27,340e8d6,eco,4,120425,33365,62.2,5.0,0.0,3.5,,0,three clock nets split for their typical-corner slew (worst 65.3 -> 53.1 ps); round 1 -16.4 after its reroute and -3.8 after swaps; round 2 -1.5 then +5.0; final stage failed: 23 nets made in round 1 left unrouted by round 2 (guides from 6_1); timing of rounds 2 and 3 on placement estimates for them
+42_revision_b_eco,2026-12-27,7d3bd0f,eco,4,120425,33365,62.2,5.4,0.0,4.2,,0,three clock nets split for their typical-corner slew (worst 65.3 -> 54.1 ps); round 1 -16.4 after its reroute and -3.8 after 53 clock buffer swaps and 17 data cell swaps; round 2 (one hold buffer; rerouted on round 1's guides with every signal net wired) +2.1 and +5.4 after 17 data cell swaps; round 3 found nothing to repair (runs/42_revision_b.rst)
+42_signoff_b,2026-12-27,7d3bd0f,signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --record: SIGNOFF PASS with 29 passed; clock slew 54.1 ps at the typical corner (limit 60); drop 0.76% / 0.68% (runs/42_revision_b.rst)
+42_release_b,2026-12-27,e6b5a6b (revision B build of 7d3bd0f),signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --release: SIGNOFF PASS with 30 passed (record 20 of 20) (runs/42_revision_b.rst)

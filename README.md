@@ -9,19 +9,18 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-![Revision B after routing, run 40](runs/final_b.png)
+![Revision B after routing, run 42](runs/final_b.png)
 
-**Revision A is signed off; revision B passes every sign-off check but one.** Revision A ends `SIGNOFF PASS`
-on its run-33 build (commit 8ec84f7, setup +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and
-`signoff run --release` on the same build passed too (runs 34 and 39). Revision B starts from revision A's
-final netlist; its ECO now closes each fully rerouted round by threshold voltage swaps of clock buffers and
-data cells, which keep every wire (design review W18). Run 40 (commit fff5aa4) gave revision B its first final
-database: setup +0.4 ps, hold +5.9 ps, and sign-off passed 28 checks and failed one, the clock slew at the
-typical corner, 62.0 ps against 60 ps on three register clock pins of one gated leaf
-(`runs/40_revision_b.rst`, W19). Run 41 (commit 340e8d6) splits such clock nets in the ECO, which cleared the
-slew (53.1 ps), but its second round left 23 nets of its first unrouted, so it has no final database; commit
-665514b mends that and has not been run. `make signoff` has not yet been run from a clean checkout to its end,
-and release 1.0 is not made. The RTL is frozen (see below).
+**Both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
++6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release` on the same build passed
+too (runs 34 and 39). Revision B starts from revision A's final netlist; its ECO splits register clock nets
+over their slew limit at the typical corner (design review W19), routes every signal net again after each
+buffer round on the round before's guides (W20), and closes each routed round by threshold voltage swaps of
+clock buffers and data cells, which keep every wire (W18). Revision B's run 42 (commit 7d3bd0f) ends `SIGNOFF
+PASS` with 29 checks passed: setup +5.4 ps, hold +4.2 ps, clock slew 54.1 ps at the typical corner against 60
+ps (`runs/42_revision_b.rst`). `signoff run --release` on the same build (commit e6b5a6b) ends `SIGNOFF PASS`
+with 30 checks passed, the record check among them. `make signoff` has not yet been run from a clean checkout
+to its end, so release 1.0 (`doc/release_1_0.rst`) waits on that run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -34,17 +33,17 @@ and release 1.0 is not made. The RTL is frozen (see below).
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +0.4 ps (run 40, commit fff5aa4) | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps, B +5.9 ps (fast corner, both modes; runs 33 and 40) | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +5.4 ps (run 42, commit 7d3bd0f) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps, B +4.2 ps (fast corner, both modes; runs 33 and 42) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.6% (run 40, commit fff5aa4) | `make check-vt` |
+| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.6% (run 42, commit 7d3bd0f) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
-| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS (run 33); B 0.76% VDD, 0.68% VSS (run 40) | `signoff run` |
-| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 40) | `make compare-pins`, and the pin comparison of `make handoff` |
-| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 40 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.1 to +1.7 ps, `cfg_clk` -37.7 to +13.1 ps (run 40) | `make check-clocks`, and the `clocks` check of sign-off |
-| Clock slew at register clock pins | at most 60 ps at the typical corner | A passes (run 33); B 62.0 ps on 3 of 18,555 pins, open (run 40) | `clocks` check of sign-off |
+| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS (run 33); B 0.76% VDD, 0.68% VSS (run 42) | `signoff run` |
+| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 42) | `make compare-pins`, and the pin comparison of `make handoff` |
+| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 42 |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.6 to +2.8 ps, `cfg_clk` -37.5 to +12.5 ps (run 42) | `make check-clocks`, and the `clocks` check of sign-off |
+| Clock slew at register clock pins | at most 60 ps at the typical corner | A passes (run 33); B 54.1 ps, 0 of 18,555 pins over (run 42; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
 
 ## RTL freeze
 
@@ -73,8 +72,9 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 The default is eight, the count of the runs of record. A stage's record of its inputs includes the count,
 so another count reruns the stages, and the results repeat exactly only at the same count. The build goes to
 `build/`, which you may point at a cache folder. `make signoff` builds revision B in the background while
-revision A's own checks and sign-off run; the buffer ECO's detailed routing takes about 24 GB, so leave the
-machine about 48 GB.
+revision A's own checks run, and starts each sign-off run once revision B is built, since revision B's
+detailed routing (about 24 GB) beside a sign-off run (about 22 GB) overran this machine's 47 GB; leave
+it about 32 GB.
 
 The project needs these installed tools: the sign-off command `signoff`, Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, KLayout, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model`
@@ -149,24 +149,28 @@ shift through all 16 chains, SLVT share, port registers and clock slew, the four
 floorplan checks' damaged copies; the floorplan check itself passed on the same placed database in run 30.
 `signoff run --release` on the same build ends `SIGNOFF PASS` with 29 checks passed (runs 34 and 39).
 
-Revision B's run 40 (commit fff5aa4) passes 28 of the sign-off command's checks, setup +0.4 ps and hold
-+5.9 ps among them, and the own checks: pin comparison, revision B's floorplan, SLVT share, port registers,
-scan shift through all 16 chains, and the checks' damaged copies.
+Revision B's run 42 (commit 7d3bd0f) ends `SIGNOFF PASS` with 29 checks passed (setup +5.4 ps, hold
++4.2 ps, clock slew 54.1 ps at the typical corner), and `signoff run --release` on the same build with 30
+(`runs/42_revision_b.rst`). The own checks pass on it: pin comparison, revision B's floorplan, SLVT share,
+port registers, scan shift through all 16 chains, and the checks' damaged copies. `signoff/pending` is
+empty.
 
-Open, each with its cause in `signoff/pending` and the run records:
+Open:
 
-- Revision B's clock slew: three register clock pins of one gated leaf read 62.0 ps at the typical corner
-  against 60 ps (run 40, `runs/40_revision_b.rst`, design review W19). Run 41's split cleared it but left 23 nets unrouted in its second round (W20); the stage with that mended (commit 665514b) has not been run.
 - `make signoff` has not been run from a clean checkout to its end. One began from an empty build folder
   in a clone of commit fff5aa4 and was stopped by the kernel for memory in revision A's detailed routing,
-  beside revision B's sign-off run. Resumed on commit 690977d, it kept its finished stages and routed
-  revision A to the same database, byte for byte, as run 33, and was stopped at the end of the session in
-  the next stage. From an empty folder it takes about six and a half hours at eight threads, more than a
-  session allows, and it needs the machine's whole memory while revision B's routing and revision A's
-  sign-off run side by side.
-- Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it with these items open.
-  `signoff run --release` on revision B's run-40 build ends `SIGNOFF FAIL` with 29 checks passed and the
-  clock slew open (`runs/40_revision_b.rst`); revision A's passed in runs 34 and 39.
+  beside revision B's sign-off run. Resumed on commit 690977d, it routed revision A to the same database,
+  byte for byte, as run 33. Resumed again on commit 7d3bd0f, it finished revision A's final stage, whose
+  database and netlist are byte for byte those of run 33, and its own checks passed; the kernel then
+  stopped its revision A sign-off run and later revision B's detailed routing, each beside another run on
+  this machine. `make signoff` now starts each sign-off run only once revision B is built (commit
+  76a4766). From an empty folder it takes about seven hours at eight threads, more than a session allows,
+  so it is resumed from its kept stages.
+- Revision B's hand-off timing with ideal edges at both clock pins misses setup by 3.7 ps at the slow
+  corner from `cfg_clk` to `core_clk` (design review W21), which sign-off, with a BUFx4 on each clock port,
+  passes; the integration notes give the tile the window it needs (`cfg_clk` 3.7 to 37.3 ps ahead).
+- Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it, with the clean-checkout
+  run as the open item; both revisions' release runs pass (revision A runs 34 and 39, revision B run 42).
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
