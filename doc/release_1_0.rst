@@ -5,9 +5,9 @@ Release 1.0 is senlis-rxp at ``NUM_CTX`` 4 in both outlines, built by the flow o
 RTL frozen at commit 62849e6. ``make gds`` builds revision A, ``make revb`` revision B from revision A's
 final netlist, and ``make handoff`` writes the views of both (:doc:`integration` lists them).
 
-These notes are written ahead of the release, which is not yet made: revision B has one open sign-off item,
-and ``make signoff`` has not yet run from a clean checkout to its end. Both stand below, and revision B's
-item also in ``signoff/pending``.
+Both revisions end ``SIGNOFF PASS``, and ``signoff/pending`` is empty. These notes are written ahead of the
+release, which is not yet made: ``make signoff`` has not yet run from a clean checkout to its end, and
+stands below as the open item.
 
 Runs of record
 --------------
@@ -26,10 +26,10 @@ Runs of record
      - runs 34 (commit 009fa4f) and 39 (commit d352d94), on the run-33 build
      - ``SIGNOFF PASS``, 29 checks passed
    * - B
-     - run 40, commit fff5aa4
-     - run 40
-     - run 40 (``--release``), on the run-40 build, with the pending row of commit 690977d
-     - ``SIGNOFF FAIL``: 29 checks passed, ``clocks`` open (typical-corner clock slew)
+     - run 42, commit 7d3bd0f
+     - run 42
+     - run 42 (commit e6b5a6b), on the run-42 build
+     - ``SIGNOFF PASS``, 30 checks passed (record 20 of 20)
 
 Results
 -------
@@ -40,19 +40,19 @@ Results
    * - Figure
      - Specification
      - Revision A (run 33)
-     - Revision B (run 40)
+     - Revision B (run 42)
    * - Setup, slow corner
      - WNS 0
      - +6.9 ps
-     - +0.4 ps
+     - +5.4 ps
    * - Hold, fast corner, both modes
      - WNS 0
      - +4.8 ps
-     - +5.9 ps
+     - +4.2 ps
    * - Register clock slew, typical corner
      - at most 60 ps
      - within the limit
-     - 62.0 ps on 3 of 18,555 pins (open)
+     - 54.1 ps
    * - Static drop, VDD / VSS
      - at most 3% per rail
      - 0.91% / 0.95%
@@ -68,7 +68,7 @@ Results
    * - Standard cells, routed
      - at most 100,000
      - 119,760
-     - 120,421
+     - 120,425
    * - Signal pins moved from revision A
      - none
      - -
@@ -82,20 +82,25 @@ mutants caught.
 Hand-off
 --------
 
-``make handoff`` wrote every view of both revisions from revision A's run-33 build and revision B's run-40
-build (commit 690977d, 656 s at six threads, PASS). ``handoff/manifest.txt`` lists each file
-with its size and SHA-256, and ``handoff/pins_a.txt`` and ``handoff/pins_b.txt`` give each revision's pin
-table; the pin comparison found no signal pin moved.
+``make handoff`` wrote every view of both revisions from revision A's run-33 build and revision B's run-42
+build (commit 75b833a, 666 s at six threads, PASS). ``handoff/manifest.txt`` lists each file with its size
+and SHA-256, and ``handoff/pins_a.txt`` and ``handoff/pins_b.txt`` give each revision's pin table; the pin
+comparison found no signal pin moved.
 
 Open items
 ----------
 
-- Revision B's register clock slew at the typical corner: 62.0 ps against 60 ps on three pins of one gated
-  leaf (run 40). Run 41 split that leaf in the ECO and read 53.1 ps, but left nets of its first round
-  unrouted in its second; the flow now reads each round's guides from the round before (commit 665514b),
-  and its next run of revision B is the one to sign off.
-- ``make signoff`` from a clean checkout: one began on commit fff5aa4 and was stopped by the kernel for
-  memory in revision A's detailed routing, beside revision B's sign-off run; resumed, it routed revision A
-  to the same database as run 33, byte for byte, and was stopped at the end of the session.
-- Release 1.0 itself: these notes, the hand-off and the release runs are to be repeated on the build that
-  ends ``SIGNOFF PASS`` for both revisions.
+- ``make signoff`` from a clean checkout. One began on commit fff5aa4 from an empty build folder in a clone
+  of the repository and was stopped by the kernel for memory in revision A's detailed routing, beside
+  revision B's sign-off run; resumed, it routed revision A to the same database as run 33, byte for byte.
+  Resumed again on commit 7d3bd0f, it finished revision A's ECO and final stage, whose database and netlist
+  are byte for byte those of run 33, and revision A's own checks passed; the kernel then stopped its
+  revision A sign-off run and later revision B's detailed routing, each beside another run of this
+  machine. ``make signoff`` now starts each sign-off run only once
+  revision B is built (commit 76a4766). The run is to be resumed from its kept stages, and the
+  hand-off made from its build compared with the committed manifest.
+- Revision B's timing at its pins with ideal edges on both clocks misses setup by 3.7 ps at the slow
+  corner from ``cfg_clk`` to ``core_clk`` (design review W21); sign-off, with a BUFx4 on each clock port,
+  passes it. The integration notes give the tile the window that revision B needs: ``cfg_clk`` 3.7 to
+  37.3 ps ahead of ``core_clk``.
+- Release 1.0 itself is made once that run ends ``SIGNOFF PASS`` for both revisions.

@@ -112,9 +112,8 @@ sign-off. The runs of this round used these versions:
 The target also writes the manifests and both pin tables to `handoff/` for committing. `HANDOFF_REVISIONS=A`
 (default `A B`; any other name fails) hands off one revision; it compares no pins and so ends FAIL. The
 committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from `make handoff` on
-revision A's run-33 build and revision B's run-40 build (commit 690977d, 656 s at six threads, PASS), which
-wrote every view above for both revisions and found no signal pin moved; revision B's build of run 40
-still fails one sign-off item (clock slew, see above). An existing GDS is taken as it stands, so run
+revision A's run-33 build and revision B's run-42 build (commit 75b833a, 666 s at six threads, PASS), which
+wrote every view above for both revisions and found no signal pin moved. An existing GDS is taken as it stands, so run
 `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
 holds them as empty cells, and timing through them rests on their typical-only view at every corner.
 
