@@ -155,10 +155,26 @@ eco-route: eco
 	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash $(ECO_ROUTE_SCRIPTS) flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(ECO_ROUTE))
 	@cat $(BUILD)/6_4_eco_report.txt
 
+# Revision B: the paths between the two clocks timed with the clock ports undriven, as the tile drives
+# them, and their data cells swapped where they miss the ECO's margin (flow/revb_xclk.tcl); its final stage
+# then reads that database (flow/revb_final.tcl)
+FINAL_FROM := eco-route
+FINAL_INPUTS := $(BUILD)/6_4_eco.odb.hash
+FINAL_TCL := flow/final.tcl
+ifeq ($(REVISION),B)
+xclk: eco-route
+	$(call stage,6_5_xclk,$(BUILD)/6_5_xclk.odb,$(BUILD)/6_4_eco.odb.hash flow/revb_xclk.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/revb_xclk.tcl)
+	@cat $(BUILD)/6_5_xclk_report.txt
+
+FINAL_FROM := xclk
+FINAL_INPUTS := $(BUILD)/6_5_xclk.odb.hash flow/revb_final.tcl
+FINAL_TCL := flow/revb_final.tcl
+endif
+
 # Fill, final database, netlist, DEF, SDC, parasitics, reports and picture
-final: eco-route
-	$(call stage,6_final,$(BUILD)/6_final.odb,$(BUILD)/6_4_eco.odb.hash flow/final.tcl flow/report.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),\
-		sh -c '$(OPENROAD) flow/final.tcl && MODE=func $(OPENROAD) flow/report.tcl && MODE=shift $(OPENROAD) flow/report.tcl')
+final: $(FINAL_FROM)
+	$(call stage,6_final,$(BUILD)/6_final.odb,$(FINAL_INPUTS) flow/final.tcl flow/report.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),\
+		sh -c '$(OPENROAD) $(FINAL_TCL) && MODE=func $(OPENROAD) flow/report.tcl && MODE=shift $(OPENROAD) flow/report.tcl')
 	@cat $(BUILD)/6_final_report.txt
 
 gds: final
