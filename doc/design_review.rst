@@ -324,11 +324,13 @@ Cases found during the work
        constraints drive each clock port with a BUFx4 and ``core_clk``'s larger pin load puts its edge
        13.4 ps later. Run 40's hand-off read +2.6 ps on the same crossing.
      - high
-     - Open. The integration notes give the tile the window that the block needs (``cfg_clk`` 3.7 to
-       37.3 ps ahead of ``core_clk`` at the pins). The fix lies in the block: time the crossings with ideal
-       clock pins in revision B's ECO as well (the path's six buffers are LVT), or balance the two trees
-       with ideal pins at the tree stage.
-     - run 42
+     - Revision B's crossing stage (``flow/revb_xclk.tcl``, after its ECO) times the paths between the two
+       clocks with the clock ports undriven and swaps the data cells of the worst one, from its end back,
+       to a faster flavour until they meet the ECO's 5 ps margin. Run 43: two gates of that path went LVT
+       to SLVT, and the crossings read +8.0 ps with the clock ports undriven; sign-off's figures did not
+       move. Balancing the two trees with ideal pins at the tree stage would address the cause (``cfg_clk``'s
+       mean insertion 24 ps after ``core_clk``'s at the slow corner); left for a run that changes the tree.
+     - runs 42, 43
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

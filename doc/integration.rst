@@ -67,7 +67,7 @@ both clocks, for jitter, and nothing beyond that.
 
 The block balances the two trees to each other at its registers. The insertion delay below runs from each
 clock pin, given an ideal edge, to the clock pins of the block's registers. It was measured by
-``make handoff`` (``clocks.txt``) on the run 33 database of revision A and the run 42 database of revision B,
+``make handoff`` (``clocks.txt``) on the run 33 database of revision A and the run 43 database of revision B,
 with the sign-off derates of 5%. Balance the tile's tree to the mean. The timing models carry each tree's earliest
 and latest arrival, derates included, as its clock tree paths.
 
@@ -121,7 +121,7 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
    * - slow (SS)
      - ``cfg_clk`` to ``core_clk``
      - 32.5 / 58.4
-     - -3.7 / 70.7
+     - 8.0 / 70.7
    * - typical (TT)
      - ``core_clk`` to ``cfg_clk``
      - 245.8 / 29.8
@@ -129,7 +129,7 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
    * - typical (TT)
      - ``cfg_clk`` to ``core_clk``
      - 248.7 / 39.2
-     - 222.7 / 50.8
+     - 229.4 / 50.8
    * - fast (FF)
      - ``core_clk`` to ``cfg_clk``
      - 361.8 / 16.9
@@ -137,7 +137,7 @@ on paths from ``core_clk`` to ``cfg_clk``, and an early one the reverse. On the 
    * - fast (FF)
      - ``cfg_clk`` to ``core_clk``
      - 351.4 / 25.8
-     - 352.3 / 37.3
+     - 356.2 / 37.3
 
 A ``cfg_clk`` edge that reaches its pin after ``core_clk``'s is bounded by the setup of the paths from
 ``cfg_clk`` to ``core_clk`` at the slow corner and the hold of the paths from ``core_clk`` to ``cfg_clk`` at
@@ -154,19 +154,20 @@ the fast corner; an early one by the other two.
      - 16.9 ps
      - 25.8 ps
      - ``cfg_clk`` 4.5 ps early
-   * - B (run 42)
-     - -3.7 ps: ``cfg_clk`` must be at least 3.7 ps early
+   * - B (run 43)
+     - 8.0 ps
      - 37.3 ps
-     - ``cfg_clk`` 20.5 ps early
+     - ``cfg_clk`` 14.7 ps early
 
-With both edges at their pins at the same time, revision B misses setup by 3.7 ps at the slow corner on
+Both revisions meet setup and hold with both edges at their pins at the same time. Revision B's crossing
+stage made that so: with the edges aligned, run 42's build missed setup by 3.7 ps at the slow corner on
 its worst path from ``cfg_clk`` to ``core_clk`` (``status_queue[0]`` to ``u_coalesce.status_stored``,
-launched at 497.8 ps of ``cfg_clk`` insertion and captured at 399.3 ps of ``core_clk``'s). Its sign-off
-passes that path, with 9.6 ps to spare in a session with the slow corner alone and the written ``func``
-constraints, because those constraints drive each clock port with a ``BUFx4_ASAP7_75t_R``, and
-``core_clk``'s larger pin load (7.1 fF against 0.86 fF on ``cfg_clk`` in the slow-corner model of the run 33
-database) puts its edge 13.4 ps later (launch at 503.3 ps, capture at 418.2 ps). So lead ``cfg_clk`` by the middle of the window above, measured
-at the pins with the tile's own drivers, and give both pins the same slew.
+launched at 497.8 ps of ``cfg_clk`` insertion and captured at 399.3 ps of ``core_clk``'s), which sign-off
+passed with 9.6 ps to spare, because the written ``func`` constraints drive each clock port with a
+``BUFx4_ASAP7_75t_R``, and ``core_clk``'s larger pin load (7.1 fF against 0.86 fF on ``cfg_clk`` in the
+slow-corner model of the run 33 database) puts its edge 13.4 ps later. Run 43 swapped two gates of that
+path to SLVT (design review W21). Aim for the middle of the window above, measured at the pins with the
+tile's own drivers, and give both pins the same slew.
 
 In the written constraints each port delay refers to the clock pin of one register, the one nearest its
 clock's mean arrival at all three corners, so the budgets hold at every corner without a number per corner.
@@ -176,7 +177,7 @@ Pins
 ----
 
 The pins of both revisions lie at the same coordinates, which ``compare_pins.txt`` shows (972 signal pins
-and 64 supply pin shapes, none moved, between revision A's run 33 database and revision B's run 42
+and 64 supply pin shapes, none moved, between revision A's run 33 database and revision B's run 43
 database).
 Each revision's ``pins.txt`` gives every pin's edge, layer, centre and width. Coordinates are in um from the
 block's south-west corner.
@@ -246,13 +247,13 @@ abstract's obstructions show.
      - Revision B
    * - Power on the bench's sustained workload, typical corner
      - 152.1 mW (sign-off, run 33)
-     - 152.2 mW (sign-off, run 42)
+     - 152.2 mW (sign-off, run 43)
    * - Static drop, VDD
      - 0.91% (sign-off, run 33)
-     - 0.76% (sign-off, run 42)
+     - 0.76% (sign-off, run 43)
    * - Static drop, VSS
      - 0.95% (sign-off, run 33)
-     - 0.68% (sign-off, run 42)
+     - 0.68% (sign-off, run 43)
 
 These figures are estimates, because they take the SRAMs at the specification's estimates of 4 mW per
 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32 macro (51.5 mW of the total). The drop was computed with
@@ -356,10 +357,10 @@ Revisions A and B
      - the same
    * - Setup, slow corner
      - +6.9 ps (sign-off, run 33)
-     - +5.4 ps (sign-off, run 42)
+     - +5.4 ps (sign-off, run 43)
    * - Hold, fast corner
      - +4.8 ps in both modes (sign-off, run 33)
-     - +4.2 ps in both modes (sign-off, run 42)
+     - +4.2 ps in both modes (sign-off, run 43)
 
 Revision B's clock insertion delay differs from revision A's, since its tree is built again, so rebalance
 the tile's tree when you change revision. The pins, port budgets, registers and scan chains are the same.
@@ -367,8 +368,8 @@ the tile's tree when you change revision. The pins, port budgets, registers and 
 Known limits
 ------------
 
-Both revisions are signed off: revision A by run 33 (commit 8ec84f7), revision B by run 42 (commit
-7d3bd0f), whose figures above are those of revision B. Revision B's tree delays the clock of the packer's
+Both revisions are signed off: revision A by run 33 (commit 8ec84f7), revision B by run 43 (commit
+72f560e), whose figures above are those of revision B. Revision B's tree delays the clock of the packer's
 plan registers by about 25 ps against their neighbours, its ECO gave three gated clock leaves a second
 driver for their slew at the typical corner, and its threshold voltage swaps slowed 53 clock buffers above
 registers of failing paths, none of them above a port register, so these stay inside the block and change

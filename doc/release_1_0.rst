@@ -26,9 +26,9 @@ Runs of record
      - runs 34 (commit 009fa4f) and 39 (commit d352d94), on the run-33 build
      - ``SIGNOFF PASS``, 29 checks passed
    * - B
-     - run 42, commit 7d3bd0f
-     - run 42
-     - run 42 (commit e6b5a6b), on the run-42 build
+     - run 43, commit 72f560e (its ECO from run 42, commit 7d3bd0f)
+     - run 43
+     - run 43 (commit c2cd289), on the run-43 build
      - ``SIGNOFF PASS``, 30 checks passed (record 20 of 20)
 
 Results
@@ -40,7 +40,7 @@ Results
    * - Figure
      - Specification
      - Revision A (run 33)
-     - Revision B (run 42)
+     - Revision B (run 43)
    * - Setup, slow corner
      - WNS 0
      - +6.9 ps
@@ -53,6 +53,10 @@ Results
      - at most 60 ps
      - within the limit
      - 54.1 ps
+   * - Setup between the clocks, clock ports undriven, slow corner
+     - none (the tile's view)
+     - +32.5 ps
+     - +8.0 ps
    * - Static drop, VDD / VSS
      - at most 3% per rail
      - 0.91% / 0.95%
@@ -65,8 +69,12 @@ Results
      - at most 28% of cells
      - 1.3%
      - 2.6%
-   * - Standard cells, routed
+   * - Standard cells after synthesis, buffers and ties aside (sign-off's ``size`` check)
      - at most 100,000
+     - 88,378
+     - 88,378 (revision A's netlist)
+   * - Cells routed, with the tree, repair and hold buffers
+     - none
      - 119,760
      - 120,425
    * - Signal pins moved from revision A
@@ -82,8 +90,8 @@ mutants caught.
 Hand-off
 --------
 
-``make handoff`` wrote every view of both revisions from revision A's run-33 build and revision B's run-42
-build (commit 75b833a, 666 s at six threads, PASS). ``handoff/manifest.txt`` lists each file with its size
+``make handoff`` wrote every view of both revisions from revision A's run-33 build and revision B's run-43
+build (commit c2cd289, 662 s at six threads, PASS). ``handoff/manifest.txt`` lists each file with its size
 and SHA-256, and ``handoff/pins_a.txt`` and ``handoff/pins_b.txt`` give each revision's pin table; the pin
 comparison found no signal pin moved.
 
@@ -99,8 +107,4 @@ Open items
   machine. ``make signoff`` now starts each sign-off run only once
   revision B is built (commit 76a4766). The run is to be resumed from its kept stages, and the
   hand-off made from its build compared with the committed manifest.
-- Revision B's timing at its pins with ideal edges on both clocks misses setup by 3.7 ps at the slow
-  corner from ``cfg_clk`` to ``core_clk`` (design review W21); sign-off, with a BUFx4 on each clock port,
-  passes it. The integration notes give the tile the window that revision B needs: ``cfg_clk`` 3.7 to
-  37.3 ps ahead of ``core_clk``.
 - Release 1.0 itself is made once that run ends ``SIGNOFF PASS`` for both revisions.

@@ -74,3 +74,6 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 42_revision_b_eco,2026-12-27,7d3bd0f,eco,4,120425,33365,62.2,5.4,0.0,4.2,,0,three clock nets split for their typical-corner slew (worst 65.3 -> 54.1 ps); round 1 -16.4 after its reroute and -3.8 after 53 clock buffer swaps and 17 data cell swaps; round 2 (one hold buffer; rerouted on round 1's guides with every signal net wired) +2.1 and +5.4 after 17 data cell swaps; round 3 found nothing to repair (runs/42_revision_b.rst)
 42_signoff_b,2026-12-27,7d3bd0f,signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --record: SIGNOFF PASS with 29 passed; clock slew 54.1 ps at the typical corner (limit 60); drop 0.76% / 0.68% (runs/42_revision_b.rst)
 42_release_b,2026-12-27,e6b5a6b (revision B build of 7d3bd0f),signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --release: SIGNOFF PASS with 30 passed (record 20 of 20) (runs/42_revision_b.rst)
+43_revision_b_xclk,2026-12-28,72f560e,final,4,120425,33365,62.2,5.4,0.0,4.2,0,0,crossing stage on run 42's ECO database: paths between the clocks timed with the clock ports undriven read -3.7 ps (status_queue[0] to u_coalesce.status_stored) and +8.0 ps after two gates went LVT to SLVT; sign-off's view unchanged (runs/43_revision_b.rst)
+43_signoff_b,2026-12-28,72f560e,signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --record: SIGNOFF PASS with 29 passed; figures equal to run 42's (runs/43_revision_b.rst)
+43_release_b,2026-12-28,c2cd289 (revision B build of 72f560e),signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --release: SIGNOFF PASS with 30 passed (record 20 of 20) (runs/43_revision_b.rst)

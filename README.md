@@ -9,18 +9,21 @@ outlines, revision A and revision B.
 
 ![Revision A after routing](runs/final_a.png)
 
-![Revision B after routing, run 42](runs/final_b.png)
+![Revision B after routing, run 43](runs/final_b.png)
 
 **Both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
 +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release` on the same build passed
 too (runs 34 and 39). Revision B starts from revision A's final netlist; its ECO splits register clock nets
 over their slew limit at the typical corner (design review W19), routes every signal net again after each
 buffer round on the round before's guides (W20), and closes each routed round by threshold voltage swaps of
-clock buffers and data cells, which keep every wire (W18). Revision B's run 42 (commit 7d3bd0f) ends `SIGNOFF
-PASS` with 29 checks passed: setup +5.4 ps, hold +4.2 ps, clock slew 54.1 ps at the typical corner against 60
-ps (`runs/42_revision_b.rst`). `signoff run --release` on the same build (commit e6b5a6b) ends `SIGNOFF PASS`
-with 30 checks passed, the record check among them. `make signoff` has not yet been run from a clean checkout
-to its end, so release 1.0 (`doc/release_1_0.rst`) waits on that run. The RTL is frozen (see below).
+clock buffers and data cells, which keep every wire (W18); a last stage times the paths between the two
+clocks with the clock ports undriven, as the tile drives them, and swaps their data cells (W21). Revision
+B's run 43 (commit 72f560e) ends `SIGNOFF PASS` with 29 checks passed: setup +5.4 ps, hold +4.2 ps, clock
+slew 54.1 ps at the typical corner against 60 ps, and +8.0 ps between the clocks with the clock ports
+undriven (`runs/43_revision_b.rst`, its ECO in `runs/42_revision_b.rst`). `signoff run --release` on the
+same build (commit c2cd289) ends `SIGNOFF PASS` with 30 checks passed, the record check among them. `make
+signoff` has not yet been run from a clean checkout to its end, so release 1.0 (`doc/release_1_0.rst`) waits
+on that run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -33,17 +36,17 @@ to its end, so release 1.0 (`doc/release_1_0.rst`) waits on that run. The RTL is
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
 | Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +5.4 ps (run 42, commit 7d3bd0f) | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps, B +4.2 ps (fast corner, both modes; runs 33 and 42) | `signoff run` |
+| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +5.4 ps (run 43, commit 72f560e) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +4.8 ps, B +4.2 ps (fast corner, both modes; runs 33 and 43) | `signoff run` |
 | Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.6% (run 42, commit 7d3bd0f) | `make check-vt` |
+| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.6% (run 43, commit 72f560e) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
-| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS (run 33); B 0.76% VDD, 0.68% VSS (run 42) | `signoff run` |
-| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 42) | `make compare-pins`, and the pin comparison of `make handoff` |
-| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 42 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.6 to +2.8 ps, `cfg_clk` -37.5 to +12.5 ps (run 42) | `make check-clocks`, and the `clocks` check of sign-off |
-| Clock slew at register clock pins | at most 60 ps at the typical corner | A passes (run 33); B 54.1 ps, 0 of 18,555 pins over (run 42; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
+| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS (run 33); B 0.76% VDD, 0.68% VSS (run 43) | `signoff run` |
+| Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 43) | `make compare-pins`, and the pin comparison of `make handoff` |
+| Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 43 |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.6 to +2.8 ps, `cfg_clk` -37.5 to +12.5 ps (run 43) | `make check-clocks`, and the `clocks` check of sign-off |
+| Clock slew at register clock pins | at most 60 ps at the typical corner | A passes (run 33); B 54.1 ps, 0 of 18,555 pins over (run 43; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
 
 ## RTL freeze
 
@@ -60,7 +63,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
 | `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; revision B routes every signal net again in a session of its own), final views and GDS |
-| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), routes every signal net again in a session of its own after a round's first attempt (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) and data cells |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), routes every signal net again in a session of its own after a round's first attempt (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) and data cells; its crossing stage then times the paths between the two clocks with the clock ports undriven, as the tile drives them, and swaps their data cells where they miss the ECO's margin (`flow/revb_xclk.tcl`) |
 | `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
@@ -112,7 +115,7 @@ sign-off. The runs of this round used these versions:
 The target also writes the manifests and both pin tables to `handoff/` for committing. `HANDOFF_REVISIONS=A`
 (default `A B`; any other name fails) hands off one revision; it compares no pins and so ends FAIL. The
 committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from `make handoff` on
-revision A's run-33 build and revision B's run-42 build (commit 75b833a, 666 s at six threads, PASS), which
+revision A's run-33 build and revision B's run-43 build (commit c2cd289, 662 s at six threads, PASS), which
 wrote every view above for both revisions and found no signal pin moved. An existing GDS is taken as it stands, so run
 `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
 holds them as empty cells, and timing through them rests on their typical-only view at every corner.
@@ -148,10 +151,12 @@ shift through all 16 chains, SLVT share, port registers and clock slew, the four
 floorplan checks' damaged copies; the floorplan check itself passed on the same placed database in run 30.
 `signoff run --release` on the same build ends `SIGNOFF PASS` with 29 checks passed (runs 34 and 39).
 
-Revision B's run 42 (commit 7d3bd0f) ends `SIGNOFF PASS` with 29 checks passed (setup +5.4 ps, hold
+Revision B's run 43 (commit 72f560e) ends `SIGNOFF PASS` with 29 checks passed (setup +5.4 ps, hold
 +4.2 ps, clock slew 54.1 ps at the typical corner), and `signoff run --release` on the same build with 30
-(`runs/42_revision_b.rst`). The own checks pass on it: pin comparison, revision B's floorplan, SLVT share,
-port registers, scan shift through all 16 chains, and the checks' damaged copies. `signoff/pending` is
+(`runs/43_revision_b.rst`). The own checks pass on it: pin comparison, revision B's floorplan, SLVT share,
+port registers, scan shift through all 16 chains, and the checks' damaged copies. With the clock ports
+undriven, as the tile drives them, its paths between the two clocks have +8.0 ps of setup at the slow
+corner (run 42's build, without the crossing stage, read -3.7 ps; design review W21). `signoff/pending` is
 empty.
 
 Open:
@@ -165,11 +170,8 @@ Open:
   this machine. `make signoff` now starts each sign-off run only once revision B is built (commit
   76a4766). From an empty folder it takes about seven hours at eight threads, more than a session allows,
   so it is resumed from its kept stages.
-- Revision B's hand-off timing with ideal edges at both clock pins misses setup by 3.7 ps at the slow
-  corner from `cfg_clk` to `core_clk` (design review W21), which sign-off, with a BUFx4 on each clock port,
-  passes; the integration notes give the tile the window it needs (`cfg_clk` 3.7 to 37.3 ps ahead).
 - Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it, with the clean-checkout
-  run as the open item; both revisions' release runs pass (revision A runs 34 and 39, revision B run 42).
+  run as the open item; both revisions' release runs pass (revision A runs 34 and 39, revision B run 43).
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
