@@ -98,13 +98,14 @@ comparison found no signal pin moved.
 Open items
 ----------
 
-- ``make signoff`` from a clean checkout. One began on commit fff5aa4 from an empty build folder in a clone
-  of the repository and was stopped by the kernel for memory in revision A's detailed routing, beside
-  revision B's sign-off run; resumed, it routed revision A to the same database as run 33, byte for byte.
-  Resumed again on commit 7d3bd0f, it finished revision A's ECO and final stage, whose database and netlist
-  are byte for byte those of run 33, and revision A's own checks passed; the kernel then stopped its
-  revision A sign-off run and later revision B's detailed routing, each beside another run of this
-  machine. ``make signoff`` now starts each sign-off run only once
-  revision B is built (commit 76a4766). The run is to be resumed from its kept stages, and the
-  hand-off made from its build compared with the committed manifest.
+- ``make signoff`` from a clean checkout. One began on commit fff5aa4 from an empty build folder in a clone of
+  the repository and was stopped by the kernel for memory in revision A's detailed routing, beside revision
+  B's sign-off run; resumed, it routed revision A to the same database as run 33, byte for byte. Resumed again
+  on commit 7d3bd0f, it finished revision A's ECO and final stage, whose database and netlist are byte for
+  byte those of run 33, and revision A's own checks passed; the kernel then stopped its revision A sign-off
+  run and later revision B's detailed routing, each beside another run of this machine. ``make signoff`` now
+  starts each sign-off run only once revision B is built (commit 76a4766). Resumed on that commit, it routed
+  revision B and ran its threshold voltage swaps, and the kernel stopped its buffer ECO beside run 43's
+  release run; its kept stages hold revision A to GDS and revision B through its swaps. The run is to be
+  resumed from its kept stages, and the hand-off made from its build compared with the committed manifest.
 - Release 1.0 itself is made once that run ends ``SIGNOFF PASS`` for both revisions.

@@ -37,9 +37,9 @@ The change
 ``flow/revb_xclk.tcl``, a stage of revision B after its ECO (``6_5_xclk``), times the paths between the
 two clocks with the functional constraints' driving cell kept off the clock ports, at the slow and fast
 corners with the ECO's extraction, and swaps the data cells of the worst crossing path, from its end
-back, to the next faster flavour, each kept only where the crossings' worst slack rises, the design's
-worst setup slack does not fall and hold at the fast corner stays at 5 ps (or where it was), until the
-crossings meet the ECO's 5 ps margin. Revision B's final stage reads its database through
+back, to the next faster flavour, each kept only where the crossings' worst slack rises by more than 0.05 ps,
+the design's worst setup slack stays at 0 or more (or where it was, when below) and hold at the fast corner
+stays at 5 ps or more (or where it was, when below), until the crossings meet the ECO's 5 ps margin. Revision B's final stage reads its database through
 ``flow/revb_final.tcl``, which leaves ``flow/final.tcl``, an input of revision A's signed-off final stage,
 as it is; revision A's stage hashes are unchanged (its final stage's hash computed again equals run 33's).
 

@@ -168,8 +168,12 @@ Open:
   database and netlist are byte for byte those of run 33, and its own checks passed; the kernel then
   stopped its revision A sign-off run and later revision B's detailed routing, each beside another run on
   this machine. `make signoff` now starts each sign-off run only once revision B is built (commit
-  76a4766). From an empty folder it takes about seven hours at eight threads, more than a session allows,
-  so it is resumed from its kept stages.
+  76a4766). Resumed on that commit, it routed revision B and ran its threshold voltage swaps, and the
+  kernel stopped its buffer ECO beside run 43's release run. Its kept stages hold revision A to GDS and
+  revision B through `6_3_eco`; the next resume, after a `git pull` for the crossing stage, runs revision
+  B's ECO (about two hours), its last stages, both revisions' own checks and both sign-off runs. From an
+  empty folder it takes about seven hours at eight threads, more than a session allows, so it is resumed
+  from its kept stages.
 - Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it, with the clean-checkout
   run as the open item; both revisions' release runs pass (revision A runs 34 and 39, revision B run 43).
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
