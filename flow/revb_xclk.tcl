@@ -119,11 +119,13 @@ for {set pass 1} {$pass <= 20 && [crossing_slack] < $eco_setup_margin} {incr pas
             if {$slack >= $worst} continue
             set worst $slack
             set names {}
-            # Path pins run from the endpoint back; the launching register ends the data cells
+            # Path pins run from the endpoint back, through the launch clock's buffers once past the
+            # launching register or SRAM, which ends the data cells
             foreach pin [[$path_end path] pins] {
                 set cell [$pin instance]
                 if {$cell eq "NULL" || [get_full_name $cell] eq "" || [get_property $pin direction] ne "output"} continue
-                if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $cell ref_name]]} break
+                set ref [get_property $cell ref_name]
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $ref] || $ref in $macro_masters} break
                 lappend names [get_full_name $cell]
             }
         }

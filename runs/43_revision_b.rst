@@ -119,5 +119,10 @@ clock ports' driving cell, now read +5.4 ps of setup at the slow corner (run 42'
      - 383.5 / 12.7
      - 356.2 / 37.3
 
+A later commit stops the crossing stage's list of data cells at an SRAM as well as at a register, so that a
+path launched by an SRAM cannot hand its launch clock's buffers to the swaps; the stage, the final stage and
+the GDS ran again on it and wrote ``6_5_xclk.odb``, ``6_final.odb`` and ``6_final.v`` byte for byte as run
+43 did (the GDS differs in its stream time only), so run 43's sign-off figures stand for it.
+
 The tile may so put ``cfg_clk``'s edge up to 8.0 ps after ``core_clk``'s or up to 37.3 ps before it, at the
 pins (integration notes, Clocks).
