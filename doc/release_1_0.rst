@@ -5,9 +5,11 @@ Release 1.0 is senlis-rxp at ``NUM_CTX`` 4 in both outlines, built by the flow o
 RTL frozen at commit 62849e6. ``make gds`` builds revision A, ``make revb`` revision B from revision A's
 final netlist, and ``make handoff`` writes the views of both (:doc:`integration` lists them).
 
-Both revisions end ``SIGNOFF PASS``, and ``signoff/pending`` is empty. These notes are written ahead of the
-release, which is not yet made: ``make signoff`` has not yet run from a clean checkout to its end, and
-stands below as the open item.
+Both revisions end ``SIGNOFF PASS``, and ``signoff/pending`` is empty. Release 1.0 is the commit tagged
+``v1.0``. Its build inputs are those of commit b5c9ada: the commits after it change documents, records and
+the hand-off manifest only. ``make signoff`` from a clean checkout of b5c9ada with an empty build folder
+(run 44) rebuilt both revisions byte for byte as their runs of record and ended ``SIGNOFF PASS`` for each,
+with every own check passed.
 
 Runs of record
 --------------
@@ -30,6 +32,12 @@ Runs of record
      - run 43
      - run 43 (commit c2cd289), on the run-43 build
      - ``SIGNOFF PASS``, 30 checks passed (record 20 of 20)
+   * - A and B
+     - run 44, ``make signoff`` from a clean checkout (commit b5c9ada), each database and netlist byte for
+       byte those of runs 33 and 43
+     - run 44 (plain runs of ``make signoff``)
+     - run 45, on run 44's build (``runs/44_clean_checkout.rst``)
+     - ``SIGNOFF PASS`` for both; A 28 and B 29 checks passed, ``lock`` not applicable in the clone
 
 Results
 -------
@@ -51,7 +59,7 @@ Results
      - +4.2 ps
    * - Register clock slew, typical corner
      - at most 60 ps
-     - within the limit
+     - 56.9 ps
      - 54.1 ps
    * - Setup between the clocks, clock ports undriven, slow corner
      - none (the tile's view)
@@ -90,22 +98,15 @@ mutants caught.
 Hand-off
 --------
 
-``make handoff`` wrote every view of both revisions from revision A's run-33 build and revision B's run-43
-build (commit c2cd289, 662 s at six threads, PASS). ``handoff/manifest.txt`` lists each file with its size
-and SHA-256, and ``handoff/pins_a.txt`` and ``handoff/pins_b.txt`` give each revision's pin table; the pin
-comparison found no signal pin moved.
+``make handoff`` wrote every view of both revisions from the clean-checkout build of run 44 (commit b5c9ada,
+743 s at six threads, PASS). ``handoff/manifest.txt`` lists each file with its size and SHA-256, and
+``handoff/pins_a.txt`` and ``handoff/pins_b.txt`` give each revision's pin table; the pin comparison found
+no signal pin moved. Against the manifest of the run-33 and run-43 builds (commit c2cd289), only the run
+and commit lines, the GDS hashes (stream times) and the SPEF hashes (time of extraction) differ.
 
 Open items
 ----------
 
-- ``make signoff`` from a clean checkout. One began on commit fff5aa4 from an empty build folder in a clone of
-  the repository and was stopped by the kernel for memory in revision A's detailed routing, beside revision
-  B's sign-off run; resumed, it routed revision A to the same database as run 33, byte for byte. Resumed again
-  on commit 7d3bd0f, it finished revision A's ECO and final stage, whose database and netlist are byte for
-  byte those of run 33, and revision A's own checks passed; the kernel then stopped its revision A sign-off
-  run and later revision B's detailed routing, each beside another run of this machine. ``make signoff`` now
-  starts each sign-off run only once revision B is built (commit 76a4766). Resumed on that commit, it routed
-  revision B and ran its threshold voltage swaps, and the kernel stopped its buffer ECO beside run 43's
-  release run; its kept stages hold revision A to GDS and revision B through its swaps. The run is to be
-  resumed from its kept stages, and the hand-off made from its build compared with the committed manifest.
-- Release 1.0 itself is made once that run ends ``SIGNOFF PASS`` for both revisions.
+None. ``make signoff`` from an empty build folder takes about seven hours at eight threads, more than one
+session of this machine, so run 44 ran in five parts on five commits, each stage once; its record lists
+the parts and why each stopped. The known limits of the design are in :doc:`integration` (Known limits).

@@ -22,8 +22,11 @@ B's run 43 (commit 72f560e) ends `SIGNOFF PASS` with 29 checks passed: setup +5.
 slew 54.1 ps at the typical corner against 60 ps, and +8.0 ps between the clocks with the clock ports
 undriven (`runs/43_revision_b.rst`, its ECO in `runs/42_revision_b.rst`). `signoff run --release` on the
 same build (commit c2cd289) ends `SIGNOFF PASS` with 30 checks passed, the record check among them. `make
-signoff` has not yet been run from a clean checkout to its end, so release 1.0 (`doc/release_1_0.rst`) waits
-on that run. The RTL is frozen (see below).
+signoff` from a clean checkout with an empty build folder (run 44, commit b5c9ada, run in parts across
+sessions) rebuilt every stage database and netlist of both revisions byte for byte as runs 33 and 43, passed
+every own check, and ended `SIGNOFF PASS` for each (`runs/44_clean_checkout.rst`); `make handoff` from that
+build passed. Release 1.0 (`doc/release_1_0.rst`) is the commit tagged `v1.0`. The RTL is frozen (see
+below).
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ on that run. The RTL is frozen (see below).
 | Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 43) | `make compare-pins`, and the pin comparison of `make handoff` |
 | Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 43 |
 | Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.6 to +2.8 ps, `cfg_clk` -37.5 to +12.5 ps (run 43) | `make check-clocks`, and the `clocks` check of sign-off |
-| Clock slew at register clock pins | at most 60 ps at the typical corner | A passes (run 33); B 54.1 ps, 0 of 18,555 pins over (run 43; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
+| Clock slew at register clock pins | at most 60 ps at the typical corner | A 56.9 ps (run 44, equal to run 33's build); B 54.1 ps, 0 of 18,555 pins over (run 43; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
 
 ## RTL freeze
 
@@ -115,16 +118,18 @@ sign-off. The runs of this round used these versions:
 The target also writes the manifests and both pin tables to `handoff/` for committing. `HANDOFF_REVISIONS=A`
 (default `A B`; any other name fails) hands off one revision; it compares no pins and so ends FAIL. The
 committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from `make handoff` on
-revision A's run-33 build and revision B's run-43 build (commit c2cd289, 662 s at six threads, PASS), which
-wrote every view above for both revisions and found no signal pin moved. An existing GDS is taken as it stands, so run
+the clean-checkout build of run 44 (commit b5c9ada, 743 s at six threads, PASS), which wrote every view above
+for both revisions and found no signal pin moved. Against the manifest of the run-33 and run-43 builds
+(commit c2cd289) only the run, commit, GDS and SPEF lines differ (`runs/44_clean_checkout.rst`). An existing GDS is taken as it stands, so run
 `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
 holds them as empty cells, and timing through them rests on their typical-only view at every corner.
 
 Two hand-offs from the same databases at the same thread count give the same bytes in every file but the
 SPEF, whose header carries the time of extraction (`*DATE`), and the manifest, which lists the SPEF's hash
 and the commit. The written netlist, abstract, constraints and timing models came out the same at one and
-two threads a session (revision A). The copied database, GDS and netlist repeat only while the run is not
-rebuilt: a new GDS carries a new stream time in its header.
+two threads a session (revision A). A rebuild from an empty build folder at eight threads (run 44) gave
+every stage database and netlist of both revisions byte for byte again; its GDS differs only in the stream
+times of its header and structures, so the GDS hash changes with each rebuild.
 
 ## Layout of the repository
 
@@ -159,23 +164,15 @@ undriven, as the tile drives them, its paths between the two clocks have +8.0 ps
 corner (run 42's build, without the crossing stage, read -3.7 ps; design review W21). `signoff/pending` is
 empty.
 
-Open:
+`make signoff` from a clean checkout with an empty build folder (run 44) ended `SIGNOFF PASS` for both
+revisions with every own check passed. It began on commit fff5aa4 and was resumed on four later commits,
+each after a stop (three by the kernel for memory beside other runs of this machine, one to take a commit),
+with every stage run once and kept by the content of its inputs; the last part ran on commit b5c9ada. From
+an empty folder it takes about seven hours at eight threads, more than one session (`runs/44_clean_checkout.rst`).
+Release 1.0 is made (`doc/release_1_0.rst`).
 
-- `make signoff` has not been run from a clean checkout to its end. One began from an empty build folder
-  in a clone of commit fff5aa4 and was stopped by the kernel for memory in revision A's detailed routing,
-  beside revision B's sign-off run. Resumed on commit 690977d, it routed revision A to the same database,
-  byte for byte, as run 33. Resumed again on commit 7d3bd0f, it finished revision A's final stage, whose
-  database and netlist are byte for byte those of run 33, and its own checks passed; the kernel then
-  stopped its revision A sign-off run and later revision B's detailed routing, each beside another run on
-  this machine. `make signoff` now starts each sign-off run only once revision B is built (commit
-  76a4766). Resumed on that commit, it routed revision B and ran its threshold voltage swaps, and the
-  kernel stopped its buffer ECO beside run 43's release run. Its kept stages hold revision A to GDS and
-  revision B through `6_3_eco`; the next resume, after a `git pull` for the crossing stage, runs revision
-  B's ECO (about two hours), its last stages, both revisions' own checks and both sign-off runs. From an
-  empty folder it takes about seven hours at eight threads, more than a session allows, so it is resumed
-  from its kept stages.
-- Release 1.0 is not made. Its notes (`doc/release_1_0.rst`) are written ahead of it, with the clean-checkout
-  run as the open item; both revisions' release runs pass (revision A runs 34 and 39, revision B run 43).
+Nothing is open. Known limits:
+
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
 - The forced flush picks its queue by size class, within a factor of two of the largest (`doc/plan.rst`).
