@@ -7,9 +7,10 @@ final netlist, and ``make handoff`` writes the views of both (:doc:`integration`
 
 Both revisions end ``SIGNOFF PASS``, and ``signoff/pending`` is empty. Release 1.0 is the commit tagged
 ``v1.0``. Its build inputs are those of commit b5c9ada: the commits after it change documents, records and
-the hand-off manifest only. ``make signoff`` from a clean checkout of b5c9ada with an empty build folder
-(run 44) rebuilt both revisions byte for byte as their runs of record and ended ``SIGNOFF PASS`` for each,
-with every own check passed.
+the hand-off manifest only. Its release runs (run 45, ``signoff run --release`` on commit fa160c6 with
+run 44's build) end ``SIGNOFF PASS`` for both revisions. ``make signoff`` from a clean checkout of b5c9ada
+with an empty build folder (run 44) rebuilt both revisions byte for byte as their runs of record and ended
+``SIGNOFF PASS`` for each, with every own check passed.
 
 Runs of record
 --------------
@@ -36,8 +37,9 @@ Runs of record
      - run 44, ``make signoff`` from a clean checkout (commit b5c9ada), each database and netlist byte for
        byte those of runs 33 and 43
      - run 44 (plain runs of ``make signoff``)
-     - run 45, on run 44's build (``runs/44_clean_checkout.rst``)
-     - ``SIGNOFF PASS`` for both; A 28 and B 29 checks passed, ``lock`` not applicable in the clone
+     - run 45 (commit fa160c6), on run 44's build (``runs/45_release.rst``)
+     - ``SIGNOFF PASS`` for both: run 44 A 28 and B 29 checks passed (``lock`` not applicable in the
+       clone); run 45 A 29 and B 30, ``lock`` and ``record`` among them
 
 Results
 -------

@@ -97,7 +97,8 @@ times left out, no record differs (18,858,105 records in revision A's, 19,010,12
 comparison script is an analysis aid outside the repository; it reported one record on a copy with one
 byte changed.
 
-Revision A's ``signoff run signoff/senlis_rxp.toml -j 8`` (1,384 s, from ``make signoff``, beside revision B's own checks)::
+Revision A's ``signoff run signoff/senlis_rxp.toml -j 8`` (1,384 s, from ``make signoff``, beside revision
+B's own checks)::
 
     SIGNOFF PASS senlis_rxp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     setup/func/SS 0.006855 ns, hold/func/FF 0.004846 ns, hold/shift/FF 0.004846 ns, power 152.1 mW

@@ -79,3 +79,5 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 43_release_b,2026-12-28,c2cd289 (revision B build of 72f560e),signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --release: SIGNOFF PASS with 30 passed (record 20 of 20) (runs/43_revision_b.rst)
 44_clean_signoff_a,2026-12-28,b5c9ada (clean checkout begun on fff5aa4 with an empty build folder),signoff,4,119760,33280,55.7,6.9,0.0,4.8,0,0,make signoff: every stage database and netlist byte for byte run 33's; signoff run SIGNOFF PASS with 28 passed (lock not applicable in the clone) in 1384 s; own checks pass (runs/44_clean_checkout.rst)
 44_clean_signoff_b,2026-12-28,b5c9ada (clean checkout begun on fff5aa4 with an empty build folder),signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,make signoff: every stage database and netlist byte for byte run 43's; signoff run SIGNOFF PASS with 29 passed (lock not applicable in the clone) in 1302 s; own checks pass; make handoff PASS in 743 s (runs/44_clean_checkout.rst)
+45_release_a,2026-12-28,fa160c6 (revision A build of run 44),signoff,4,119760,33280,55.7,6.9,0.0,4.8,0,0,signoff run --release: SIGNOFF PASS with 29 passed (lock and record 20 of 20 among them) in 1460 s; timing reports equal run 34's (runs/45_release.rst)
+45_release_b,2026-12-28,fa160c6 (revision B build of run 44),signoff,4,120425,33365,62.2,5.4,0.0,4.2,0,0,signoff run --release: SIGNOFF PASS with 30 passed (lock and record 20 of 20 among them) in 1334 s; timing reports equal run 43's release run (runs/45_release.rst)

@@ -25,7 +25,8 @@ same build (commit c2cd289) ends `SIGNOFF PASS` with 30 checks passed, the recor
 signoff` from a clean checkout with an empty build folder (run 44, commit b5c9ada, run in parts across
 sessions) rebuilt every stage database and netlist of both revisions byte for byte as runs 33 and 43, passed
 every own check, and ended `SIGNOFF PASS` for each (`runs/44_clean_checkout.rst`); `make handoff` from that
-build passed. Release 1.0 (`doc/release_1_0.rst`) is the commit tagged `v1.0`. The RTL is frozen (see
+build passed. `signoff run --release` on that build (run 45, commit fa160c6) ends `SIGNOFF PASS` for both
+revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is the commit tagged `v1.0`. The RTL is frozen (see
 below).
 
 ## Targets and results
@@ -169,7 +170,8 @@ revisions with every own check passed. It began on commit fff5aa4 and was resume
 each after a stop (three by the kernel for memory beside other runs of this machine, one to take a commit),
 with every stage run once and kept by the content of its inputs; the last part ran on commit b5c9ada. From
 an empty folder it takes about seven hours at eight threads, more than one session (`runs/44_clean_checkout.rst`).
-Release 1.0 is made (`doc/release_1_0.rst`).
+Release 1.0 is made (`doc/release_1_0.rst`): its release runs on run 44's build end `SIGNOFF PASS` with 29
+checks for revision A and 30 for revision B (run 45).
 
 Nothing is open. Known limits:
 
