@@ -38,7 +38,9 @@ The figures are those of runs 33 and 43: revision A setup +6.9 ps, hold +4.8 ps,
 56.9 ps, drop 0.95%; revision B setup +5.4 ps, hold +4.2 ps, register clock slew 54.1 ps, drop 0.76%.
 Sign-off's setup and hold reports of every mode and corner (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``, twelve files a revision) equal byte for byte those of the earlier release runs on the
-runs-of-record builds (revision A run 34, revision B run 43), so the five worst paths recorded in
-``runs/33_signoff_revision_a.rst`` and ``runs/42_revision_b.rst`` stand for these runs as written.
+runs-of-record builds (revision A run 34, revision B run 43). The five worst ``core_clk`` setup paths at
+the slow corner and hold paths at the fast corner recorded in ``runs/33_signoff_revision_a.rst`` (revision
+A) and the five worst setup paths in ``runs/42_revision_b.rst`` (revision B) were read again in these runs'
+``func`` reports: the same start and end points with the same slacks.
 
 ``.ci/run`` on a fresh clone of fa160c6 with an empty HOME: exit 0 in 1,187 s.

@@ -26,8 +26,8 @@ signoff` from a clean checkout with an empty build folder (run 44, commit b5c9ad
 sessions) rebuilt every stage database and netlist of both revisions byte for byte as runs 33 and 43, passed
 every own check, and ended `SIGNOFF PASS` for each (`runs/44_clean_checkout.rst`); `make handoff` from that
 build passed. `signoff run --release` on that build (run 45, commit fa160c6) ends `SIGNOFF PASS` for both
-revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is the commit tagged `v1.0`. The RTL is frozen (see
-below).
+revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is the commit tagged `v1.0`. The
+RTL is frozen (see below).
 
 ## Targets and results
 
@@ -121,8 +121,8 @@ The target also writes the manifests and both pin tables to `handoff/` for commi
 committed `handoff/manifest.txt`, `handoff/pins_a.txt` and `handoff/pins_b.txt` come from `make handoff` on
 the clean-checkout build of run 44 (commit b5c9ada, 743 s at six threads, PASS), which wrote every view above
 for both revisions and found no signal pin moved. Against the manifest of the run-33 and run-43 builds
-(commit c2cd289) only the run, commit, GDS and SPEF lines differ (`runs/44_clean_checkout.rst`). An existing GDS is taken as it stands, so run
-`make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
+(commit c2cd289) only the run, commit, GDS and SPEF lines differ (`runs/44_clean_checkout.rst`). An
+existing GDS is taken as it stands, so run `make gds` and `make revb` first when the flow has changed. The kit's SRAM macros have no layout, so the GDS
 holds them as empty cells, and timing through them rests on their typical-only view at every corner.
 
 Two hand-offs from the same databases at the same thread count give the same bytes in every file but the
