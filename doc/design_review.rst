@@ -244,10 +244,13 @@ Cases found during the work
        (49.7 ps of wire delay against 76.2 ps extracted). Rounds read -20.1, -49.8, -37.8 and -42.0 ps at
        their start while each repair estimated about 0.
      - high
-     - Open. A trial that estimated changed nets at M2's resistance and capacitance went from -20.1 to
-       -26.7 and -10.3 ps instead, but its first repair read an SRAM input at -49.6 ps that routing put
-       above -26.7 ps, and it stalled at -9.9 ps on a plan path with a 74.6 ps repair wire.
-     - run 34
+     - Closed by the later approach, not by a fix of the estimate. A trial that estimated changed nets at
+       M2's resistance and capacitance went from -20.1 to -26.7 and -10.3 ps, but stalled at -9.9 ps on a
+       plan path with a 74.6 ps repair wire. Revision B's global route stage then repaired on scaled wire
+       capacitance (W15), and each ECO round ends with threshold voltage swaps timed on the routed
+       extraction (W18). In runs 42 and 43 the third round found nothing to repair, and setup ended at
+       +5.4 ps. The estimate on changed nets still reads low, so the swaps are timed on extraction.
+     - runs 34, 43
    * - W15
      - Global-route estimates with the platform's layer values read revision B's near-critical endpoints
        12.0 ps better at the median than the routed extraction (8.5 ps of spread), so global route's repair,

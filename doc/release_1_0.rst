@@ -5,8 +5,8 @@ Release 1.0 is senlis-rxp at ``NUM_CTX`` 4 in both outlines, built by the flow o
 RTL frozen at commit 62849e6. ``make gds`` builds revision A, ``make revb`` revision B from revision A's
 final netlist, and ``make handoff`` writes the views of both (:doc:`integration` lists them).
 
-Both revisions end ``SIGNOFF PASS``, and ``signoff/pending`` is empty. Release 1.0 is the commit tagged
-``v1.0``. Its build inputs are those of commit b5c9ada: the commits after it change documents, records and
+Both revisions end ``SIGNOFF PASS``, and ``signoff/pending`` is empty. Release 1.0 is commit cd24d14. Its
+build inputs are those of commit b5c9ada: the commits after it change documents, records and
 the hand-off manifest only. Its release runs (run 45, ``signoff run --release`` on commit fa160c6 with
 run 44's build) end ``SIGNOFF PASS`` for both revisions. ``make signoff`` from a clean checkout of b5c9ada
 with an empty build folder (run 44) rebuilt both revisions byte for byte as their runs of record and ended

@@ -26,8 +26,8 @@ signoff` from a clean checkout with an empty build folder (run 44, commit b5c9ad
 sessions) rebuilt every stage database and netlist of both revisions byte for byte as runs 33 and 43, passed
 every own check, and ended `SIGNOFF PASS` for each (`runs/44_clean_checkout.rst`); `make handoff` from that
 build passed. `signoff run --release` on that build (run 45, commit fa160c6) ends `SIGNOFF PASS` for both
-revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is the commit tagged `v1.0`. The
-RTL is frozen (see below).
+revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is commit cd24d14, whose build inputs are those
+of commit b5c9ada. The RTL is frozen (see below).
 
 ## Targets and results
 
