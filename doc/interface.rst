@@ -193,14 +193,16 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x52585001
-     - Block identification.
+     - 0x52585002
+     - Block identification. Release 1.0 reads 0x52585001.
    * - 0x0004
      - ``STATUS``
-     - bit 0 RO, bit 1 W1C
+     - bit 0 RO, bits 2:1 W1C
      - 0
      - Bit 0 ``core_ready`` is 1 once the core is out of reset and its table walk has ended. Bit 1
-       ``desc_overflow`` is set when a descriptor arrives for a queue that already has four cached.
+       ``desc_overflow`` is set when a descriptor arrives for a queue that already has four cached. Bit 2
+       ``frame_drop`` is set by every frame that adds one to a drop counter of ``PS2``, and reads 0 in
+       release 1.0.
    * - 0x0008
      - ``QUEUE_COUNT``
      - RW, bits 8:0
@@ -232,6 +234,12 @@ Registers
      - 0
      - Bit 0 ``enable``. Bits 7:4 ``ring_size_log2``, the used ring has 2\ :sup:`n` entries. Bit 8
        ``idle`` is 1 when the queue is disabled and the block holds nothing of it.
+
+Write 1 to a W1C bit of ``STATUS`` to clear it. An event in the cycle of the clearing write wins, so the
+bit stays set. ``cfg_rst_n`` clears both W1C bits, and ``core_rst_n`` alone leaves them as they are. No
+event arises while the core is in reset. ``frame_drop`` is set no later than four ``cfg_clk`` cycles after
+the drop counter's update, so a read of ``STATUS`` that starts more than four ``cfg_clk`` cycles after a
+read of ``PS2`` has shown the new count returns the bit set.
 
 The per-queue tables live in SRAM and are reached through the windows below. Each 64-bit entry is two words,
 the low word at +0 and the high word at +4. A write of the low word is held in the block, and the write of
@@ -407,3 +415,21 @@ When requests meet
        means that the write took effect.
    * - Notifications and credits of different queues
      - Their order is free.
+
+Changes from release 1.0
+------------------------
+
+This page describes release 1.1. Release 1.0 differs in two registers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x52585001
+     - 0x52585002
+   * - ``STATUS`` bit 2
+     - Reads 0
+     - ``frame_drop``, W1C

@@ -359,3 +359,71 @@ die keeps its width and south-west origin and loses its north strip, so its heig
 (aspect 20:9) and its starting utilization, on the same synthesized netlist, is 55.6%. Macros, placement and
 the clock tree are redone. The south and west pins are placed from the same pin-order file at the same
 coordinates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one status bit and changes the identification value (see :doc:`interface`, Changes from
+release 1.0). It is made as an ECO on the signed-off layouts, so the frozen RTL and flow still rebuild
+release 1.0 exactly. The RTL, bench and reference-model change is a patch in ``eco/``, which ``make
+eco-source`` applies to a copy in ``build/eco/src``. ``make eco-synth`` synthesizes the copy with the 1.0
+synthesis script; that netlist is the reference for equivalence and takes no part in the layout.
+
+The logic change is small. The packer's commit of a frame that is not delivered whole, the moment at which a
+drop counter of ``PS2`` is incremented, gives a one-cycle ``core_clk`` pulse. Like the descriptor overflow
+event, it is stretched over two ``core_clk`` cycles (``drop_stretch``, two flip-flops) and sets a sticky
+flip-flop on ``cfg_clk`` in the register block (``frame_drop``). ``cfg_clk`` is ``core_clk`` divided by two
+with aligned edges, so the path is a timed synchronous one. The read data of ``ID`` and ``STATUS`` change
+with it.
+
+The layout change is one edit list (``eco/frame_drop_edit.tcl``) that both revisions take, so revision B keeps
+carrying revision A's netlist. It finds every object through a register name, never through a net or gate
+name that synthesis made, and adds 28 cells under fixed names, the three flip-flops with the names that
+synthesis of the patched RTL gives them. The decode bits of an access are separate registers, so the new
+gates keep every term of the RTL's decision (mapped, a register, not a table access while the core is not
+ready) even where the decode makes a term redundant, and equivalence holds in every state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Inputs
+   * - Drop pulse
+     - 2 gates
+     - Next state and output of ``write_pending`` (register ``frame_write_valid``), ``cur_kind``, ``cur_cut``
+   * - Stretch
+     - 2 scan flip-flops, 2 gates
+     - The pulse, a buffered copy of ``core_rst``
+   * - Sticky bit
+     - 1 scan flip-flop, 10 gates
+     - Both stretch stages, the write decode registers, ``write_data[2]``, ``core_ready``, a buffered copy of
+       ``cfg_rst``
+   * - Read data
+     - 11 gates
+     - ``rvalid``, the engine state, the read decode registers, ``core_ready``, the old next state of
+       ``s_axil_rdata[2:0]``
+
+The drop pulse is taken from ``write_pending``'s next state while it is low, which is the packer's commit,
+since a commit never starts while a state write is pending. Each new flip-flop takes its clock and scan
+enable nets from a flip-flop of the same clock beside it (``write_pending``, ``overflow_stretch[1]``,
+``desc_overflow``) and follows it on its scan chain, which takes one relinked scan connection each.
+
+New cells go into free sites beside the cells they connect. A site is free where only fill stands and no
+shape of the new cell on M1, V1 or M2 comes within 36 nm of a wire of 1.0: the scan flip-flop's M2 shapes
+would short the M2 wires that run over the fill. Among the free sites the one with the fewest M2 wires
+above it is taken, then the nearest. Only the nets whose pins change are routed again, from 1.0's global
+routes. The repair stage (``eco/frame_drop_repair.tcl``) times the result at both corners with the clock
+ports driven, as sign-off does, and undriven, as the tile drives them. It puts hold buffers on new paths
+only, until they have the ECO's 5 ps margin and the new paths between the clocks hold 1.0's clock pin window
+(:doc:`integration`), and repairs setup anywhere by threshold voltage swaps, which keep every cell in place.
+The final stage fills the gaps and writes the views under 1.0's names. ``make frame-drop`` builds a
+revision's release 1.1 (``REVISION=B`` for revision B) into ``build/senlis_rxp_eco`` or
+``build/senlis_rxp_revb_eco``.
+
+Each revision's 1.1 sign-off configuration includes the same locked limits and common settings, with the
+patched copy as design, its synthesis as reference, and a frozen table whose start is that revision's 1.0
+final database. It keeps pins, pin order, outline and placement, with fill excepted, and holds
+``cells_moved`` to 0 and ``nets_rerouted`` to the ceiling that the first edit of revision A set. A second
+configuration of revision B checks, with ``--only frozen``, that its 1.1 layout keeps revision A's 1.1 logic
+and pins.

@@ -1,5 +1,4 @@
 # senlis-rxp sign-off settings shared by both revisions
-design = "design.json"
 patience = 4
 
 # cfg_clk is core_clk divided by two, with rising edges aligned, and its tree is balanced to core_clk's

@@ -1,5 +1,6 @@
 # senlis-rxp revision A sign-off
 include = ["signoff/senlis_rxp.limits.toml", "signoff/senlis_rxp.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/senlis_rxp/1_synth.v"

@@ -1,5 +1,6 @@
 # senlis-rxp revision B sign-off
 include = ["signoff/senlis_rxp_revb.limits.toml", "signoff/senlis_rxp.common.toml"]
+design = "design.json"
 
 # Revision A's synthesized netlist, from which revision B starts through revision A's final netlist
 [files]
