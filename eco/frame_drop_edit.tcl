@@ -236,7 +236,7 @@ foreach line [concat $chain_lines [list "chain end"]] {
         set members {}
         set length 0
     } elseif {[string match "#*" $line]} {
-        lappend lines $line
+        lappend lines "# senlis_rxp release 1.1 scan chains: release 1.0's chains with the frame-drop edit's flip-flops, cells from scan_in to scan_out"
     } else {
         lappend members $line
         incr length

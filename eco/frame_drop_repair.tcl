@@ -158,7 +158,8 @@ lassign [window_figures] late_setup late_hold early_setup early_hold
 note [format "%s: undriven clock ports before repair: cfg_clk to core_clk setup %.1f ps, core_clk to cfg_clk hold %.1f ps (late bound %.1f); core_clk to cfg_clk setup %.1f ps, cfg_clk to core_clk hold %.1f ps (early bound %.1f)" \
     $stage $late_setup $late_hold $late $early_setup $early_hold $early]
 
-# Hold of the new paths from core_clk to cfg_clk, undriven, to the late bound and a picosecond
+# Hold of the new paths from core_clk to cfg_clk, undriven, to the late bound and a picosecond; an
+# endpoint that no core_clk path reaches has nothing to repair
 proc undriven_hold {pin} {
     set worst 1e9
     foreach path_end [find_timing_paths -from [get_clocks core_clk] -to $pin -path_delay min -scenes func_fast] {
@@ -167,7 +168,6 @@ proc undriven_hold {pin} {
     return $worst
 }
 foreach endpoint $new_ends {
-    if {[get_property [get_clocks -quiet -of_objects [get_pins $endpoint]] full_name] ne "cfg_clk"} continue
     hold_buffer $endpoint [expr {$late + 1.0}] undriven_hold
 }
 lassign [window_figures] late_setup late_hold early_setup early_hold
