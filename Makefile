@@ -235,8 +235,12 @@ early: place
 
 # Continuous integration: bench of release 1.0 and of release 1.1's patched copy, flow through placement with
 # its checks, early sign-off
-ci: bench eco-bench ci-flow early
+ci:
+	$(MAKE) -j 3 ci-parts
 	@echo "ci: done"
+
+# The two benches run beside the flow, so that CI stays near 20 minutes
+ci-parts: bench eco-bench ci-flow early
 
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
@@ -262,7 +266,7 @@ ECO_PATCHES := eco/frame_drop_rtl.patch eco/frame_drop_bench.patch
 ECO_A_BUILD := build/senlis_rxp_eco
 SIGNOFF_ECO_A := signoff/senlis_rxp_eco.toml
 
-.PHONY: eco-source eco-bench eco-synth
+.PHONY: eco-source eco-bench eco-synth ci-parts
 
 eco-source:
 	scripts/eco_source.sh $(ECO_COPY) $(ECO_JSON) $(ECO_PATCHES)

@@ -210,19 +210,17 @@ proc place_cells {cells} {
         set best ""
         foreach search_um {12.0 24.0 48.0} {
             set search [expr {round($search_um * $dbu)}]
+            set x_low [expr {$target_x - $search - round(2.0 * $dbu)}]
+            set x_high [expr {$target_x + $search + $width + round(2.0 * $dbu)}]
+
+            # Free sites in the window, nearest first
+            set candidates {}
             set first_row [expr {max(0, ($target_y - $search - $row_y0) / $row_height)}]
             set last_row [expr {($target_y + $search - $row_y0) / $row_height}]
             for {set row $first_row} {$row <= $last_row} {incr row} {
                 set row_y [expr {$row_y0 + $row * $row_height}]
                 if {![dict exists $rows $row_y]} continue
                 lassign [dict get $rows $row_y] row_x0 row_x1 orient site_width
-                set master_boxes [master_shapes $master $orient]
-                set shapes {}
-                foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-                    if {[dict exists $shapes_by_row $near]} {
-                        lappend shapes {*}[dict get $shapes_by_row $near]
-                    }
-                }
                 set blockages {}
                 if {[dict exists $cells_by_row $row]} {
                     foreach entry [dict get $cells_by_row $row] {
@@ -245,14 +243,35 @@ proc place_cells {cells} {
                             break
                         }
                     }
-                    if {!$free} continue
-                    lassign [conflicts $master_boxes $x $row_y $width $row_height $shapes] shorts covered
-                    if {$shorts > 0} continue
-                    set distance [expr {abs($x + $width / 2 - $target_x) + abs($row_y + $row_height / 2 - $target_y)}]
-                    if {$best eq "" || $covered < [lindex $best 0] || ($covered == [lindex $best 0] && $distance < [lindex $best 1])} {
-                        set best [list $covered $distance $x $row $orient]
+                    if {$free} {
+                        lappend candidates [list [expr {abs($x + $width / 2 - $target_x) + abs($row_y + $row_height / 2 - $target_y)}] $x $row $orient]
                     }
                 }
+            }
+
+            # The nearest site with no short and no M2 wire over it, or else the one with the fewest such wires
+            set row_shapes [dict create]
+            foreach candidate [lsort -integer -index 0 $candidates] {
+                lassign $candidate distance x row orient
+                if {![dict exists $row_shapes $row]} {
+                    set shapes {}
+                    foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+                        if {![dict exists $shapes_by_row $near]} continue
+                        foreach shape [dict get $shapes_by_row $near] {
+                            if {[lindex $shape 3] >= $x_low && [lindex $shape 1] <= $x_high} {
+                                lappend shapes $shape
+                            }
+                        }
+                    }
+                    dict set row_shapes $row $shapes
+                }
+                set row_y [expr {$row_y0 + $row * $row_height}]
+                lassign [conflicts [master_shapes $master $orient] $x $row_y $width $row_height [dict get $row_shapes $row]] shorts covered
+                if {$shorts > 0} continue
+                if {$best eq "" || $covered < [lindex $best 0]} {
+                    set best [list $covered $distance $x $row $orient]
+                }
+                if {$covered == 0} break
             }
             if {$best ne ""} break
         }
