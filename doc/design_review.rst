@@ -338,3 +338,62 @@ Cases found during the work
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps
 including the SRAM read, SRAM port load (at most about 0.8 accesses per cycle), and scan chain length.
+
+Release 1.1
+-----------
+
+The frame-drop ECO of release 1.1 (:doc:`plan`, Release 1.1) was reviewed in the same way before its work
+began. The review found no functional fault in the change itself. The cases below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new SDFHx1 placed over removed fill blocks M2 where 1.0's M2 wires of other nets run, so those
+       nets short and must be routed again. Revision B's router stopped on DRT-1231 at untouched scan
+       enable pins in every 1.0 ECO round, and its recovery routes about 1,036 nets or all of them (run 38
+       moved untouched paths from -2.8 to -11.2 ps). A ceiling of a few tens on ``nets_rerouted`` then
+       fails, and repair limited to new cells cannot recover.
+     - high
+     - New cells go only on sites where none of their M1, V1 and M2 shapes comes within 36 nm of a 1.0
+       wire, the fewest M2 wires above first. The edit is tried on a copy before the ceiling on
+       ``nets_rerouted`` is set. Sizing and threshold voltage swaps are allowed on any path.
+     - Run 46 (trial on revision A's routed database): all 28 cells on such sites, none with an M2 wire
+       above it, 67 nets to route. Its routing was stopped for memory, so no ceiling is set yet: open.
+   * - E2
+     - Release 1.0 of both revisions takes about seven hours from a clean checkout (run 44). The patched
+       synthesis, two edits with routing, two final stages and two more sign-off runs, run one after
+       another for memory, bring it to about 8.5 hours, past a session's end, and an edit without a hash
+       would be redone.
+     - high
+     - The patched synthesis (``make eco-synth``) and each revision's edit, repair and final stages
+       (``make frame-drop``) are make stages kept by the content of their inputs. A clean-checkout run
+       takes two sessions, and its record names the parts.
+     - Open: the clean-checkout ``make signoff`` of release 1.1 has not run.
+   * - E3
+     - Revision B's 1.0 configuration proves through ``[frozen]`` that it carries revision A's netlist. A
+       1.1 table that starts from revision B's 1.0 database loses that link, and chains relinked by place
+       in each revision give scan orders that functional-mode equivalence does not see.
+     - medium
+     - One edit list, which finds every object by register name and relinks each new flip-flop behind a
+       named sibling, is applied to both revisions. A second configuration of revision B checks
+       ``frozen`` (logic, pins) against revision A's 1.1 database, and revision B's scan shift uses
+       revision A's 1.1 chain list (``make eco-checks-b``).
+     - Open: revision B's 1.1 layout has not been built.
+   * - E4
+     - The new path from ``core_clk`` to ``cfg_clk``, repaired only in sign-off's view (clock ports driven
+       by a BUFx4, which puts ``core_clk`` 13.4 ps later), can hold less than the late bound of 1.0's
+       window (16.9 ps in revision A, 8.0 ps in revision B) with the ports undriven, so the published
+       clock pin window becomes wrong.
+     - medium
+     - The repair stage times each 1.1 database with the clock ports undriven at both corners, both ways,
+       for setup and hold, puts hold buffers on new paths until the window's late bound holds, and fails
+       where any of the four figures is short of 1.0's window. ``clocks.txt`` and the integration notes
+       are written again from 1.1.
+     - Open: the repair stage has not run.

@@ -327,6 +327,12 @@ have more than four descriptors outstanding for a queue. A fifth is dropped and 
 ``STATUS.desc_overflow``. Credits come back on ``desc_credit_valid``, which has no ready, so the prefetcher
 must always accept them.
 
+Release 1.1 adds ``STATUS.frame_drop`` (bit 2, write 1 to clear), set by every frame that a drop counter of
+``PS2`` counts, so that a driver sees a drop without reading the 256 counters, and reads 0x52585002 from
+``ID`` (1.0: 0x52585001), by which software tells the two apart. Ports, pins and every other register are
+those of 1.0. Release 1.1's views are not delivered yet; the clock pin window below stays 1.0's until the
+1.1 databases are measured.
+
 Revisions A and B
 -----------------
 

@@ -242,6 +242,55 @@ that. Scan is exercised only by ``make scan-shift``. Frames in the bench are at 
 receives more than 65,536 elements. The pool is filled to all 256 entries with ``POOL_LOW`` 0, but no frame is
 offered beyond that, since it would wait until software raises ``POOL_LOW``.
 
+Verilator 5.046 can lose an update made after a timing control inside a loop unless it is built with
+``-fno-life`` (seen in small tests while the release 1.1 tests were written). The queue rotation in the inner
+loop of ``minreset`` follows that pattern and may stay at one queue; this has not been checked.
+
+Release 1.1
+-----------
+
+Release 1.1's bench and model change is the patch ``eco/frame_drop_bench.patch``, which ``make eco-source``
+applies with the RTL patch to a copy, and ``make eco-bench`` runs the copy's bench, coverage and mutants in
+CI beside release 1.0's. The sign-off command allows twelve runs and release 1.0 uses all twelve, so the new
+tests sit inside the existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks of ``STATUS.frame_drop`` and ``ID``
+   * - ``errors``
+     - A delivered frame leaves the bit at 0. Each drop cause sets it: a disabled queue, a queue out of
+       range, no buffer within ``BUFFER_WAIT``, a cut for lack of a second buffer, a cut at ``BUFFER_LIMIT``
+       2, and a cut by a first buffer of 8 bytes. Each ``STATUS`` read starts more than four ``cfg_clk``
+       cycles after ``PS2[q]`` shows the drop. Writes of 0x2, of 0xFFFFFFFB and of bit 2 without strobes
+       leave it set, a write of bit 2 with one strobe clears it. A clear paired with a ``STATUS`` read is
+       swept from six cycles before a drop onward; the points must read cleared, then exactly one point
+       where the set and the clear meet and the bit stays set, then set.
+   * - ``resets``
+     - ``core_rst_n`` alone keeps the bit (read during the reset, in the walk and after it), and a frame
+       lost to it sets nothing. ``cfg_rst_n`` alone, and both resets, clear it.
+   * - ``queues``
+     - ``ID`` reads 0x52585002, and the bit reads 0 after bring-up.
+   * - ``random`` (both seeds)
+     - One frame in 16 goes to a disabled queue. A watch reads ``PS2`` of every queue in turn, and each
+       read that shows a new drop must be followed, more than four cycles later, by the bit set.
+   * - every run
+     - At the end the bit equals the model's, unless a reset or a clear could have crossed a drop.
+
+The copy passes with 16 of 16 bench items, 99.5% of lines (2,426 of 2,437) and 99.0% of branches (1,035 of
+1,045), and 29 of 30 and 19 of 20 mutants (run 46). The mutant draw holds none of the new logic, so the new
+logic is covered by the hand-made faults of run 46 alone: a clear that wins, a core reset that clears the
+bit, and six more (one stretch stage, the clear decoded from bit 1, a clear on any ``STATUS`` write, a
+clear without strobes, no clear, the bit set by every commit), each failing a run.
+
+Known gaps of these tests: the sweep assumes that the paired read is served in the cycle after the write;
+the four-cycle limit is checked only loosely, since the ``STATUS`` read follows the ``PS2`` read's response;
+the watch misses a drop between a clear and its next baseline read, and a bit set without a drop is caught
+only by the delivered-frame check and the end-of-run comparison. The random runs now carry the
+disabled-queue frames, so their stimulus differs from release 1.0's. Gate-level simulation of the copy has
+not run, since the 1.1 layout is not built yet.
+
 RTL freeze
 ----------
 

@@ -26,8 +26,14 @@ signoff` from a clean checkout with an empty build folder (run 44, commit b5c9ad
 sessions) rebuilt every stage database and netlist of both revisions byte for byte as runs 33 and 43, passed
 every own check, and ended `SIGNOFF PASS` for each (`runs/44_clean_checkout.rst`); `make handoff` from that
 build passed. `signoff run --release` on that build (run 45, commit fa160c6) ends `SIGNOFF PASS` for both
-revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is commit cd24d14, whose build inputs are those
-of commit b5c9ada. The RTL is frozen (see below).
+revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is commit cd24d14, whose build
+inputs are those of commit b5c9ada. The RTL is frozen (see below).
+
+**Release 1.1 is not built yet.** It adds the `STATUS.frame_drop` bit and a new `ID` as an ECO on the
+signed-off layouts (`doc/plan.rst`, Release 1.1). Its RTL, bench and model patch passes the bench, coverage
+and mutant checks on a patched copy in CI, its edit list passes the equivalence check on a placed trial copy,
+and on a copy of revision A's routed database the edit placed all 28 cells clear of 1.0's wires (run 46). No
+1.1 layout has been routed to the end and no 1.1 sign-off run has been made (see Closed and open).
 
 ## Targets and results
 
@@ -62,18 +68,21 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: the bench, coverage and mutants of release 1.0 and of release 1.1's patched copy through `signoff run --only lock,design,bench,coverage,mutants`, beside the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
 | `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair, shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; revision B routes every signal net again in a session of its own), final views and GDS |
 | `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage then delays the plan registers' clock (`flow/revb_skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), routes every signal net again in a session of its own after a round's first attempt (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) and data cells; its crossing stage then times the paths between the two clocks with the clock ports undriven, as the tile drives them, and swaps their data cells where they miss the ECO's margin (`flow/revb_xclk.tcl`) |
-| `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; fails at the end if any failed |
+| `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; then release 1.1 of both revisions, its own checks, its two sign-off runs and revision B's frozen check against revision A's 1.1; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
 | `make xcheck` | Four-state Icarus run in which no control output is unknown after reset |
 | `make handoff` | The hand-off views of both revisions into `build/handoff/A` and `B` (see below) |
+| `make eco-source`, `make eco-bench`, `make eco-xcheck`, `make eco-synth` | Release 1.1: the patches of `eco/` applied to a copy in `build/eco/src`, its bench, coverage and mutants, its four-state reset run, and its synthesis into `build/senlis_rxp_eco` |
+| `make frame-drop` (`REVISION=B` for revision B) | Release 1.1's layout: the revision's 1.0 build, then the edit of its final database with the touched nets routed again, the repair with the clock ports driven and undriven, the final views and GDS, into `build/senlis_rxp_eco` or `build/senlis_rxp_revb_eco` |
+| `make eco-checks-a`, `make eco-checks-b`, `make eco-compare-pins` | Own checks of release 1.1: SLVT share, port registers and clock slew, scan shift (revision B with revision A's 1.1 chains), and pins of each 1.1 layout against 1.0 and of the two revisions |
 
 `make NUM_CTX=8 ...` builds with another context count, and `THREADS=N` sets the threads of every tool run.
 The default is eight, the count of the runs of record. A stage's record of its inputs includes the count,
@@ -136,7 +145,8 @@ times of its header and structures, so the GDS hash changes with each rebuild.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `senlis_rxp` |
+| `rtl/` | SystemVerilog, one module per file, top `senlis_rxp` (release 1.0, frozen) |
+| `eco/` | Release 1.1: the RTL and the bench and model patches, and the edit, repair and final scripts of the layout |
 | `tb/`, `model/` | Top-level bench, its simulation models, the reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes, and the pin order |
 | `flow/`, `scripts/` | Yosys and OpenROAD stages, and the project's own checks |
@@ -173,7 +183,22 @@ an empty folder it takes about seven hours at eight threads, more than one sessi
 Release 1.0 is made (`doc/release_1_0.rst`): its release runs on run 44's build end `SIGNOFF PASS` with 29
 checks for revision A and 30 for revision B (run 45).
 
-Nothing is open. Known limits:
+Release 1.1 (the frame-drop status bit) is open:
+
+- Its patched copy passes bench (16 of 16), coverage (99.5% of lines, 99.0% of branches) and mutants (29 of
+  30, 19 of 20) in the copy's scratch runs of run 46, and CI runs the same checks; its four-state reset run
+  passes. The edit list passes the equivalence check on a placed trial copy (run 46).
+- The edit's trial on a copy of revision A's routed database placed all 28 cells on sites with no short and
+  no M2 wire above; its routing of the 67 touched nets was stopped for memory in its first pass (793
+  violations counted at 90%), so the ceiling on `nets_rerouted` in the 1.1 configurations is a provisional
+  60, not yet set from a trial (design review E1).
+- The repair with the clock ports undriven (E4), the final stage, revision B's edit (E3), both 1.1 sign-off
+  runs, the own checks on 1.1, the 1.1 hand-off views and release notes, and the clean-checkout `make
+  signoff` of both releases in two sessions (E2) have not run.
+- Revision A's release 1.0 was rebuilt on this machine from an empty build folder for the trial; revision
+  B's was not.
+
+Release 1.0 has nothing open. Known limits:
 
 - The cell count is 88,396 after synthesis, under the ceiling of 100,000 but well above the plan's estimate
   of 50,000 at every `NUM_CTX` (run 09).
