@@ -75,6 +75,14 @@ The detailed router's first pass worked over the whole die: 17 minutes into it, 
 violations and held 21.7 GB. With revision A's 1.0 buffer ECO beside it the machine had 1 GB free, so the
 trial was stopped before the router's later passes, and no ``nets_rerouted`` figure came out of it.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 404c70f with an empty HOME ended with status 0 in 1,996 s, with the
+two benches beside the flow through placement. It ran beside revision A's 1.0 buffer ECO stage (eight
+threads), so its time on a quiet machine is not known; CI at release 1.0's landing, with one bench, took
+1,183 s.
+
 Open
 ----
 
