@@ -9,6 +9,13 @@ inputs (``make gds THREADS=8``, commit 7f561f0; the flow and RTL are those of b5
 first trials of release 1.1: the patched copy's synthesis and bench, the edit list's logic against the
 sign-off equivalence check on a placed copy, and the edit with its routing on a copy of the routed database.
 
+Revision A's release 1.0 ended at 20:07 UTC. Its ``6_final.odb`` and ``6_final.v`` have the sha256 of the
+hand-off manifest's ``senlis_rxp.odb`` and ``senlis_rxp.v`` (runs 33 and 44), and its scan chain list that of
+the manifest's ``scan_chains.txt``: the rebuild on this machine is byte for byte the database of record.
+Setup +6.9 ps and hold +4.8 ps in the final stage's report, as in run 33. The stage times (synthesis 356 s,
+placement 963 s, tree 2,235 s, global route 1,731 s, detailed route 5,726 s, buffer ECO 6,258 s, final 517 s)
+are longer than run 44's, since the trials and benches below ran beside them.
+
 Patched copy
 ------------
 
@@ -91,5 +98,5 @@ Open
   the ceiling set from its frozen check.
 - The repair and final stages of release 1.1 have not run, and no 1.1 sign-off run has been made.
 - Revision B's release 1.0 is not rebuilt on this machine.
-- Revision A's rebuilt stage times are longer than run 44's (detailed routing 5,726 s against 2,201 s),
-  since the trials and the copy's bench ran beside it.
+- The edit was not run on revision A's rebuilt final database: it was ready 35 minutes before this
+  session's end, and the edit's routing alone takes longer.

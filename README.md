@@ -195,8 +195,8 @@ Release 1.1 (the frame-drop status bit) is open:
 - The repair with the clock ports undriven (E4), the final stage, revision B's edit (E3), both 1.1 sign-off
   runs, the own checks on 1.1, the 1.1 hand-off views and release notes, and the clean-checkout `make
   signoff` of both releases in two sessions (E2) have not run.
-- Revision A's release 1.0 was rebuilt on this machine from an empty build folder for the trial; revision
-  B's was not.
+- Revision A's release 1.0 was rebuilt on this machine from an empty build folder, byte for byte the
+  database and netlist of record (run 46); revision B's was not rebuilt here.
 
 Release 1.0 has nothing open. Known limits:
 
