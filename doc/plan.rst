@@ -424,6 +424,7 @@ revision's release 1.1 (``REVISION=B`` for revision B) into ``build/senlis_rxp_e
 Each revision's 1.1 sign-off configuration includes the same locked limits and common settings, with the
 patched copy as design, its synthesis as reference, and a frozen table whose start is that revision's 1.0
 final database. It keeps pins, pin order, outline and placement, with fill excepted, and holds
-``cells_moved`` to 0 and ``nets_rerouted`` to the ceiling that the first edit of revision A set. A second
+``cells_moved`` to 0 and ``nets_rerouted`` to a ceiling set from a routed trial of the edit on revision A
+(60 until that trial has routed, run 46). A second
 configuration of revision B checks, with ``--only frozen``, that its 1.1 layout keeps revision A's 1.1 logic
 and pins.
