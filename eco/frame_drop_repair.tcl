@@ -158,11 +158,13 @@ lassign [window_figures] late_setup late_hold early_setup early_hold
 note [format "%s: undriven clock ports before repair: cfg_clk to core_clk setup %.1f ps, core_clk to cfg_clk hold %.1f ps (late bound %.1f); core_clk to cfg_clk setup %.1f ps, cfg_clk to core_clk hold %.1f ps (early bound %.1f)" \
     $stage $late_setup $late_hold $late $early_setup $early_hold $early]
 
-# Hold of the new paths from core_clk to cfg_clk, undriven, to the late bound and a picosecond; an
-# endpoint that no core_clk path reaches has nothing to repair
+# Hold of the new paths from core_clk to cfg_clk, undriven, to the late bound and a picosecond. Only paths
+# captured by cfg_clk count: the query from core_clk also returns core_clk's own paths into core_clk
+# endpoints, which the window does not bound.
 proc undriven_hold {pin} {
     set worst 1e9
     foreach path_end [find_timing_paths -from [get_clocks core_clk] -to $pin -path_delay min -scenes func_fast] {
+        if {[get_name [$path_end target_clk]] ne "cfg_clk"} continue
         set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
     }
     return $worst
