@@ -207,6 +207,7 @@ proc place_cells {cells} {
         set master [$inst getMaster]
         set width [$master getWidth]
         lassign [target_of $inst] target_x target_y
+        set master_boxes [dict create R0 [master_shapes $master R0] MX [master_shapes $master MX]]
         set best ""
         foreach search_um {12.0 24.0 48.0} {
             set search [expr {round($search_um * $dbu)}]
@@ -266,7 +267,7 @@ proc place_cells {cells} {
                     dict set row_shapes $row $shapes
                 }
                 set row_y [expr {$row_y0 + $row * $row_height}]
-                lassign [conflicts [master_shapes $master $orient] $x $row_y $width $row_height [dict get $row_shapes $row]] shorts covered
+                lassign [conflicts [dict get $master_boxes $orient] $x $row_y $width $row_height [dict get $row_shapes $row]] shorts covered
                 if {$shorts > 0} continue
                 if {$best eq "" || $covered < [lindex $best 0]} {
                     set best [list $covered $distance $x $row $orient]
