@@ -127,6 +127,9 @@ package rxp_model_pkg;
     int              buffer_limit;
     frame_prediction frames[$];
 
+    // STATUS.frame_drop, set by every frame that the drop counters count
+    bit              frame_drop;
+
     // Guest bytes that frames write, and the frame that writes each
     byte unsigned    expected[longint unsigned];
     int              owner[longint unsigned];
@@ -138,6 +141,7 @@ package rxp_model_pkg;
       end
       queue_count = 256;
       buffer_limit = 32;
+      frame_drop = 0;
     endfunction
 
     // Program a queue as software does before enabling it
@@ -211,6 +215,7 @@ package rxp_model_pkg;
       if (q >= queue_count || !state.enable) begin
         frame.result = FRAME_DROPPED;
         state.frames_dropped++;
+        frame_drop = 1;
         return frame;
       end
 
@@ -242,15 +247,18 @@ package rxp_model_pkg;
       if (frame.buffers.size() == 0) begin
         frame.result = FRAME_DROPPED;
         state.frames_dropped++;
+        frame_drop = 1;
         return frame;
       end
 
       frame.num_buffers = frame.buffers.size();
       frame.result = cut ? FRAME_CUT : FRAME_DELIVERED;
-      if (cut)
+      if (cut) begin
         state.frames_dropped++;
-      else
+        frame_drop = 1;
+      end else begin
         state.frames_delivered++;
+      end
 
       // Expected buffer content
       position = 0;
@@ -281,7 +289,7 @@ package rxp_model_pkg;
       return frame;
     endfunction
 
-    // A core reset clears every dynamic table; PS0 and PARAMS stay
+    // A core reset clears every dynamic table; PS0, PARAMS and STATUS.frame_drop stay
     function void core_reset();
       foreach (queues[q]) begin
         used_ring ring;
@@ -300,12 +308,18 @@ package rxp_model_pkg;
       owner.delete();
     endfunction
 
-    // A configuration reset disables every queue and keeps the rest
+    // A configuration reset disables every queue, clears STATUS.frame_drop and keeps the rest
     function void cfg_reset();
       foreach (queues[q])
         queues[q].enable = 0;
       queue_count = 256;
       buffer_limit = 32;
+      frame_drop = 0;
+    endfunction
+
+    // Write one to STATUS bit 2
+    function void clear_frame_drop();
+      frame_drop = 0;
     endfunction
 
     function logic [63:0] ps2(int q);

@@ -62,6 +62,7 @@ module rxp_packer #(
     output logic [7:0]          frame_write_queue,
     output logic [63:0]         frame_write_index,
     output logic [63:0]         frame_write_counts,
+    output logic                drop_event,
 
     // used-entry pool
     input  logic [8:0]          pool_free_count,
@@ -668,6 +669,9 @@ module rxp_packer #(
     assign commit_counts_word = {cur_counts_word[63:32] + 32'(!commit_delivered),
                                  cur_counts_word[31:0] + 32'(commit_delivered)};
     assign commit_last_length = 17'(18'(cur_length_less) + 18'd1 - 18'(buffer_start));
+
+    // Drop counter increment, for STATUS.frame_drop
+    assign drop_event = finalize_now && !commit_delivered;
 
     // End the frame once its commit is done
     always_comb begin

@@ -41,6 +41,7 @@ module rxp_regs (
 
     // queue status from the core
     input  logic          overflow_event,
+    input  logic          drop_event,
     output logic [7:0]    status_queue,
     input  logic          status_busy_cache,
     input  logic          status_busy_context,
@@ -64,7 +65,7 @@ module rxp_regs (
     localparam logic [1:0] RESP_OKAY = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
     localparam logic [1:0] RESP_DECERR = 2'b11;
-    localparam logic [31:0] ID_VALUE = 32'h5258_5001;
+    localparam logic [31:0] ID_VALUE = 32'h5258_5002;
 
     // cfg_clk cycles from driving status_queue to sampling the busy inputs
     localparam logic [2:0] STATUS_WAIT = 3'd4;
@@ -170,15 +171,24 @@ module rxp_regs (
         end
     end
 
-    // Stretch overflow pulses
+    // Stretch overflow and drop pulses
     // A one-cycle core_clk pulse may fall between two cfg_clk edges, so it is held for two core cycles.
     logic [1:0] overflow_stretch;
+    logic [1:0] drop_stretch;
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
             overflow_stretch <= 2'b00;
         end else begin
             overflow_stretch <= {overflow_stretch[0], overflow_event};
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            drop_stretch <= 2'b00;
+        end else begin
+            drop_stretch <= {drop_stretch[0], drop_event};
         end
     end
 
@@ -283,10 +293,11 @@ module rxp_regs (
     logic        queue_idle;
     logic [31:0] queue_value;
     logic        desc_overflow;
+    logic        frame_drop;
     logic [31:0] read_high_hold;
     logic [31:0] write_low_hold;
 
-    assign status_value = {30'd0, desc_overflow, core_ready};
+    assign status_value = {29'd0, frame_drop, desc_overflow, core_ready};
 
     always_comb begin
         unique case (read_addr[4:2])
@@ -522,8 +533,10 @@ module rxp_regs (
 
     // Global registers
     logic overflow_clear;
+    logic drop_clear;
 
     assign overflow_clear = store_register & (write_addr[4:2] == 3'd1) & write_data[1];
+    assign drop_clear = store_register & (write_addr[4:2] == 3'd1) & write_data[2];
 
     always_ff @(posedge cfg_clk) begin
         if (cfg_rst) begin
@@ -557,6 +570,17 @@ module rxp_regs (
             desc_overflow <= 1'b1;
         end else if (overflow_clear) begin
             desc_overflow <= 1'b0;
+        end
+    end
+
+    // Sticky frame drop, set wins over clear
+    always_ff @(posedge cfg_clk) begin
+        if (cfg_rst) begin
+            frame_drop <= 1'b0;
+        end else if (|drop_stretch) begin
+            frame_drop <= 1'b1;
+        end else if (drop_clear) begin
+            frame_drop <= 1'b0;
         end
     end
 

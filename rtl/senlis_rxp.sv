@@ -107,6 +107,7 @@ module senlis_rxp #(
     logic [15:0]   cfg_tick_cycles;
     logic [8:0]    cfg_pool_low;
     logic          desc_overflow_event;
+    logic          frame_drop_event;
     logic [7:0]    status_queue;
     logic          cache_status_busy;
     logic          context_status_busy;
@@ -343,6 +344,7 @@ module senlis_rxp #(
         .cfg_tick_cycles      (cfg_tick_cycles),
         .cfg_pool_low         (cfg_pool_low),
         .overflow_event       (desc_overflow_event),
+        .drop_event           (frame_drop_event),
         .status_queue         (status_queue),
         .status_busy_cache    (cache_status_busy),
         .status_busy_context  (context_status_busy),
@@ -548,6 +550,7 @@ module senlis_rxp #(
         .frame_write_queue     (frame_write_queue),
         .frame_write_index     (frame_write_index),
         .frame_write_counts    (frame_write_counts),
+        .drop_event            (frame_drop_event),
         .pool_free_count       (pool_free_count),
         .pool_alloc_index      (pool_alloc_index),
         .pool_alloc_valid      (pool_alloc_valid),
