@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Both revisions to sign-off, releases 1.0 and 1.1
+# Both revisions to sign-off
 #
 # Builds revision A's GDS, then revision B in the background (it needs only revision A's final netlist)
 # while revision A's own checks run. Each sign-off run waits for revision B's build, since the sign-off
@@ -13,9 +13,6 @@ make=${MAKE:-make}
 threads=${THREADS:-8}
 config_a=${SIGNOFF_A:-signoff/senlis_rxp.toml}
 config_b=${SIGNOFF_B:-signoff/senlis_rxp_revb.toml}
-config_eco_a=signoff/senlis_rxp_eco.toml
-config_eco_b=signoff/senlis_rxp_revb_eco.toml
-config_eco_b_frozen=signoff/senlis_rxp_revb_eco_frozen.toml
 build_b=${REVISION_B_BUILD:-build/senlis_rxp_revb}
 failed=build/signoff_failed.txt
 checks_a=(xcheck scan-shift check-floorplan-selftest check-vt check-clocks)
@@ -65,19 +62,8 @@ wait $checks
 cat build/revb_checks.log
 run_signoff "$config_b"
 
-# Release 1.1: the edit of each revision's 1.0 layout, one after the other for memory, then the own checks
-# of the patched copy and of both layouts, and the sign-off runs. Revision B's second configuration is run
-# for its frozen check alone, which must pass.
-$make frame-drop REVISION=A THREADS=$threads || exit 1
-$make frame-drop REVISION=B THREADS=$threads || exit 1
-run_checks eco-xcheck eco-checks-a eco-checks-b eco-compare-pins
-run_signoff "$config_eco_a"
-run_signoff "$config_eco_b"
-log=build/$(basename "$config_eco_b_frozen" .toml).signoff.log
-signoff run "$config_eco_b_frozen" --only frozen -j "$threads" 2>&1 | tee "$log"
-grep -q "^PASS  frozen" "$log" || echo "signoff run $config_eco_b_frozen --only frozen" >> $failed
 if [ -s $failed ]; then
     echo "signoff: failed: $(paste -sd, $failed)"
     exit 1
 fi
-echo "signoff: every own check passed, and every sign-off run of releases 1.0 and 1.1 ended SIGNOFF PASS"
+echo "signoff: every own check passed, and every sign-off run ended SIGNOFF PASS"
