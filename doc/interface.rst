@@ -102,8 +102,9 @@ The link is credited per queue. After ``core_rst_n`` the prefetcher holds four c
 may send one descriptor per credit. The block returns a credit for each cache slot that the packer consumes
 or that the block discards. A descriptor that arrives for a queue that already has four cached is a protocol
 error. The block drops it, returns no credit and sets ``STATUS.desc_overflow``. A descriptor for a disabled
-or out-of-range queue is discarded and its credit is returned at once. ``desc_ready`` never stays low
-because of one queue.
+or out-of-range queue is discarded and its credit is returned at once. The cached descriptors of a disabled or
+out-of-range queue are discarded with their credits once no frame of it is in flight. ``desc_ready`` never
+stays low because of one queue.
 
 DMA write channel
 -----------------
@@ -146,6 +147,9 @@ Notifications
      - out, in
      - Handshake.
 
+While four notifications wait on ``ntf_``, no used-index write is issued, so a held ``ntf_ready`` stops the used
+rings and, once the pool is full, the stream.
+
 Register interface
 ------------------
 
@@ -176,8 +180,10 @@ a write that arrive in the same cycle are both served, the write first.
      - out, out, out, in
      - Read data and response.
 
-The response is OKAY, SLVERR for an access to a table (0x1000 to 0x5FFF) while ``STATUS.core_ready`` is 0,
-or DECERR for an address that maps to nothing. A read that fails returns zero.
+The response is OKAY, SLVERR for an access to a table window (0x1000 to 0x17FF, 0x2000 to 0x27FF, 0x3000 to
+0x37FF, 0x4000 to 0x47FF and 0x5000 to 0x53FF) while ``STATUS.core_ready`` is 0, or DECERR for an address that
+maps to nothing. Addresses between the table windows (such as 0x1800 to 0x1FFF and 0x5400 to 0x5FFF) map to
+nothing. A read that fails returns zero.
 
 Registers
 ~~~~~~~~~
@@ -212,12 +218,14 @@ Registers
      - ``BUFFER_LIMIT``
      - RW, bits 6:0
      - 32
-     - Most buffers that one frame may use, 1 to 64. A write outside that range is ignored.
+     - Most buffers that one frame may use, 1 to 64. A write of a word outside 1 to 64 is ignored. A write
+       applies to frames under way from their next buffer.
    * - 0x0010
      - ``BUFFER_WAIT``
      - RW, bits 15:0
      - 4096
-     - Cycles of ``core_clk`` that a frame waits for its next buffer.
+     - Cycles of ``core_clk`` that a frame waits for its next buffer. With 0 a frame takes only buffers
+       already cached when it needs them.
    * - 0x0014
      - ``TICK_CYCLES``
      - RW, bits 15:0
@@ -237,7 +245,9 @@ Registers
 
 Write 1 to a W1C bit of ``STATUS`` to clear it. An event in the cycle of the clearing write wins, so the
 bit stays set. ``cfg_rst_n`` clears both W1C bits, and ``core_rst_n`` alone leaves them as they are. No
-event arises while the core is in reset. ``frame_drop`` is set no later than four ``cfg_clk`` cycles after
+event arises while the core is in reset. An event in the last 4 ``core_clk`` cycles before ``core_rst_n`` is
+asserted may not reach ``STATUS``. ``desc_overflow`` is set no later than four ``cfg_clk`` cycles after the
+descriptor's handshake. ``frame_drop`` is set no later than four ``cfg_clk`` cycles after
 the drop counter's update, so a read of ``STATUS`` that starts more than four ``cfg_clk`` cycles after a
 read of ``PS2`` has shown the new count returns the bit set.
 
@@ -248,7 +258,9 @@ holds its high half, which the next read of +4 returns. The block has one held w
 reads, shared by all tables, so write or read the two halves of an entry back to back.
 
 A write to ``QUEUE[q]`` waits while the core is in reset, because the reset would clear it. The register
-interface serves one access at a time, so accesses behind that write wait too.
+interface serves one access at a time, so accesses behind that write wait too. A ``QUEUE`` write under way
+when ``core_rst_n`` is asserted either takes effect after the reset or is cleared by it, and is answered OKAY
+in both cases.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +275,8 @@ interface serves one access at a time, so accesses behind that write wait too.
      - kept
    * - 0x2000 + 8q
      - ``PS1[q]``
-     - Bits 15:0 used allocation index, the used-ring index of the queue's next used element.
+     - Bits 15:0 used allocation index, the used-ring index of the queue's next used element. Bits 63:16
+       have no effect.
      - cleared
    * - 0x3000 + 8q
      - ``PS2[q]``
@@ -296,8 +309,9 @@ Frames and buffers
 The block writes a byte stream into the buffers of a frame. The stream is the 12-byte virtio-net header
 followed by the frame. The header is zero except ``num_buffers`` in bytes 10 and 11, little-endian. Each
 buffer receives consecutive bytes of the stream from its address up to its length, and is filled before the
-next is used. ``num_buffers`` is the number of buffers that the frame used. The first buffer must be at least
-12 bytes long.
+next is used. ``num_buffers`` is the number of buffers that the frame used. A queue's buffers are used in the
+order in which their descriptors arrived. The first buffer must be at least 12 bytes long. Every buffer after
+the first must hold at least one byte.
 
 The block writes one used element per buffer, ``{id, len}`` as two little-endian 32-bit words, where ``id``
 is the descriptor's ``desc_id`` and ``len`` is the number of bytes written to that buffer. The first element
@@ -329,14 +343,15 @@ order of writes and notifications between different queues is free.
 Coalescing
 ~~~~~~~~~~
 
-For each queue the block counts the frames completed since the last notification, cut frames included. When
-the count reaches ``max_packets`` (0 acts as 1), the block writes the queue's pending used elements, then the
-used index, then raises ``ntf_valid`` with the queue, and clears the count. When the count goes from 0 to 1
-and ``max_usecs`` is not zero, a timer starts. When it expires, ``max_usecs`` ticks later to within one
-tick, and the count is not zero, the block does the same. A timer that is still running from before the last
-notification keeps its deadline, so a notification can come early but never late. Every notification comes
-with a used-index write, even when the index has not moved. When a second used-index write of the same queue
-is accepted before a due notification has been taken on ``ntf_``, the two merge into one notification.
+For each queue the block counts the frames completed since the last notification, cut frames included. Dropped
+frames do not count. When the count reaches or passes ``max_packets`` (0 acts as 1), the block writes the
+queue's pending used elements, then the used index, then raises ``ntf_valid`` with the queue, and clears the
+count. When the count goes from 0 to 1 and ``max_usecs`` is not zero, a timer starts. When it expires,
+``max_usecs`` ticks later to within one tick, and the count is not zero, the block does the same. A timer that
+is still running from before the last notification keeps its deadline, so a notification can come early but
+never late. A ``PARAMS`` write leaves a running timer's deadline as it is. Every notification comes with a
+used-index write, even when the index has not moved. When a second used-index write of the same queue is
+accepted before a due notification has been taken on ``ntf_``, the two merge into one notification.
 
 A write to ``TICK_CYCLES`` takes effect from the next tick, so the tick that is running may end at its old
 length.
@@ -354,9 +369,10 @@ Disabling a queue
 
 Clearing ``QUEUE[q].enable`` stops the queue. New frames for it are dropped. Frames that the block already
 holds finish and are published. When the queue has pending used elements, or frames completed since its last
-notification, the block writes the elements and the used index and raises a notification. Its cached descriptors are discarded and their credits returned once no frame of the queue is
-in flight, and descriptors that arrive later are discarded with their credit returned at once. When all of
-this has happened, ``QUEUE[q].idle`` reads 1. Wait for it before you rewrite ``PS0``, ``PS1``, ``COUNTERS``
+notification, the block writes the elements and the used index and raises a notification. A descriptor that
+arrives after the disable is discarded at once, so a frame in flight that needs more buffers than are cached
+is cut. When all of this has happened, ``QUEUE[q].idle`` reads 1. ``idle`` also waits for a timer that the
+queue has running, at most ``max_usecs`` ticks. Wait for it before you rewrite ``PS0``, ``PS1``, ``COUNTERS``
 or ``ring_size_log2`` of the queue and enable it again.
 
 Resets
@@ -373,19 +389,23 @@ Resets
        low until ``STATUS.core_ready`` is 1. ``desc_credit_valid`` and ``ntf_valid`` are low too.
      - The datapath is reset, and a frame in flight is lost. After the reset ends, a 256-cycle walk clears
        ``PS1``, ``PS2``, ``COUNTERS`` and the timer wheel. ``PS0`` and ``PARAMS`` are kept. Queue enables and
-       ring sizes reset to 0. Table accesses end with SLVERR until the walk is over.
+       ring sizes reset to 0. Table accesses end with SLVERR until the walk is over. ``STATUS.core_ready``
+       rises at the 260th ``core_clk`` rising edge after ``core_rst_n`` rises.
    * - ``cfg_rst_n`` alone
      - The AXI4-Lite ready and valid outputs go low in the cycle that the reset is asserted. ``awready``,
        ``wready`` and ``arready`` are first seen high at the fourth ``cfg_clk`` rising edge after
        ``cfg_rst_n`` rises, since the release passes two synchronizer stages and one more register.
      - The registers reset and every queue is disabled, but ring sizes are kept. The datapath keeps running,
        so frames in flight finish and are published at the right used-ring slots, and new ones are dropped.
+       A table write under way keeps the entry's old value or takes the new one. A ``QUEUE`` write that waits
+       for the core reset is dropped.
    * - both
      - As for each alone.
      - As ``core_rst_n``, and the registers reset.
 
 ``core_rst_n`` is also the reset of the stream source, the prefetcher and the DMA engine, so credits and
-frame boundaries restart together on both sides of each link.
+frame boundaries restart together on both sides of each link. ``cfg_rst_n`` is also the reset of the
+AXI4-Lite master.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
