@@ -928,7 +928,9 @@ module senlis_rxp_tb;
   function automatic void element_done(frame_track frame);
     int latency;
     frame.elements_left--;
-    if (frame.elements_left != 0)
+
+    // Measure to the frame's first used element, since elements complete in order
+    if (frame.elements_left + 1 != frame.prediction.num_buffers)
       return;
     if (latency_check) begin
       latency = int'(cycle - frame.last_beat_cycle);
@@ -938,8 +940,8 @@ module senlis_rxp_tb;
       if (latency > LATENCY_LIMIT) begin
         latency_misses++;
         if (latency_misses == 1)
-          latency_first_miss = $sformatf("frame %0d (%0d bytes, header offset %0d, slot %0d), last beat in cycle %0d, used element %0d cycles later",
-                                         frame.prediction.number, frame.prediction.length,
+          latency_first_miss = $sformatf("frame %0d (%0d bytes, %0d buffers, header offset %0d, slot %0d), last beat in cycle %0d, used element %0d cycles later",
+                                         frame.prediction.number, frame.prediction.length, frame.prediction.num_buffers,
                                          frame.prediction.buffers[0].addr % 32, frame.prediction.first_index % 4,
                                          frame.last_beat_cycle, latency);
       end
@@ -1777,6 +1779,65 @@ module senlis_rxp_tb;
       check_frame_drop(0, {"after a clear that followed ", cause});
     endtask
 
+    // Frames over two, three and four buffers, every buffer cached before the frame
+    task latency_buffers(int q);
+      int lengths[$];
+      int counts[$];
+      int stream;
+      int remaining;
+      int size;
+      longint start;
+
+      // 52-byte frames over four 16-byte buffers at eight header offsets, then larger frames
+      for (int i = 0; i < 8; i++) begin
+        lengths.push_back(52);
+        counts.push_back(4);
+      end
+      lengths.push_back(100);
+      counts.push_back(4);
+      lengths.push_back(1514);
+      counts.push_back(4);
+      for (int i = 0; i < 6; i++) begin
+        lengths.push_back($urandom_range(500, 4000));
+        counts.push_back(3);
+        lengths.push_back($urandom_range(500, 4000));
+        counts.push_back(2);
+      end
+      for (int i = 0; i < 4; i++) begin
+        lengths.push_back($urandom_range(2037, 4000));
+        counts.push_back(0);
+      end
+
+      progress($sformatf("%0d frames over two, three and four buffers, every buffer cached", lengths.size()));
+      foreach (lengths[k]) begin
+        stream = lengths[k] + HEADER_BYTES;
+        if (counts[k] == 0) begin
+          // Two 2048-byte buffers
+          void'(post_buffer(q, 2048, $urandom_range(0, 31)));
+          void'(post_buffer(q, 2048, $urandom_range(0, 31)));
+        end else begin
+          remaining = stream;
+          for (int b = 0; b < counts[k]; b++) begin
+            if (b == counts[k] - 1)
+              size = remaining + $urandom_range(0, 40);
+            else
+              size = remaining / (counts[k] - b);
+            void'(post_buffer(q, size, (k < 8) ? 4 * k + b : $urandom_range(0, 31)));
+            remaining -= size;
+          end
+        end
+        start = cycle;
+        while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 1000)
+          @(posedge core_clk);
+        wait_cycles(32);
+        void'(send_frame(q, lengths[k]));
+        wait_resolved();
+        wait_flushed(q, 1);
+        wait_cycles(4);
+      end
+      progress($sformatf("worst with the frames over several buffers: %0d cycles", latency_worst));
+    endtask
+
     // Sustained 1514-byte frames: throughput and the power activity
     task test_workload();
       int     frames;
@@ -1883,12 +1944,13 @@ module senlis_rxp_tb;
           progress($sformatf("64-byte frames over 32 offsets and 4 slot positions: worst %0d cycles", worst_short));
         end
       end
+      latency_buffers(0);
       latency_check = 0;
-      progress($sformatf("worst over %0d frames: %0d cycles", lengths.size(), latency_worst));
+      progress($sformatf("worst over %0d frames: %0d cycles", tracks.size(), latency_worst));
       figure("used_latency_cycles", latency_worst);
       if (latency_misses > 0)
         fail($sformatf("%0d of %0d frames over %0d cycles from last beat to used element; first: %s",
-                       latency_misses, lengths.size(), LATENCY_LIMIT, latency_first_miss));
+                       latency_misses, tracks.size(), LATENCY_LIMIT, latency_first_miss));
       final_checks();
     endtask
 
