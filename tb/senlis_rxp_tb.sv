@@ -1779,6 +1779,40 @@ module senlis_rxp_tb;
       check_frame_drop(0, {"after a clear that followed ", cause});
     endtask
 
+    // One 100-byte frame cut at BUFFER_LIMIT 1 in a 33-byte buffer, then published
+    task limit_one_frame(int q, int offset);
+      frame_track frame;
+      ring_track  r;
+      longint     start;
+      r = current_ring[q];
+      void'(post_buffer(q, 33, offset));
+      frame = send_frame(q, 100);
+      start = cycle;
+      while (!(frame.resolved() && r.ntf_covered == r.ring.elements.size()) && cycle - start < 400)
+        @(posedge core_clk);
+      if (!frame.resolved()) begin
+        fail($sformatf("BUFFER_LIMIT 1, buffer at line offset %0d: %0d of its 33 bytes never written (frame %0d)",
+                       offset, frame.bytes_left, frame.prediction.number));
+        finish_bench();
+      end
+      if (r.ntf_covered != r.ring.elements.size())
+        fail($sformatf("BUFFER_LIMIT 1, buffer at line offset %0d: frame %0d not published", offset,
+                       frame.prediction.number));
+    endtask
+
+    // Cut at BUFFER_LIMIT 1 with the num_buffers line held
+    // A 33-byte buffer at line offset 22 or more puts num_buffers and the buffer's end in its second line,
+    // so the held line is also the frame's last line.
+    task limit_one_held_line(int q);
+      progress("BUFFER_LIMIT 1: 100-byte frames cut in a 33-byte buffer at line offsets 20 to 31");
+      setup_queue(q, 5, $urandom_range(0, 65535), 1, 0);
+      set_buffer_limit(1);
+      for (int offset = 20; offset < 32; offset++)
+        limit_one_frame(q, offset);
+      table_check(TABLE_PS2, q, model.ps2(q));
+      set_buffer_limit(32);
+    endtask
+
     // Frames over two, three and four buffers, every buffer cached before the frame
     task latency_buffers(int q);
       int lengths[$];
@@ -2015,6 +2049,7 @@ module senlis_rxp_tb;
       dma_ready_percent = 100;
       ntf_ready_percent = 100;
       stream_gap_percent = 0;
+      limit_one_held_line(8);
       final_checks();
     endtask
 
