@@ -1813,6 +1813,93 @@ module senlis_rxp_tb;
       set_buffer_limit(32);
     endtask
 
+    // TICK_CYCLES of 2, 1 and 0, and timed queues at 1
+    // The notification must come within 200 cycles of the frame's last beat, which holds for any tick
+    // of up to 10 cycles standing in for the small values.
+    task short_tick_frame(int q, int tick);
+      frame_track frame;
+      ring_track  r;
+      longint     start;
+      progress($sformatf("TICK_CYCLES %0d: a 50-byte frame at max_packets 65535 and max_usecs 2", tick));
+      r = current_ring[q];
+      set_tick(tick);
+      wait_cycles(2 * tick_previous + 16);
+      frame = send_with_buffers(q, 50, 2048, 2048, 0);
+      start = cycle;
+      while (frame.last_beat_cycle < 0 && cycle - start < 2000)
+        @(posedge core_clk);
+      while (r.ntf_covered < r.ring.elements.size() && cycle <= frame.last_beat_cycle + 200)
+        @(posedge core_clk);
+      if (r.ntf_covered < r.ring.elements.size()) begin
+        fail($sformatf("TICK_CYCLES %0d: no notification of queue %0d within 200 cycles of the last beat of a frame with max_usecs 2",
+                       tick, q));
+        finish_bench();
+      end
+    endtask
+
+    task short_ticks(int q, int first_timed);
+      frame_track  frames[$];
+      int          disabled;
+      int          taken;
+      int          old_tick;
+      longint      start;
+      logic [31:0] value;
+
+      old_tick = tick_cycles;
+      setup_queue(q, 5, $urandom_range(0, 65535), 65535, 2);
+      short_tick_frame(q, 2);
+      short_tick_frame(q, 1);
+      short_tick_frame(q, 0);
+
+      progress("TICK_CYCLES 1: four timed queues take 40 frames, one of them disabled meanwhile");
+      set_tick(1);
+      wait_cycles(2 * tick_previous + 16);
+      for (int k = 0; k < 4; k++)
+        setup_queue(first_timed + k, 6, $urandom_range(0, 65535), 65535, 1 + k % 3, 1);
+      disabled = first_timed + 3;
+      for (int i = 0; i < 12; i++)
+        frames.push_back(send_with_buffers(first_timed + i % 4, $urandom_range(64, 600), 2048, 2048));
+
+      // Disable once its frames are in and its buffers offered
+      start = cycle;
+      while ((frames[11].last_beat_cycle < 0 || prefetch_list[disabled].size() > 0
+              || (prefetch_busy && prefetch_item.queue == disabled)) && cycle - start < 3000)
+        @(posedge core_clk);
+      if (frames[11].last_beat_cycle < 0) begin
+        fail("TICK_CYCLES 1: 12 frames of four timed queues not taken in 3000 cycles");
+        finish_bench();
+      end
+      disable_queue(disabled);
+      for (int i = 0; i < 28; i++)
+        frames.push_back(send_with_buffers(first_timed + i % 3, $urandom_range(64, 600), 2048, 2048));
+      start = cycle;
+      do
+        reg_read(REG_QUEUE + 16'(4 * disabled), value);
+      while (!value[8] && cycle - start < 3000);
+      if (!value[8]) begin
+        fail($sformatf("TICK_CYCLES 1: disabled queue %0d not idle 3000 cycles after the disable", disabled));
+        finish_bench();
+      end
+      start = cycle;
+      while (frames[frames.size() - 1].last_beat_cycle < 0 && cycle - start < 3000)
+        @(posedge core_clk);
+      if (frames[frames.size() - 1].last_beat_cycle < 0) begin
+        taken = 0;
+        foreach (frames[i])
+          if (frames[i].last_beat_cycle >= 0)
+            taken++;
+        fail($sformatf("TICK_CYCLES 1: the block stopped taking frames of timed queues, %0d of %0d taken",
+                       taken, frames.size()));
+        finish_bench();
+      end
+      wait_resolved();
+      for (int k = 0; k < 3; k++)
+        wait_flushed(first_timed + k, 1);
+      check_stopped_queue(disabled);
+      wait_flushed(q, 1);
+      set_tick(old_tick);
+    endtask
+
     // Frames over two, three and four buffers, every buffer cached before the frame
     task latency_buffers(int q);
       int lengths[$];
@@ -2173,6 +2260,7 @@ module senlis_rxp_tb;
         fail($sformatf("queue 16: timer of 260 ticks of 8 cycles expired %0d cycles after the frame",
                        ntf_rise_cycle[16] - frame.data_done_cycle));
       owed_notifications(20, 24);
+      short_ticks(40, 41);
       final_checks();
     endtask
 
