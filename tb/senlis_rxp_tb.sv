@@ -1813,6 +1813,318 @@ module senlis_rxp_tb;
       set_buffer_limit(32);
     endtask
 
+    // Frames that fill the frame contexts: four as the stream brings them, then 80-byte frames
+    function int filler_length(int index);
+      int lengths[4];
+      lengths = '{2458, 3061, 80, 228};
+      return (index < 4) ? lengths[index] : 80;
+    endfunction
+
+    // Two frames of two buffers on the first queue, then four one-buffer frames on each next queue,
+    // so that every buffer of a filler is cached before its frame
+    function int filler_queue(int first_queue, int index);
+      return (index < 2) ? first_queue : first_queue + 1 + (index - 2) / 4;
+    endfunction
+
+    function int filler_buffers(int index);
+      return (filler_length(index) + HEADER_BYTES + 2047) / 2048;
+    endfunction
+
+    // Hold dma_wr_ready low until the given cycle
+    // Set through a call, because Verilator 5.046 dropped a direct write made ahead of a loop that
+    // waits and breaks.
+    function void stall_dma(longint end_cycle);
+      dma_stall_until = end_cycle;
+    endfunction
+
+    // Count the frames that pass the stream port whole while the DMA channel is stalled
+    // The bench does not know the number of frame contexts, so it counts the frames taken before one
+    // waits at the port.
+    task count_contexts(int first_queue, output int count);
+      frame_track frame;
+      longint     start;
+
+      stall_dma(cycle + 1000000);
+      count = 0;
+      for (int i = 0; i < 18; i++) begin
+        frame = send_with_buffers(filler_queue(first_queue, i), filler_length(i), 2048, 2048);
+        start = cycle;
+        while (frame.last_beat_cycle < 0 && cycle - start < 400)
+          @(posedge core_clk);
+        if (frame.last_beat_cycle < 0)
+          break;
+        count++;
+      end
+      stall_dma(cycle);
+      wait_resolved();
+      for (int k = first_queue; k <= filler_queue(first_queue, count); k++)
+        wait_flushed(k, 1);
+      progress($sformatf("%0d frames pass the stream port while the DMA channel is stalled", count));
+      if (count == 18)
+        fail("18 frames passed the stream port with the DMA channel stalled, so no frame waits for a context");
+    endtask
+
+    // What disable_queue keeps on the bench side, for a queue that cfg_rst_n disabled
+    function void forget_queue(int q);
+      ring_track r;
+      model.set_enable(q, 0);
+      r = current_ring[q];
+      if (r != null) begin
+        r.ntf_exact = 0;
+        r.deadline_check = 0;
+        r.pending_at_disable = (r.index_count < r.ring.elements.size());
+      end
+      prefetch_pending -= prefetch_list[q].size();
+      prefetch_list[q].delete();
+      void'(model.discard_descriptors(q));
+    endfunction
+
+    // A frame taken while its queue is live waits behind full contexts, then the queue is stopped
+    // The stop is a disable ("disable"), a QUEUE_COUNT below the queue ("queue_count") or cfg_rst_n
+    // ("cfg_rst_n"). The frame must be written into the first cached buffer and published, and the other
+    // cached descriptors come back only after that.
+    task stop_behind_contexts(int q, int first_filler, string how);
+      frame_track  fillers[$];
+      frame_track  frame;
+      ring_track   r;
+      int          contexts;
+      int          fillers_used;
+      int          stopped[$];
+      longint      stop_cycle;
+      longint      start;
+      logic [31:0] value;
+
+      progress($sformatf("frame of queue %0d waits behind full contexts while the queue is stopped by %s", q, how));
+      for (int k = first_filler; k <= filler_queue(first_filler, 17); k++)
+        setup_queue(k, 6, $urandom_range(0, 65535), 1, 0);
+      count_contexts(first_filler, contexts);
+      setup_queue(q, 6, $urandom_range(0, 65535), 1, 0);
+      r = current_ring[q];
+
+      // Cache every buffer first
+      for (int i = 0; i < contexts; i++)
+        for (int b = 0; b < filler_buffers(i); b++)
+          void'(post_buffer(filler_queue(first_filler, i), 2048, $urandom_range(0, 31)));
+      for (int b = 0; b < 4; b++)
+        void'(post_buffer(q, 2048, $urandom_range(0, 31)));
+      start = cycle;
+      while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 2000)
+        @(posedge core_clk);
+      wait_cycles(16);
+
+      // Stall the DMA channel inside the first frame
+      for (int i = 0; i < contexts; i++)
+        fillers.push_back(send_frame(filler_queue(first_filler, i), filler_length(i)));
+      frame = send_frame(q, 38);
+      while (fillers[0].first_beat_cycle < 0)
+        @(posedge core_clk);
+      wait_cycles($urandom_range(30, 60));
+      stall_dma(cycle + 1000000);
+      start = cycle;
+      while (frame.first_beat_cycle < 0 && cycle - start < 1000)
+        @(posedge core_clk);
+      if (frame.first_beat_cycle < 0) begin
+        fail($sformatf("queue %0d: first beat not taken behind %0d frames with the DMA channel stalled", q, contexts));
+        finish_bench();
+      end
+
+      // Stop the queue while the frame waits
+      wait_until_cycle(frame.first_beat_cycle + $urandom_range(100, 300));
+      stop_cycle = cycle;
+      if (how == "disable") begin
+        disable_queue(q);
+      end else if (how == "queue_count") begin
+        set_queue_count(q);
+      end else begin
+        for (int k = 0; k < 256; k++)
+          if (model.queues[k].enable)
+            stopped.push_back(k);
+        hold_resets(0, 1, 0, 8);
+        foreach (stopped[i])
+          forget_queue(stopped[i]);
+      end
+      progress($sformatf("queue %0d stopped %0d cycles after its first beat", q, stop_cycle - frame.first_beat_cycle));
+
+      // Idle stays 0 and no credit comes back while the frame waits
+      // The credit count only rises here, so a check after each wait covers the time before it.
+      wait_until_cycle(stop_cycle + 500);
+      reg_read(REG_QUEUE + 16'(4 * q), value);
+      if (value[8])
+        fail($sformatf("QUEUE[%0d].idle reads 1 while a frame of the queue waits for the stalled DMA channel", q));
+      wait_until_cycle(stop_cycle + 1000);
+      if (credits[q] > 1)
+        fail($sformatf("queue %0d: %0d credits returned while its frame waited for the stalled DMA channel", q, credits[q]));
+      stall_dma(cycle);
+
+      // The frame's data, then its element, with no more than its own credit back before it
+      start = cycle;
+      while (r.complete_upto <= frame.prediction.first_element && credits[q] <= 1 && cycle - start < 3000)
+        @(posedge core_clk);
+      if (r.complete_upto <= frame.prediction.first_element) begin
+        if (credits[q] > 1)
+          fail($sformatf("queue %0d: %0d credits returned before the used element of its frame", q, credits[q]));
+        else
+          fail($sformatf("queue %0d: frame %0d, taken while the queue was live, has no used element 3000 cycles after the DMA channel resumed (%0d of %0d bytes written)",
+                         q, frame.prediction.number, frame.prediction.data_bytes - frame.bytes_left,
+                         frame.prediction.data_bytes));
+        finish_bench();
+      end
+      wait_resolved();
+      fillers_used = filler_queue(first_filler, contexts - 1);
+      for (int k = first_filler; k <= fillers_used; k++)
+        wait_flushed(k, 1);
+      wait_flushed(q, 1);
+
+      // Then the other descriptors come back and the queue goes idle
+      if (how == "disable") begin
+        check_stopped_queue(q);
+      end else if (how == "queue_count") begin
+        set_queue_count(256);
+        disable_queue(q);
+        check_stopped_queue(q);
+      end else begin
+        foreach (stopped[i])
+          check_stopped_queue(stopped[i]);
+      end
+      table_check(TABLE_PS2, q, model.ps2(q));
+    endtask
+
+    // Frames of a disabled queue while its tables are written
+    frame_track idle_frames[$];
+
+    // One frame of 600 to 3000 bytes, then a gap of 20 to 120 cycles
+    task idle_traffic(int q);
+      frame_track frame;
+      frame = send_frame(q, $urandom_range(600, 3000));
+      idle_frames.push_back(frame);
+      while (frame.last_beat_cycle < 0)
+        @(posedge core_clk);
+      wait_cycles($urandom_range(20, 120));
+    endtask
+
+    // Write a table entry of the queue with 32 short frames of it on the stream meanwhile
+    // The frames follow each other closely, so that drops are in progress whenever the entry is written.
+    task write_during_drops(logic [15:0] table_base, int q, logic [63:0] value);
+      register_request low;
+      register_request high;
+      low = register_access(1, table_base + 16'(8 * q), value[31:0]);
+      high = register_access(1, table_base + 16'(8 * q + 4), value[63:32]);
+      for (int i = 0; i < 32; i++)
+        idle_frames.push_back(send_frame(q, $urandom_range(1, 64)));
+      register_wait(high);
+      if (!low.done || !high.done || low.resp != RESP_OKAY || high.resp != RESP_OKAY)
+        fail($sformatf("table write to %h of queue %0d answered %0d and %0d", table_base, q, low.resp, high.resp));
+    endtask
+
+    // Drops that a PS2 read must show beyond the written count, and those that it may
+    // A drop is counted at some point from its first beat to 64 cycles after its last beat.
+    function void drops_since(longint write_start, longint write_end, longint read_start, longint read_end,
+                              output int must, output int may);
+      must = 0;
+      may = 0;
+      foreach (idle_frames[i]) begin
+        frame_track f;
+        f = idle_frames[i];
+        if (f.first_beat_cycle < 0 || f.first_beat_cycle > read_end)
+          continue;
+        if (f.last_beat_cycle >= 0 && f.last_beat_cycle + 64 < write_start)
+          continue;
+        if (f.first_beat_cycle > write_end && f.last_beat_cycle >= 0 && f.last_beat_cycle + 64 < read_start)
+          must++;
+        else
+          may++;
+      end
+    endfunction
+
+    // PS1, COUNTERS and PS2 written for an idle queue while its frames are dropped
+    task rewrite_idle_tables(int q);
+      logic [63:0]     value;
+      logic [63:0]     counts;
+      logic [31:0]     queue_word;
+      int unsigned     index;
+      longint          write_start;
+      longint          write_end;
+      longint          read_start;
+      int              must;
+      int              may;
+      longint unsigned base;
+      ring_track       r;
+
+      progress($sformatf("PS1, COUNTERS and PS2 of idle queue %0d written while its frames are dropped", q));
+      idle_frames.delete();
+      index = 0;
+      for (int round = 0; round < 4; round++) begin
+        idle_traffic(q);
+        reg_read(REG_QUEUE + 16'(4 * q), queue_word);
+        if (!queue_word[8] || queue_word[0])
+          fail($sformatf("QUEUE[%0d] reads %h, not idle, for a disabled queue that only drops frames", q, queue_word));
+
+        // PS1 and COUNTERS read back 300 cycles later
+        index = (index + $urandom_range(1, 65535)) & 16'hFFFF;
+        write_during_drops(TABLE_PS1, q, index);
+        table_write(TABLE_COUNTERS, q, index);
+        wait_cycles(300);
+        table_read(TABLE_PS1, q, value);
+        if (value[15:0] != index)
+          fail($sformatf("PS1[%0d] reads index %0d 300 cycles after %0d was written while the queue was idle",
+                         q, value[15:0], index));
+        table_read(TABLE_COUNTERS, q, value);
+        if (value[31:0] != index)
+          fail($sformatf("COUNTERS[%0d] reads %h 300 cycles after index %0d was written while the queue was idle",
+                         q, value[31:0], index));
+      end
+
+      // PS2 reads back as written plus the drops that follow the write
+      for (int round = 0; round < 4; round++) begin
+        idle_traffic(q);
+        counts = {32'($urandom_range(0, 65535)), 32'($urandom_range(0, 65535))};
+        write_start = cycle;
+        write_during_drops(TABLE_PS2, q, counts);
+        write_end = cycle;
+        wait_cycles(300);
+        read_start = cycle;
+        table_read(TABLE_PS2, q, value);
+        drops_since(write_start, write_end, read_start, cycle, must, may);
+        if (value[31:0] != counts[31:0] || value[63:32] < counts[63:32] + must
+            || value[63:32] > counts[63:32] + must + may)
+          fail($sformatf("PS2[%0d] reads %h 300 cycles after %h was written while the queue was idle, with %0d to %0d drops since",
+                         q, value, counts, must, must + may));
+      end
+
+      // The count once every frame is done
+      idle_traffic(q);
+      wait_resolved();
+      wait_cycles(100);
+      read_start = cycle;
+      table_read(TABLE_PS2, q, value);
+      drops_since(write_start, write_end, read_start, cycle, must, may);
+      if (value[31:0] != counts[31:0] || value[63:32] < counts[63:32] + must
+          || value[63:32] > counts[63:32] + must + may)
+        fail($sformatf("PS2[%0d] reads %h once its frames are done, %h was written, with %0d to %0d drops since",
+                       q, value, counts, must, must + may));
+      model.queues[q].frames_delivered = value[31:0];
+      model.queues[q].frames_dropped = value[63:32];
+      progress($sformatf("%0d frames of queue %0d dropped while its tables were written", idle_frames.size(), q));
+
+      // Enable the queue as set up so far: its elements start at slot index
+      base = next_ring;
+      next_ring += RING_SPACING;
+      ps0_shadow[q] = base;
+      table_write(TABLE_PS0, q, base);
+      params_write(q, 1, 0);
+      model.configure_queue(q, 1, 4, base, index, 1, 0);
+      r = new_ring_track(q);
+      r.ntf_exact = 1;
+      queue_size[q] = 4;
+      queue_touched[q] = 1;
+      reg_write(REG_QUEUE + 16'(4 * q), 32'h41);
+      for (int i = 0; i < 6; i++)
+        void'(send_with_buffers(q, $urandom_range(60, 1514), 2048, 2048));
+      wait_resolved();
+      wait_flushed(q, 1);
+      table_check(TABLE_PS2, q, model.ps2(q));
+    endtask
+
     // TICK_CYCLES of 2, 1 and 0, and timed queues at 1
     // The notification must come within 200 cycles of the frame's last beat, which holds for any tick
     // of up to 10 cycles standing in for the small values.
@@ -2584,6 +2896,7 @@ module senlis_rxp_tb;
       lookup_pressure(8, 9, 10);
       frame_drop_causes(16, 17, 18);
       drop_clear_sweep(18);
+      stop_behind_contexts(40, 32, "queue_count");
       final_checks();
     endtask
 
@@ -2972,6 +3285,8 @@ module senlis_rxp_tb;
 
       forced_flush_order('{200, 57, 7, 165, 6, 114}, '{40, 9, 5, 3, 2, 1});
       pool_fill(20, 21);
+      rewrite_idle_tables(90);
+      stop_behind_contexts(70, 64, "disable");
       final_checks();
     endtask
 
@@ -3240,6 +3555,7 @@ module senlis_rxp_tb;
       queue_traffic(0, 4, 16, 1, 1514);
       wait_resolved();
       wait_all_flushed(1);
+      stop_behind_contexts(40, 32, "cfg_rst_n");
       final_checks();
     endtask
 
