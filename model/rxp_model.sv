@@ -66,6 +66,17 @@ package rxp_model_pkg;
     // Element count after each released frame
     int unsigned     release_end[$];
 
+    // Notifications that the frame count or a missing buffer causes: elements covered by each, and for each
+    // released frame whether its own release raised one
+    int unsigned     notify_end[$];
+    bit              release_notify[$];
+    int unsigned     frames_since;
+    int unsigned     published;
+
+    // Most buffers that the driver keeps taken and not yet published, 0 for no limit
+    // The limit holds only while those notifications alone publish, so with max_usecs 0 and no forced flush.
+    int              post_window;
+
     function new();
       queue = 0;
       base = 0;
@@ -73,6 +84,9 @@ package rxp_model_pkg;
       start_index = 0;
       max_packets = 1;
       max_usecs = 0;
+      frames_since = 0;
+      published = 0;
+      post_window = 0;
     endfunction
 
     function int unsigned size();
@@ -98,11 +112,36 @@ package rxp_model_pkg;
       return byte'(word >> (8 * (k % 4)));
     endfunction
 
-    // Notifications that max_packets alone causes
+    // Notifications that max_packets and missing buffers cause
     function int threshold_notifications();
+      return notify_end.size();
+    endfunction
+
+    // Count a completed frame, and publish with a notification at max_packets or when a frame found no buffer
+    function void coalesce(bit completed, bit starved);
       int packets;
+      bit notify;
       packets = (max_packets == 0) ? 1 : max_packets;
-      return release_end.size() / packets;
+      notify = 0;
+      if (completed) begin
+        frames_since++;
+        if (frames_since >= packets)
+          notify = 1;
+      end
+      if (starved && elements.size() > published)
+        notify = 1;
+      if (completed)
+        release_notify.push_back(notify);
+      if (notify) begin
+        frames_since = 0;
+        published = elements.size();
+        notify_end.push_back(elements.size());
+      end
+    endfunction
+
+    // Room that the driver's window leaves for a frame that has taken some buffers
+    function bit window_open(int unsigned taken);
+      return post_window == 0 || elements.size() + taken < published + post_window;
     endfunction
   endclass
 
@@ -202,6 +241,7 @@ package rxp_model_pkg;
       int unsigned     position;
       int unsigned     take;
       bit              cut;
+      bit              starved;
       descriptor_t     descriptor;
 
       frame = new();
@@ -223,9 +263,15 @@ package rxp_model_pkg;
       stream_length = HEADER_BYTES + payload.size();
       position = 0;
       cut = 0;
+      starved = 0;
       while (position < stream_length) begin
-        if (frame.buffers.size() == buffer_limit || state.pending.size() == 0) begin
+        if (frame.buffers.size() == buffer_limit) begin
           cut = 1;
+          break;
+        end
+        if (state.pending.size() == 0 || !state.ring.window_open(frame.buffers.size())) begin
+          cut = 1;
+          starved = 1;
           break;
         end
         descriptor = state.pending.pop_front();
@@ -248,6 +294,7 @@ package rxp_model_pkg;
         frame.result = FRAME_DROPPED;
         state.frames_dropped++;
         frame_drop = 1;
+        state.ring.coalesce(0, 1);
         return frame;
       end
 
@@ -286,6 +333,7 @@ package rxp_model_pkg;
         state.ring.elements.push_back(element);
       end
       state.ring.release_end.push_back(state.ring.elements.size());
+      state.ring.coalesce(1, starved);
       return frame;
     endfunction
 
@@ -330,11 +378,9 @@ package rxp_model_pkg;
       return queues[q].ring.alloc_index();
     endfunction
 
-    // Packets since the last notification, when max_packets alone decides
+    // Packets since the last notification, when max_packets and missing buffers alone decide
     function int unsigned packets_pending(int q);
-      int packets;
-      packets = (queues[q].ring.max_packets == 0) ? 1 : queues[q].ring.max_packets;
-      return queues[q].ring.release_end.size() % packets;
+      return queues[q].ring.frames_since;
     endfunction
   endclass
 

@@ -55,9 +55,8 @@ package rxp_bench_pkg;
     // Notifications
     int          ntf_count;
     int unsigned ntf_covered;
-    int unsigned ntf_rise_covered;
 
-    // max_packets alone decides every notification
+    // max_packets and missing buffers alone decide every notification
     bit          ntf_exact;
 
     // A used-index write came while a notification was still due, so two flushes may share one
@@ -79,7 +78,6 @@ package rxp_bench_pkg;
       index_cycle = -1;
       ntf_count = 0;
       ntf_covered = 0;
-      ntf_rise_covered = 0;
       ntf_exact = 0;
       index_since_ntf = 0;
       merge_possible = 0;

@@ -979,14 +979,14 @@ module senlis_rxp_tb;
         // A new notification needs its own used-index write, accepted before it rises
         if (r.index_writes == 0 || r.index_cycle >= cycle || r.index_cycle <= ntf_rise_cycle[q])
           fail($sformatf("queue %0d: notification without a used-index write accepted before it", q));
-        r.ntf_rise_covered = r.index_count;
         ntf_rise_cycle[q] = cycle;
       end
       if (ntf_ready && r != null) begin
         last_activity = cycle;
         ntf_total++;
         r.ntf_count++;
-        r.ntf_covered = r.ntf_rise_covered;
+        // Index writes accepted while the notification waited on ntf_ merge into it
+        r.ntf_covered = r.index_count;
         r.index_since_ntf = 0;
         if (r.ntf_exact)
           check_exact_notification(r);
@@ -997,28 +997,27 @@ module senlis_rxp_tb;
     ntf_prev_queue = ntf_queue;
   endtask
 
-  // With max_usecs 0 the k-th notification follows the release of frame k * max_packets
+  // With max_usecs 0 the k-th notification follows the k-th that the model predicts, at max_packets or at a
+  // frame that found no buffer
   function automatic void check_exact_notification(ring_track r);
     int packets;
     int needed;
     packets = (r.ring.max_packets == 0) ? 1 : r.ring.max_packets;
-    needed = r.ntf_count * packets;
-    if (needed > r.ring.release_end.size())
-      fail($sformatf("queue %0d: notification %0d with max_packets %0d after only %0d frames",
-                     r.queue, r.ntf_count, packets, r.ring.release_end.size()));
-    else if (r.ntf_covered < r.ring.release_end[needed - 1])
-      fail($sformatf("queue %0d: notification %0d covers %0d elements, its %0d frames have %0d",
-                     r.queue, r.ntf_count, r.ntf_covered, needed, r.ring.release_end[needed - 1]));
+    needed = r.ntf_count;
+    if (needed > r.ring.notify_end.size())
+      fail($sformatf("queue %0d: notification %0d with max_packets %0d after only %0d frames, %0d predicted",
+                     r.queue, r.ntf_count, packets, r.ring.release_end.size(), r.ring.notify_end.size()));
+    else if (r.ntf_covered < r.ring.notify_end[needed - 1])
+      fail($sformatf("queue %0d: notification %0d covers %0d elements, the model's covers %0d",
+                     r.queue, r.ntf_count, r.ntf_covered, r.ring.notify_end[needed - 1]));
   endfunction
 
   // Released frames must be notified by max_packets or by the timer
   // A tick that was running when TICK_CYCLES changed may still end at its old length, which the
   // specification leaves open, so frames near a change get that tick as well.
   function automatic int deadline_for(ring_track r, int released, longint done_cycle);
-    int packets;
     int limit;
-    packets = (r.ring.max_packets == 0) ? 1 : r.ring.max_packets;
-    if ((released + 1) % packets == 0)
+    if (r.ring.release_notify[released])
       return deadline_margin;
     if (r.ring.max_usecs == 0)
       return -1;
@@ -1482,7 +1481,7 @@ module senlis_rxp_tb;
                                              : r.ntf_count != r.ring.threshold_notifications()))
           fail($sformatf("queue %0d: %0d notifications, max_packets predicts %0d", q, r.ntf_count, r.ring.threshold_notifications()));
         if (r.ntf_exact && r.ring.threshold_notifications() > 0
-            && r.ntf_covered < r.ring.release_end[r.ring.threshold_notifications() * ((r.ring.max_packets == 0) ? 1 : r.ring.max_packets) - 1])
+            && r.ntf_covered < r.ring.notify_end[r.ring.threshold_notifications() - 1])
           fail($sformatf("queue %0d: the last notification covers %0d elements, max_packets calls for more", q, r.ntf_covered));
       end
 
@@ -1559,20 +1558,20 @@ module senlis_rxp_tb;
       end
     endtask
 
-    // Wait until notifications cover every frame up to the last multiple of max_packets
+    // Wait until notifications cover every element up to the last notification that the model predicts
     task wait_threshold_notified(int q, int timeout = 30000);
       used_ring ring;
-      int       frames;
+      int       notifications;
       longint   start;
       ring = current_ring[q].ring;
-      frames = ring.threshold_notifications() * ((ring.max_packets == 0) ? 1 : ring.max_packets);
-      if (frames == 0)
+      notifications = ring.threshold_notifications();
+      if (notifications == 0)
         return;
       start = cycle;
-      while (current_ring[q].ntf_covered < ring.release_end[frames - 1]) begin
+      while (current_ring[q].ntf_covered < ring.notify_end[notifications - 1]) begin
         if (cycle - start > timeout) begin
-          fail($sformatf("queue %0d: notifications cover %0d elements, %0d frames call for %0d",
-                         q, current_ring[q].ntf_covered, frames, ring.release_end[frames - 1]));
+          fail($sformatf("queue %0d: notifications cover %0d elements, %0d notifications call for %0d",
+                         q, current_ring[q].ntf_covered, notifications, ring.notify_end[notifications - 1]));
           finish_bench();
         end
         @(posedge core_clk);
