@@ -1952,6 +1952,7 @@ module senlis_rxp_tb;
       dma_ready_percent = 100;
       ntf_ready_percent = 100;
       stream_gap_percent = 0;
+      merged_notification(250);
       final_checks();
     endtask
 
@@ -2075,6 +2076,7 @@ module senlis_rxp_tb;
         fail($sformatf("queue 16: timer of 260 ticks of 8 cycles expired %0d cycles after the frame",
                        ntf_rise_cycle[16] - frame.data_done_cycle));
       owed_notifications(20, 24);
+      counters_write_sweep(220, 25);
       final_checks();
     endtask
 
@@ -2398,6 +2400,7 @@ module senlis_rxp_tb;
       lookup_pressure(8, 9, 10);
       frame_drop_causes(16, 17, 18);
       drop_clear_sweep(18);
+      starved_queue_publish(210);
       final_checks();
     endtask
 
@@ -2786,6 +2789,7 @@ module senlis_rxp_tb;
 
       forced_flush_order('{200, 57, 7, 165, 6, 114}, '{40, 9, 5, 3, 2, 1});
       pool_fill(20, 21);
+      pool_room_flushes(184, 240);
       final_checks();
     endtask
 
@@ -3054,6 +3058,7 @@ module senlis_rxp_tb;
       queue_traffic(0, 4, 16, 1, 1514);
       wait_resolved();
       wait_all_flushed(1);
+      counters_write_pending(245);
       final_checks();
     endtask
 
@@ -3201,6 +3206,254 @@ module senlis_rxp_tb;
         end
       end
       drop_watch_done = 1;
+    endtask
+
+    // Forced flushes while the packer waits for pool room: BUFFER_LIMIT 44 with POOL_LOW 1
+    // A forced flush writes out at most the pool's 256 elements, so a pause longer than the limit below, with
+    // frames still due and nothing moving on the stream or the DMA channel, is a stop.
+    task pool_room_flushes(int first_queue, int frames);
+      frame_track  last;
+      longint      moves;
+      longint      last_move;
+      int          stall_limit;
+      int unsigned total;
+      int unsigned published;
+      stall_limit = 2000;
+      progress($sformatf("BUFFER_LIMIT 44, POOL_LOW 1: %0d frames of 1 to 100 bytes over four queues at max_packets 65535",
+                         frames));
+      wait_dma_quiet(50);
+      reg_write(REG_POOL_LOW, 1);
+      set_buffer_limit(44);
+      for (int q = first_queue; q < first_queue + 4; q++)
+        setup_queue(q, 9, $urandom_range(0, 65535), 65535, 0);
+      for (int i = 0; i < frames; i++)
+        last = send_with_buffers(first_queue + $urandom_range(0, 3), $urandom_range(1, 100), 128, 128);
+
+      // Watch the stream and the DMA channel until every frame is written
+      moves = stream_beats + dma_beats;
+      last_move = cycle;
+      while (!last.resolved() || stream_queue.size() > 0 || source_active) begin
+        @(posedge core_clk);
+        if (stream_beats + dma_beats != moves) begin
+          moves = stream_beats + dma_beats;
+          last_move = cycle;
+        end else if (cycle - last_move > stall_limit) begin
+          total = 0;
+          published = 0;
+          for (int q = first_queue; q < first_queue + 4; q++) begin
+            total += current_ring[q].ring.elements.size();
+            published += current_ring[q].index_count;
+          end
+          fail($sformatf("stream stopped for %0d cycles with %0d frames still to send, %0d of %0d elements published",
+                         stall_limit, stream_queue.size() + source_active, published, total));
+          finish_bench();
+        end
+      end
+      wait_resolved();
+      wait_dma_quiet(100);
+
+      // Forced flushes alone publish, so at least every element beyond the pool's 256 is out, with no notification
+      total = 0;
+      published = 0;
+      for (int q = first_queue; q < first_queue + 4; q++) begin
+        total += current_ring[q].ring.elements.size();
+        published += current_ring[q].index_count;
+        if (current_ring[q].ntf_count != 0)
+          fail($sformatf("queue %0d notified %0d times at max_packets 65535 and max_usecs 0", q, current_ring[q].ntf_count));
+      end
+      progress($sformatf("%0d of %0d elements published by forced flushes", published, total));
+      if (total > 256 && published + 256 < total)
+        fail($sformatf("%0d of %0d elements published, more than the pool's 256 left pending", published, total));
+      reg_write(REG_POOL_LOW, 96);
+      set_buffer_limit(32);
+      for (int q = first_queue; q < first_queue + 4; q++)
+        disable_queue(q);
+      for (int q = first_queue; q < first_queue + 4; q++)
+        check_stopped_queue(q);
+    endtask
+
+    // Post held descriptors while fewer than the window are taken and not yet published
+    function void post_within_window(int q, int window, ref prefetch_item_t held[$], ref int posted);
+      while (held.size() > 0 && posted < current_ring[q].index_count + window) begin
+        prefetch_list[q].push_back(held.pop_front());
+        prefetch_pending++;
+        posted++;
+      end
+    endfunction
+
+    // A driver that keeps at most its ring's 64 buffers out, with frames of five buffers each
+    // Each frame follows the last one's data by 100 cycles. A frame that finds no buffer must publish the queue's
+    // pending elements with a notification, or the driver can never post again.
+    task starved_queue_publish(int q);
+      prefetch_item_t held[$];
+      frame_track     frame;
+      used_ring       ring;
+      int             window;
+      int             posted;
+      int             expected_notifications;
+      longint         start;
+      progress("BUFFER_LIMIT 64, BUFFER_WAIT 500: 40 frames of 9000 bytes, the driver keeps at most 64 buffers out");
+      set_buffer_limit(64);
+      reg_write(REG_BUFFER_WAIT, 500);
+      setup_queue(q, 6, $urandom_range(0, 65535), 32, 0);
+      window = 64;
+      ring = current_ring[q].ring;
+      ring.post_window = window;
+      for (int i = 0; i < 200; i++)
+        held.push_back(held_descriptor(q, 2048));
+      posted = 0;
+      post_within_window(q, window, held, posted);
+
+      for (int i = 0; i < 40; i++) begin
+        frame = send_frame(q, 9000);
+        expected_notifications = ring.notify_end.size();
+        start = cycle;
+        while (!frame.resolved()) begin
+          @(posedge core_clk);
+          post_within_window(q, window, held, posted);
+          if (cycle - start > 3000) begin
+            fail($sformatf("queue %0d: frame %0d of 40 not written %0d cycles after it was sent", q, i + 1, cycle - start));
+            finish_bench();
+          end
+        end
+
+        // Wait for the publication that the frame's missing buffer calls for
+        if (expected_notifications > 0) begin
+          start = cycle;
+          while (current_ring[q].ntf_covered < ring.notify_end[expected_notifications - 1]) begin
+            @(posedge core_clk);
+            post_within_window(q, window, held, posted);
+            if (cycle - start > 1500) begin
+              fail($sformatf("queue %0d: frame %0d of 40 found no buffer, and %0d cycles later its %0d elements are not published: used index covers %0d, notifications %0d",
+                             q, i + 1, cycle - start, ring.notify_end[expected_notifications - 1],
+                             current_ring[q].index_count, current_ring[q].ntf_count));
+              finish_bench();
+            end
+          end
+        end
+        repeat (100) begin
+          @(posedge core_clk);
+          post_within_window(q, window, held, posted);
+        end
+      end
+      progress($sformatf("queue %0d: %0d frames delivered, %0d dropped or cut, %0d notifications", q,
+                         model.queues[q].frames_delivered, model.queues[q].frames_dropped, current_ring[q].ntf_count));
+      if (current_ring[q].ntf_count != ring.notify_end.size())
+        fail($sformatf("queue %0d: %0d notifications, the model predicts %0d", q, current_ring[q].ntf_count, ring.notify_end.size()));
+      reg_write(REG_BUFFER_WAIT, 4096);
+      set_buffer_limit(32);
+      disable_queue(q);
+      check_stopped_queue(q);
+    endtask
+
+    // A COUNTERS write in each cycle from a frame's last beat on, with the published index unchanged
+    // The low word waits in the block, so the write of the high word is the one that the sweep places. Each queue
+    // is disabled at least 300 cycles after its write and must then publish its frame with a notification.
+    task counters_write_sweep(int first_queue, int delays);
+      frame_track frame;
+      progress($sformatf("max_packets 65535: COUNTERS written 0 to %0d cycles after a 40-byte frame's last beat", delays - 1));
+      for (int q = first_queue; q < first_queue + delays; q++)
+        setup_queue(q, 4, $urandom_range(0, 65535), 65535, 0);
+      for (int delay = 0; delay < delays; delay++) begin
+        int q;
+        q = first_queue + delay;
+        reg_write(TABLE_COUNTERS + 16'(8 * q), current_ring[q].ring.start_index);
+        frame = send_with_buffers(q, 40, 2048, 2048, 0);
+        while (frame.last_beat_cycle < 0)
+          @(posedge core_clk);
+        wait_until_cycle(frame.last_beat_cycle + delay);
+        reg_write(TABLE_COUNTERS + 16'(8 * q + 4), 0);
+      end
+      wait_cycles(300);
+      for (int q = first_queue; q < first_queue + delays; q++)
+        disable_queue(q);
+      for (int q = first_queue; q < first_queue + delays; q++)
+        check_stopped_queue(q);
+    endtask
+
+    // Wait for the used index, and a notification if asked, to cover every element, failing without a stop
+    task wait_published(int q, bit notified, int timeout);
+      ring_track   r;
+      int unsigned total;
+      longint      start;
+      r = current_ring[q];
+      total = r.ring.elements.size();
+      start = cycle;
+      while (r.index_count != total || (notified && r.ntf_covered != total)) begin
+        if (cycle - start > timeout) begin
+          fail($sformatf("queue %0d: %0d elements, used index covers %0d, notifications cover %0d after %0d cycles",
+                         q, total, r.index_count, r.ntf_covered, timeout));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Three frames pending, a COUNTERS write with the same published index, then a threshold flush of all seven
+    task counters_write_pending(int q);
+      progress("max_packets 4: three frames pending, COUNTERS written with the published index, four more frames");
+      setup_queue(q, 4, $urandom_range(0, 65535), 4, 0);
+      for (int i = 0; i < 3; i++)
+        void'(send_with_buffers(q, $urandom_range(1, 200), 2048, 2048));
+      wait_resolved();
+      wait_cycles(50);
+      if (current_ring[q].index_writes != 0)
+        fail($sformatf("queue %0d published before max_packets", q));
+
+      // The write clears the frame count, so the threshold now comes with the seventh frame
+      table_write(TABLE_COUNTERS, q, current_ring[q].ring.start_index);
+      current_ring[q].ntf_exact = 0;
+      for (int i = 0; i < 4; i++)
+        void'(send_with_buffers(q, $urandom_range(1, 200), 2048, 2048));
+      wait_resolved();
+      wait_published(q, 1, 2000);
+      if (current_ring[q].ntf_count != 1)
+        fail($sformatf("queue %0d: %0d notifications for one threshold", q, current_ring[q].ntf_count));
+      disable_queue(q);
+      check_stopped_queue(q);
+    endtask
+
+    // A second used-index write while the queue's first notification waits on ntf_ with ntf_ready low
+    task merged_notification(int q);
+      longint start;
+      progress("max_packets 1, ntf_ready low: a second index write while ntf_valid shows the queue");
+      setup_queue(q, 4, $urandom_range(0, 65535), 1, 0);
+      wait_dma_quiet(20);
+      ntf_ready_percent = 0;
+      void'(send_with_buffers(q, 40, 2048, 2048, 0));
+      start = cycle;
+      while (!(ntf_valid && ntf_queue == q)) begin
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: no notification raised for the first frame", q));
+          break;
+        end
+        @(posedge core_clk);
+      end
+      if (current_ring[q].index_writes != 1)
+        fail($sformatf("queue %0d: %0d used-index writes before the first notification", q, current_ring[q].index_writes));
+
+      // The second index write must be accepted while the first notification still waits
+      void'(send_with_buffers(q, 40, 2048, 2048, 0));
+      start = cycle;
+      while (current_ring[q].index_writes < 2) begin
+        if (!(ntf_valid && ntf_queue == q))
+          fail($sformatf("queue %0d: ntf_valid left the queue with ntf_ready low", q));
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: no used-index write for the second frame", q));
+          break;
+        end
+        @(posedge core_clk);
+      end
+      if (!(ntf_valid && ntf_queue == q))
+        fail($sformatf("queue %0d: the second used-index write came after the notification left ntf_", q));
+      wait_cycles(20);
+      ntf_ready_percent = 100;
+      wait_cycles(100);
+      if (current_ring[q].ntf_count != 1)
+        fail($sformatf("queue %0d: %0d notifications for two used-index writes that met on ntf_, expected one",
+                       q, current_ring[q].ntf_count));
+      if (current_ring[q].ntf_covered != 2)
+        fail($sformatf("queue %0d: the notification covers %0d of 2 elements", q, current_ring[q].ntf_covered));
     endtask
 
     // Random traffic, layouts and stalls
