@@ -7,14 +7,16 @@ usage() {
     cat <<'EOF'
 Usage: scripts/xcheck.sh [--netlist FILE | --damage] [--ready x|0|1]
 
-Simulates senlis_rxp in Icarus Verilog from reset with unknown data inputs and checks
-that no control output is ever X or Z after the reset has taken effect.
+Simulates senlis_rxp in Icarus Verilog from unknown state, with both resets at their minimum
+length and unknown data inputs, through the table walk, an idle time and then traffic
+(register accesses, descriptors and frames), and checks that no control output is ever X or
+Z after the reset has taken effect.
 
   (no option)     the RTL files of design.json, with the macro and clock-gate models of tb/models
   --netlist FILE  a gate-level netlist, with the kit's cell models and the macro models of tb/models
   --damage        the RTL must pass, and a copy of it in which the DMA output valid register
                   has lost its reset must fail on dma_wr_valid
-  --ready LEVEL   value of the partners' ready inputs (default x)
+  --ready LEVEL   value of the partners' ready inputs until the traffic starts (default x)
 
 DESIGN_JSON names another design file (default design.json), and XCHECK_TIMEOUT sets the
 simulation's limit in seconds (default 3600). Logs go to build/xcheck.
@@ -105,7 +107,7 @@ case "$mode" in
 
     netlist)
         if [ ! -f "$netlist" ]; then
-            echo "XCHECK FAIL: netlist $netlist does not exist"
+            echo "XCHECK FAIL: netlist $netlist does not exist (make synth builds it)"
             exit 1
         fi
         cell_dir="${FLOW_HOME:?FLOW_HOME must point at the ORFS flow}/platforms/asap7/verilog/stdcell"
