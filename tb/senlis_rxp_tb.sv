@@ -981,14 +981,14 @@ module senlis_rxp_tb;
         // A new notification needs its own used-index write, accepted before it rises
         if (r.index_writes == 0 || r.index_cycle >= cycle || r.index_cycle <= ntf_rise_cycle[q])
           fail($sformatf("queue %0d: notification without a used-index write accepted before it", q));
-        r.ntf_rise_covered = r.index_count;
         ntf_rise_cycle[q] = cycle;
       end
       if (ntf_ready && r != null) begin
         last_activity = cycle;
         ntf_total++;
         r.ntf_count++;
-        r.ntf_covered = r.ntf_rise_covered;
+        // Index writes accepted while the notification waited on ntf_ merge into it
+        r.ntf_covered = r.index_count;
         r.index_since_ntf = 0;
         if (r.ntf_exact)
           check_exact_notification(r);
@@ -999,28 +999,27 @@ module senlis_rxp_tb;
     ntf_prev_queue = ntf_queue;
   endtask
 
-  // With max_usecs 0 the k-th notification follows the release of frame k * max_packets
+  // With max_usecs 0 the k-th notification follows the k-th that the model predicts, at max_packets or at a
+  // frame that found no buffer
   function automatic void check_exact_notification(ring_track r);
     int packets;
     int needed;
     packets = (r.ring.max_packets == 0) ? 1 : r.ring.max_packets;
-    needed = r.ntf_count * packets;
-    if (needed > r.ring.release_end.size())
-      fail($sformatf("queue %0d: notification %0d with max_packets %0d after only %0d frames",
-                     r.queue, r.ntf_count, packets, r.ring.release_end.size()));
-    else if (r.ntf_covered < r.ring.release_end[needed - 1])
-      fail($sformatf("queue %0d: notification %0d covers %0d elements, its %0d frames have %0d",
-                     r.queue, r.ntf_count, r.ntf_covered, needed, r.ring.release_end[needed - 1]));
+    needed = r.ntf_count;
+    if (needed > r.ring.notify_end.size())
+      fail($sformatf("queue %0d: notification %0d with max_packets %0d after only %0d frames, %0d predicted",
+                     r.queue, r.ntf_count, packets, r.ring.release_end.size(), r.ring.notify_end.size()));
+    else if (r.ntf_covered < r.ring.notify_end[needed - 1])
+      fail($sformatf("queue %0d: notification %0d covers %0d elements, the model's covers %0d",
+                     r.queue, r.ntf_count, r.ntf_covered, r.ring.notify_end[needed - 1]));
   endfunction
 
   // Released frames must be notified by max_packets or by the timer
   // A tick that was running when TICK_CYCLES changed may still end at its old length, which the
   // specification leaves open, so frames near a change get that tick as well.
   function automatic int deadline_for(ring_track r, int released, longint done_cycle);
-    int packets;
     int limit;
-    packets = (r.ring.max_packets == 0) ? 1 : r.ring.max_packets;
-    if ((released + 1) % packets == 0)
+    if (r.ring.release_notify[released])
       return deadline_margin;
     if (r.ring.max_usecs == 0)
       return -1;
@@ -1484,7 +1483,7 @@ module senlis_rxp_tb;
                                              : r.ntf_count != r.ring.threshold_notifications()))
           fail($sformatf("queue %0d: %0d notifications, max_packets predicts %0d", q, r.ntf_count, r.ring.threshold_notifications()));
         if (r.ntf_exact && r.ring.threshold_notifications() > 0
-            && r.ntf_covered < r.ring.release_end[r.ring.threshold_notifications() * ((r.ring.max_packets == 0) ? 1 : r.ring.max_packets) - 1])
+            && r.ntf_covered < r.ring.notify_end[r.ring.threshold_notifications() - 1])
           fail($sformatf("queue %0d: the last notification covers %0d elements, max_packets calls for more", q, r.ntf_covered));
       end
 
@@ -1561,20 +1560,20 @@ module senlis_rxp_tb;
       end
     endtask
 
-    // Wait until notifications cover every frame up to the last multiple of max_packets
+    // Wait until notifications cover every element up to the last notification that the model predicts
     task wait_threshold_notified(int q, int timeout = 30000);
       used_ring ring;
-      int       frames;
+      int       notifications;
       longint   start;
       ring = current_ring[q].ring;
-      frames = ring.threshold_notifications() * ((ring.max_packets == 0) ? 1 : ring.max_packets);
-      if (frames == 0)
+      notifications = ring.threshold_notifications();
+      if (notifications == 0)
         return;
       start = cycle;
-      while (current_ring[q].ntf_covered < ring.release_end[frames - 1]) begin
+      while (current_ring[q].ntf_covered < ring.notify_end[notifications - 1]) begin
         if (cycle - start > timeout) begin
-          fail($sformatf("queue %0d: notifications cover %0d elements, %0d frames call for %0d",
-                         q, current_ring[q].ntf_covered, frames, ring.release_end[frames - 1]));
+          fail($sformatf("queue %0d: notifications cover %0d elements, %0d notifications call for %0d",
+                         q, current_ring[q].ntf_covered, notifications, ring.notify_end[notifications - 1]));
           finish_bench();
         end
         @(posedge core_clk);
@@ -2448,6 +2447,7 @@ module senlis_rxp_tb;
       dma_ready_percent = 100;
       ntf_ready_percent = 100;
       stream_gap_percent = 0;
+      merged_notification(250);
       limit_one_held_line(8);
       final_checks();
     endtask
@@ -2572,6 +2572,7 @@ module senlis_rxp_tb;
         fail($sformatf("queue 16: timer of 260 ticks of 8 cycles expired %0d cycles after the frame",
                        ntf_rise_cycle[16] - frame.data_done_cycle));
       owed_notifications(20, 24);
+      counters_write_sweep(220, 25);
       short_ticks(40, 41);
       final_checks();
     endtask
@@ -2896,6 +2897,7 @@ module senlis_rxp_tb;
       lookup_pressure(8, 9, 10);
       frame_drop_causes(16, 17, 18);
       drop_clear_sweep(18);
+      starved_queue_publish(210);
       stop_behind_contexts(40, 32, "queue_count");
       final_checks();
     endtask
@@ -3285,6 +3287,7 @@ module senlis_rxp_tb;
 
       forced_flush_order('{200, 57, 7, 165, 6, 114}, '{40, 9, 5, 3, 2, 1});
       pool_fill(20, 21);
+      pool_room_flushes(184, 240);
       rewrite_idle_tables(90);
       stop_behind_contexts(70, 64, "disable");
       final_checks();
@@ -3555,6 +3558,7 @@ module senlis_rxp_tb;
       queue_traffic(0, 4, 16, 1, 1514);
       wait_resolved();
       wait_all_flushed(1);
+      counters_write_pending(245);
       stop_behind_contexts(40, 32, "cfg_rst_n");
       final_checks();
     endtask
@@ -3703,6 +3707,254 @@ module senlis_rxp_tb;
         end
       end
       drop_watch_done = 1;
+    endtask
+
+    // Forced flushes while the packer waits for pool room: BUFFER_LIMIT 44 with POOL_LOW 1
+    // A forced flush writes out at most the pool's 256 elements, so a pause longer than the limit below, with
+    // frames still due and nothing moving on the stream or the DMA channel, is a stop.
+    task pool_room_flushes(int first_queue, int frames);
+      frame_track  last;
+      longint      moves;
+      longint      last_move;
+      int          stall_limit;
+      int unsigned total;
+      int unsigned published;
+      stall_limit = 2000;
+      progress($sformatf("BUFFER_LIMIT 44, POOL_LOW 1: %0d frames of 1 to 100 bytes over four queues at max_packets 65535",
+                         frames));
+      wait_dma_quiet(50);
+      reg_write(REG_POOL_LOW, 1);
+      set_buffer_limit(44);
+      for (int q = first_queue; q < first_queue + 4; q++)
+        setup_queue(q, 9, $urandom_range(0, 65535), 65535, 0);
+      for (int i = 0; i < frames; i++)
+        last = send_with_buffers(first_queue + $urandom_range(0, 3), $urandom_range(1, 100), 128, 128);
+
+      // Watch the stream and the DMA channel until every frame is written
+      moves = stream_beats + dma_beats;
+      last_move = cycle;
+      while (!last.resolved() || stream_queue.size() > 0 || source_active) begin
+        @(posedge core_clk);
+        if (stream_beats + dma_beats != moves) begin
+          moves = stream_beats + dma_beats;
+          last_move = cycle;
+        end else if (cycle - last_move > stall_limit) begin
+          total = 0;
+          published = 0;
+          for (int q = first_queue; q < first_queue + 4; q++) begin
+            total += current_ring[q].ring.elements.size();
+            published += current_ring[q].index_count;
+          end
+          fail($sformatf("stream stopped for %0d cycles with %0d frames still to send, %0d of %0d elements published",
+                         stall_limit, stream_queue.size() + source_active, published, total));
+          finish_bench();
+        end
+      end
+      wait_resolved();
+      wait_dma_quiet(100);
+
+      // Forced flushes alone publish, so at least every element beyond the pool's 256 is out, with no notification
+      total = 0;
+      published = 0;
+      for (int q = first_queue; q < first_queue + 4; q++) begin
+        total += current_ring[q].ring.elements.size();
+        published += current_ring[q].index_count;
+        if (current_ring[q].ntf_count != 0)
+          fail($sformatf("queue %0d notified %0d times at max_packets 65535 and max_usecs 0", q, current_ring[q].ntf_count));
+      end
+      progress($sformatf("%0d of %0d elements published by forced flushes", published, total));
+      if (total > 256 && published + 256 < total)
+        fail($sformatf("%0d of %0d elements published, more than the pool's 256 left pending", published, total));
+      reg_write(REG_POOL_LOW, 96);
+      set_buffer_limit(32);
+      for (int q = first_queue; q < first_queue + 4; q++)
+        disable_queue(q);
+      for (int q = first_queue; q < first_queue + 4; q++)
+        check_stopped_queue(q);
+    endtask
+
+    // Post held descriptors while fewer than the window are taken and not yet published
+    function void post_within_window(int q, int window, ref prefetch_item_t held[$], ref int posted);
+      while (held.size() > 0 && posted < current_ring[q].index_count + window) begin
+        prefetch_list[q].push_back(held.pop_front());
+        prefetch_pending++;
+        posted++;
+      end
+    endfunction
+
+    // A driver that keeps at most its ring's 64 buffers out, with frames of five buffers each
+    // Each frame follows the last one's data by 100 cycles. A frame that finds no buffer must publish the queue's
+    // pending elements with a notification, or the driver can never post again.
+    task starved_queue_publish(int q);
+      prefetch_item_t held[$];
+      frame_track     frame;
+      used_ring       ring;
+      int             window;
+      int             posted;
+      int             expected_notifications;
+      longint         start;
+      progress("BUFFER_LIMIT 64, BUFFER_WAIT 500: 40 frames of 9000 bytes, the driver keeps at most 64 buffers out");
+      set_buffer_limit(64);
+      reg_write(REG_BUFFER_WAIT, 500);
+      setup_queue(q, 6, $urandom_range(0, 65535), 32, 0);
+      window = 64;
+      ring = current_ring[q].ring;
+      ring.post_window = window;
+      for (int i = 0; i < 200; i++)
+        held.push_back(held_descriptor(q, 2048));
+      posted = 0;
+      post_within_window(q, window, held, posted);
+
+      for (int i = 0; i < 40; i++) begin
+        frame = send_frame(q, 9000);
+        expected_notifications = ring.notify_end.size();
+        start = cycle;
+        while (!frame.resolved()) begin
+          @(posedge core_clk);
+          post_within_window(q, window, held, posted);
+          if (cycle - start > 3000) begin
+            fail($sformatf("queue %0d: frame %0d of 40 not written %0d cycles after it was sent", q, i + 1, cycle - start));
+            finish_bench();
+          end
+        end
+
+        // Wait for the publication that the frame's missing buffer calls for
+        if (expected_notifications > 0) begin
+          start = cycle;
+          while (current_ring[q].ntf_covered < ring.notify_end[expected_notifications - 1]) begin
+            @(posedge core_clk);
+            post_within_window(q, window, held, posted);
+            if (cycle - start > 1500) begin
+              fail($sformatf("queue %0d: frame %0d of 40 found no buffer, and %0d cycles later its %0d elements are not published: used index covers %0d, notifications %0d",
+                             q, i + 1, cycle - start, ring.notify_end[expected_notifications - 1],
+                             current_ring[q].index_count, current_ring[q].ntf_count));
+              finish_bench();
+            end
+          end
+        end
+        repeat (100) begin
+          @(posedge core_clk);
+          post_within_window(q, window, held, posted);
+        end
+      end
+      progress($sformatf("queue %0d: %0d frames delivered, %0d dropped or cut, %0d notifications", q,
+                         model.queues[q].frames_delivered, model.queues[q].frames_dropped, current_ring[q].ntf_count));
+      if (current_ring[q].ntf_count != ring.notify_end.size())
+        fail($sformatf("queue %0d: %0d notifications, the model predicts %0d", q, current_ring[q].ntf_count, ring.notify_end.size()));
+      reg_write(REG_BUFFER_WAIT, 4096);
+      set_buffer_limit(32);
+      disable_queue(q);
+      check_stopped_queue(q);
+    endtask
+
+    // A COUNTERS write in each cycle from a frame's last beat on, with the published index unchanged
+    // The low word waits in the block, so the write of the high word is the one that the sweep places. Each queue
+    // is disabled at least 300 cycles after its write and must then publish its frame with a notification.
+    task counters_write_sweep(int first_queue, int delays);
+      frame_track frame;
+      progress($sformatf("max_packets 65535: COUNTERS written 0 to %0d cycles after a 40-byte frame's last beat", delays - 1));
+      for (int q = first_queue; q < first_queue + delays; q++)
+        setup_queue(q, 4, $urandom_range(0, 65535), 65535, 0);
+      for (int delay = 0; delay < delays; delay++) begin
+        int q;
+        q = first_queue + delay;
+        reg_write(TABLE_COUNTERS + 16'(8 * q), current_ring[q].ring.start_index);
+        frame = send_with_buffers(q, 40, 2048, 2048, 0);
+        while (frame.last_beat_cycle < 0)
+          @(posedge core_clk);
+        wait_until_cycle(frame.last_beat_cycle + delay);
+        reg_write(TABLE_COUNTERS + 16'(8 * q + 4), 0);
+      end
+      wait_cycles(300);
+      for (int q = first_queue; q < first_queue + delays; q++)
+        disable_queue(q);
+      for (int q = first_queue; q < first_queue + delays; q++)
+        check_stopped_queue(q);
+    endtask
+
+    // Wait for the used index, and a notification if asked, to cover every element, failing without a stop
+    task wait_published(int q, bit notified, int timeout);
+      ring_track   r;
+      int unsigned total;
+      longint      start;
+      r = current_ring[q];
+      total = r.ring.elements.size();
+      start = cycle;
+      while (r.index_count != total || (notified && r.ntf_covered != total)) begin
+        if (cycle - start > timeout) begin
+          fail($sformatf("queue %0d: %0d elements, used index covers %0d, notifications cover %0d after %0d cycles",
+                         q, total, r.index_count, r.ntf_covered, timeout));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Three frames pending, a COUNTERS write with the same published index, then a threshold flush of all seven
+    task counters_write_pending(int q);
+      progress("max_packets 4: three frames pending, COUNTERS written with the published index, four more frames");
+      setup_queue(q, 4, $urandom_range(0, 65535), 4, 0);
+      for (int i = 0; i < 3; i++)
+        void'(send_with_buffers(q, $urandom_range(1, 200), 2048, 2048));
+      wait_resolved();
+      wait_cycles(50);
+      if (current_ring[q].index_writes != 0)
+        fail($sformatf("queue %0d published before max_packets", q));
+
+      // The write clears the frame count, so the threshold now comes with the seventh frame
+      table_write(TABLE_COUNTERS, q, current_ring[q].ring.start_index);
+      current_ring[q].ntf_exact = 0;
+      for (int i = 0; i < 4; i++)
+        void'(send_with_buffers(q, $urandom_range(1, 200), 2048, 2048));
+      wait_resolved();
+      wait_published(q, 1, 2000);
+      if (current_ring[q].ntf_count != 1)
+        fail($sformatf("queue %0d: %0d notifications for one threshold", q, current_ring[q].ntf_count));
+      disable_queue(q);
+      check_stopped_queue(q);
+    endtask
+
+    // A second used-index write while the queue's first notification waits on ntf_ with ntf_ready low
+    task merged_notification(int q);
+      longint start;
+      progress("max_packets 1, ntf_ready low: a second index write while ntf_valid shows the queue");
+      setup_queue(q, 4, $urandom_range(0, 65535), 1, 0);
+      wait_dma_quiet(20);
+      ntf_ready_percent = 0;
+      void'(send_with_buffers(q, 40, 2048, 2048, 0));
+      start = cycle;
+      while (!(ntf_valid && ntf_queue == q)) begin
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: no notification raised for the first frame", q));
+          break;
+        end
+        @(posedge core_clk);
+      end
+      if (current_ring[q].index_writes != 1)
+        fail($sformatf("queue %0d: %0d used-index writes before the first notification", q, current_ring[q].index_writes));
+
+      // The second index write must be accepted while the first notification still waits
+      void'(send_with_buffers(q, 40, 2048, 2048, 0));
+      start = cycle;
+      while (current_ring[q].index_writes < 2) begin
+        if (!(ntf_valid && ntf_queue == q))
+          fail($sformatf("queue %0d: ntf_valid left the queue with ntf_ready low", q));
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: no used-index write for the second frame", q));
+          break;
+        end
+        @(posedge core_clk);
+      end
+      if (!(ntf_valid && ntf_queue == q))
+        fail($sformatf("queue %0d: the second used-index write came after the notification left ntf_", q));
+      wait_cycles(20);
+      ntf_ready_percent = 100;
+      wait_cycles(100);
+      if (current_ring[q].ntf_count != 1)
+        fail($sformatf("queue %0d: %0d notifications for two used-index writes that met on ntf_, expected one",
+                       q, current_ring[q].ntf_count));
+      if (current_ring[q].ntf_covered != 2)
+        fail($sformatf("queue %0d: the notification covers %0d of 2 elements", q, current_ring[q].ntf_covered));
     endtask
 
     // Random traffic, layouts and stalls
