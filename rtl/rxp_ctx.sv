@@ -252,11 +252,23 @@ module rxp_ctx #(
     assign head_done = !head_bypass && done_bank[take_ptr];
 
     // Read a held line
+    // A line stored in the cycle of its own read-back (a frame cut at its held line) is
+    // taken from the store, since the context register still holds the line before it.
+    logic held_read_forward;
+
+    assign held_read_forward = hold_write_valid && (hold_write_ctx == held_read_ctx);
+
     always_ff @(posedge clk) begin
         if (held_read_valid) begin
-            held_read_data <= line_data_bank[held_read_ctx];
-            held_read_strb <= line_strb_bank[held_read_ctx];
-            held_read_addr <= line_addr_bank[held_read_ctx];
+            if (held_read_forward) begin
+                held_read_data <= hold_write_data;
+                held_read_strb <= hold_write_strb;
+                held_read_addr <= hold_write_addr;
+            end else begin
+                held_read_data <= line_data_bank[held_read_ctx];
+                held_read_strb <= line_strb_bank[held_read_ctx];
+                held_read_addr <= line_addr_bank[held_read_ctx];
+            end
             held_read_count <= count_bank[held_read_ctx];
             held_read_offset <= offset_bank[held_read_ctx];
         end
