@@ -56,12 +56,12 @@ module rxp_packer #(
     output logic [7:0]          frame_read_queue,
     input  logic                frame_read_data_valid,
     input  logic [63:0]         frame_read_index,
-    input  logic [63:0]         frame_read_counts,
     output logic                frame_write_valid,
     input  logic                frame_write_ready,
     output logic [7:0]          frame_write_queue,
+    output logic                frame_write_slots,
     output logic [63:0]         frame_write_index,
-    output logic [63:0]         frame_write_counts,
+    output logic                frame_write_delivered,
     output logic                drop_event,
 
     // used-entry pool
@@ -422,7 +422,6 @@ module rxp_packer #(
     logic [1:0]          next_read_state;
     logic                read_ignore;
     logic [63:0]         next_index_word;
-    logic [63:0]         next_counts_word;
     logic [1:0]          next_desc_state;
     plan_t               next_plan;
     plan_t               switch_plan;
@@ -442,7 +441,6 @@ module rxp_packer #(
     logic [7:0]          cur_seq;
     logic                cur_gen;
     logic [63:16]        cur_index_upper;
-    logic [63:0]         cur_counts_word;
     logic                cur_finalized;
     logic                cur_cut;
     logic                cur_final;
@@ -655,7 +653,7 @@ module rxp_packer #(
 
     logic [15:0] commit_slot;
     logic [63:0] commit_index_word;
-    logic [63:0] commit_counts_word;
+    logic        commit_slots;
     logic        commit_delivered;
     logic [16:0] commit_last_length;
 
@@ -664,10 +662,9 @@ module rxp_packer #(
                        && ((cur_kind != KIND_FRAME) || (release_room && (cur_cut || cur_final)));
 
     assign commit_slot = slot_base + 16'(cur_count);
+    assign commit_slots = cur_kind == KIND_FRAME;
     assign commit_delivered = (cur_kind == KIND_FRAME) && !cur_cut;
     assign commit_index_word = {cur_index_upper, commit_slot};
-    assign commit_counts_word = {cur_counts_word[63:32] + 32'(!commit_delivered),
-                                 cur_counts_word[31:0] + 32'(commit_delivered)};
     assign commit_last_length = 17'(18'(cur_length_less) + 18'd1 - 18'(buffer_start));
 
     // Drop counter increment, for STATUS.frame_drop
@@ -682,9 +679,13 @@ module rxp_packer #(
     end
 
     // Packer state writes, issued from a register
+    // A frame that took buffers writes PS1. Every frame adds one to a count of PS2, which the
+    // state tables add to the count that they hold at the commit, so a table write made while
+    // the frame was in flight is kept.
     logic [7:0]  write_queue;
+    logic        write_slots;
     logic [63:0] write_index;
-    logic [63:0] write_counts;
+    logic        write_delivered;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -699,15 +700,17 @@ module rxp_packer #(
     always_ff @(posedge clk) begin
         if (finalize_now) begin
             write_queue <= cur_queue;
+            write_slots <= commit_slots;
             write_index <= commit_index_word;
-            write_counts <= commit_counts_word;
+            write_delivered <= commit_delivered;
         end
     end
 
     assign frame_write_valid = write_pending;
     assign frame_write_queue = write_queue;
+    assign frame_write_slots = write_slots;
     assign frame_write_index = write_index;
-    assign frame_write_counts = write_counts;
+    assign frame_write_delivered = write_delivered;
 
     // Next frame readiness and frame switch
 
@@ -756,8 +759,9 @@ module rxp_packer #(
 
     // Frame in setup will take exactly one buffer
     assign next_single = next_desc_now && next_known && ($signed({2'b00, next_length_less}) < switch_plan.finish);
-    assign bypass_next = finalize_now && next_valid && (next_queue == cur_queue);
-    assign bypass_head = finalize_now && !next_valid && (head_queue == cur_queue);
+    // Only a commit that writes PS1 is passed to a younger frame of its queue
+    assign bypass_next = finalize_now && commit_slots && next_valid && (next_queue == cur_queue);
+    assign bypass_head = finalize_now && commit_slots && !next_valid && (head_queue == cur_queue);
 
     // Lookup port
 
@@ -869,7 +873,8 @@ module rxp_packer #(
     logic [7:0] read_queue;
 
     // Read for a frame taken into an empty slot at once, otherwise from the slot
-    assign head_read = head_valid && !next_valid;
+    // A frame dropped at its first beat reads nothing.
+    assign head_read = head_valid && !next_valid && !head_drop;
     assign read_wants = head_read || (next_valid && (next_read_state == READ_NEED));
     assign read_queue = head_read ? head_queue : next_queue;
 
@@ -915,7 +920,7 @@ module rxp_packer #(
             next_start_beat <= head_start_beat;
             next_known <= head_done || head_end_now;
             next_length_less <= head_end_now ? end_length_less : (head_length - 16'd1);
-            if (bypass_head) begin
+            if (bypass_head || head_drop) begin
                 next_read_state <= READ_HAVE;
             end else begin
                 next_read_state <= read_fire ? READ_WAIT : READ_NEED;
@@ -964,10 +969,8 @@ module rxp_packer #(
     always_ff @(posedge clk) begin
         if (bypass_next || (bypass_head && head_valid)) begin
             next_index_word <= commit_index_word;
-            next_counts_word <= commit_counts_word;
         end else if (read_arrives) begin
             next_index_word <= frame_read_index;
-            next_counts_word <= frame_read_counts;
         end
     end
 
@@ -975,7 +978,6 @@ module rxp_packer #(
 
     logic [1:0]  switch_kind;
     logic [63:0] switch_index_word;
-    logic [63:0] switch_counts_word;
     logic        cur_end_now;
     logic        first_short;
 
@@ -993,7 +995,6 @@ module rxp_packer #(
     // A switch follows the commit of the frame ahead by at least one cycle, so the words of
     // the frame in setup already hold any bypass
     assign switch_index_word = read_arrives ? frame_read_index : next_index_word;
-    assign switch_counts_word = read_arrives ? frame_read_counts : next_counts_word;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -1024,7 +1025,6 @@ module rxp_packer #(
             cur_known <= next_known || next_end_now;
             cur_length_less <= next_end_now ? end_length_less : next_length_less;
             cur_index_upper <= switch_index_word[63:16];
-            cur_counts_word <= switch_counts_word;
             cur_finalized <= 1'b0;
             cur_cut <= next_is_frame && first_short;
             cur_final <= next_is_frame && next_single;

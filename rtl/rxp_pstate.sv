@@ -9,20 +9,20 @@ module rxp_pstate (
     input  logic        walk_active,
     input  logic [7:0]  walk_addr,
 
-    // packer read at frame entry: data two cycles after an accepted request
+    // packer read of PS1 at frame entry: data two cycles after an accepted request
     input  logic        frame_read_valid,
     output logic        frame_read_ready,
     input  logic [7:0]  frame_read_queue,
     output logic        frame_read_data_valid,
     output logic [63:0] frame_read_index,
-    output logic [63:0] frame_read_counts,
 
-    // packer write at frame commit
+    // packer commit: PS1 for a frame that took buffers, one more frame counted in PS2
     input  logic        frame_write_valid,
     output logic        frame_write_ready,
     input  logic [7:0]  frame_write_queue,
+    input  logic        frame_write_slots,
     input  logic [63:0] frame_write_index,
-    input  logic [63:0] frame_write_counts,
+    input  logic        frame_write_delivered,
 
     // PS0 used-ring base, read by the coalescer: data two cycles after an accepted request
     input  logic        ring_read_valid,
@@ -58,20 +58,36 @@ module rxp_pstate (
     logic [7:0]  ring_addr;
     logic [63:0] ring_write_data;
     logic [63:0] ring_macro_data;
-    logic        frame_enable;
-    logic        frame_write;
-    logic [7:0]  frame_addr;
+    logic        index_enable;
+    logic        index_write;
+    logic [7:0]  index_addr;
     logic [63:0] index_write_data;
-    logic [63:0] counts_write_data;
     logic [63:0] index_macro_data;
+    logic        counts_enable;
+    logic        counts_write;
+    logic [7:0]  counts_addr;
+    logic [63:0] counts_write_data;
     logic [63:0] counts_macro_data;
 
     // grants
     logic        grant_table_ring;
+    logic        grant_table_index;
+    logic        grant_table_counts;
     logic        grant_table_frame;
     logic        grant_ring_read;
     logic        grant_frame_write;
     logic        grant_frame_read;
+
+    // PS2 count update of a commit
+    logic        count_read_stage;
+    logic [7:0]  count_read_queue;
+    logic        count_read_delivered;
+    logic [63:0] count_base;
+    logic        count_update_valid;
+    logic [7:0]  count_update_queue;
+    logic [63:0] count_update_data;
+    logic        count_update_write;
+    logic        counts_busy;
 
     // read return pipeline
     logic        ring_read_stage;
@@ -130,53 +146,121 @@ module rxp_pstate (
     assign ring_write_data = table_pending_data;
 
     // Arbitrate the PS1 and PS2 macros
-    // The walk owns them while it runs. A packer write goes ahead of a packer read in the
-    // same cycle, so a later frame of the queue reads the committed value.
+    // The walk owns them while it runs. A commit goes ahead of a packer read, so a later frame
+    // of the queue reads the committed PS1. A table access to PS2 waits until the count update
+    // in flight is written, so that it reads the latest count and no update overwrites it.
+    logic table_index_pending;
+    logic table_counts_pending;
+
+    assign table_index_pending = table_pending && (table_pending_select == 2'd1);
+    assign table_counts_pending = table_pending && (table_pending_select == 2'd2);
+    assign counts_busy = count_read_stage || count_update_valid;
+
     always_comb begin
-        grant_table_frame = 1'b0;
+        grant_table_index = 1'b0;
+        grant_table_counts = 1'b0;
         grant_frame_write = 1'b0;
         grant_frame_read = 1'b0;
         if (!walk_active) begin
-            if (table_pending && (table_pending_select != 2'd0) && table_urgent) begin
-                grant_table_frame = 1'b1;
-            end else if (frame_write_valid) begin
+            if (table_index_pending && table_urgent) begin
+                grant_table_index = 1'b1;
+            end else if (table_counts_pending && table_urgent) begin
+                grant_table_counts = !counts_busy;
+            end else if (frame_write_valid && !count_read_stage) begin
                 grant_frame_write = 1'b1;
             end else if (frame_read_valid) begin
                 grant_frame_read = 1'b1;
-            end else if (table_pending && (table_pending_select != 2'd0)) begin
-                grant_table_frame = 1'b1;
+            end else if (table_index_pending) begin
+                grant_table_index = 1'b1;
+            end else if (table_counts_pending) begin
+                grant_table_counts = !counts_busy;
             end
         end
     end
 
+    assign grant_table_frame = grant_table_index || grant_table_counts;
     assign frame_write_ready = grant_frame_write;
     assign frame_read_ready = grant_frame_read;
 
-    // Enable only the written macro on a write; a read enables both
-    logic index_write_enable;
-    logic counts_write_enable;
+    // PS1 port
+    // A commit writes PS1 only for a frame that took buffers.
+    logic index_commit;
 
-    assign frame_enable = walk_active || grant_table_frame || grant_frame_write || grant_frame_read;
-    assign frame_write = walk_active || grant_frame_write || (grant_table_frame && table_pending_write);
-    assign index_write_enable = walk_active || grant_frame_write
-                             || (grant_table_frame && table_pending_write && (table_pending_select == 2'd1));
-    assign counts_write_enable = walk_active || grant_frame_write
-                              || (grant_table_frame && table_pending_write && (table_pending_select == 2'd2));
+    assign index_commit = grant_frame_write && frame_write_slots;
+    assign index_enable = walk_active || grant_table_index || index_commit || grant_frame_read;
+    assign index_write = walk_active || (grant_table_index && table_pending_write) || index_commit;
 
     always_comb begin
-        frame_addr = frame_read_queue;
-        index_write_data = table_pending_data;
-        counts_write_data = table_pending_data;
+        index_addr = frame_read_queue;
+        index_write_data = frame_write_index;
         if (walk_active) begin
-            frame_addr = walk_addr;
+            index_addr = walk_addr;
             index_write_data = 64'd0;
-            counts_write_data = 64'd0;
-        end else if (grant_table_frame) begin
-            frame_addr = table_pending_queue;
+        end else if (grant_table_index) begin
+            index_addr = table_pending_queue;
+            index_write_data = table_pending_data;
         end else if (grant_frame_write) begin
-            frame_addr = frame_write_queue;
-            index_write_data = frame_write_index;
-            counts_write_data = frame_write_counts;
+            index_addr = frame_write_queue;
+        end
+    end
+
+    // PS2 port
+    // A commit reads the queue's counts, and the sum is written back when no commit reads.
+    // No commit is taken in the cycle after another, so an update is always written before
+    // the next one is formed.
+    assign count_update_write = count_update_valid && !grant_frame_write;
+    assign counts_enable = walk_active || grant_table_counts || grant_frame_write || count_update_write;
+    assign counts_write = walk_active || (grant_table_counts && table_pending_write) || count_update_write;
+
+    always_comb begin
+        counts_addr = count_update_queue;
+        counts_write_data = count_update_data;
+        if (walk_active) begin
+            counts_addr = walk_addr;
+            counts_write_data = 64'd0;
+        end else if (grant_table_counts) begin
+            counts_addr = table_pending_queue;
+            counts_write_data = table_pending_data;
+        end else if (grant_frame_write) begin
+            counts_addr = frame_write_queue;
+        end
+    end
+
+    // Add the frame to the counts read at its commit
+    // An update of the same queue that was not yet written when the counts were read is newer
+    // than the macro's word, so it is taken instead.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            count_read_stage <= 1'b0;
+        end else begin
+            count_read_stage <= grant_frame_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (grant_frame_write) begin
+            count_read_queue <= frame_write_queue;
+            count_read_delivered <= frame_write_delivered;
+        end
+    end
+
+    assign count_base = (count_update_valid && (count_update_queue == count_read_queue)) ? count_update_data : counts_macro_data;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            count_update_valid <= 1'b0;
+        end else if (count_read_stage) begin
+            count_update_valid <= 1'b1;
+        end else if (count_update_write) begin
+            count_update_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (count_read_stage) begin
+            count_update_queue <= count_read_queue;
+            count_update_data[63:32] <= count_base[63:32] + 32'(!count_read_delivered);
+            count_update_data[31:0] <= count_base[31:0] + 32'(count_read_delivered);
         end
     end
 
@@ -194,9 +278,9 @@ module rxp_pstate (
     rxp_sram_256x64 u_alloc_index (
         .clk        (clk),
         .scan_en    (scan_en),
-        .enable     (frame_enable && (index_write_enable || !frame_write)),
-        .write      (index_write_enable),
-        .addr       (frame_addr),
+        .enable     (index_enable),
+        .write      (index_write),
+        .addr       (index_addr),
         .write_data (index_write_data),
         .read_data  (index_macro_data)
     );
@@ -204,9 +288,9 @@ module rxp_pstate (
     rxp_sram_256x64 u_frame_counts (
         .clk        (clk),
         .scan_en    (scan_en),
-        .enable     (frame_enable && (counts_write_enable || !frame_write)),
-        .write      (counts_write_enable),
-        .addr       (frame_addr),
+        .enable     (counts_enable),
+        .write      (counts_write),
+        .addr       (counts_addr),
         .write_data (counts_write_data),
         .read_data  (counts_macro_data)
     );
@@ -252,7 +336,6 @@ module rxp_pstate (
         end
         if (frame_read_stage) begin
             frame_read_index <= index_macro_data;
-            frame_read_counts <= counts_macro_data;
         end
     end
 

@@ -203,12 +203,12 @@ module senlis_rxp #(
     logic [7:0]          frame_read_queue;
     logic                frame_read_data_valid;
     logic [63:0]         frame_read_index;
-    logic [63:0]         frame_read_counts;
     logic                frame_write_valid;
     logic                frame_write_ready;
     logic [7:0]          frame_write_queue;
+    logic                frame_write_slots;
     logic [63:0]         frame_write_index;
-    logic [63:0]         frame_write_counts;
+    logic                frame_write_delivered;
     logic                cmd_valid;
     logic                cmd_ready;
     logic                cmd_load;
@@ -544,12 +544,12 @@ module senlis_rxp #(
         .frame_read_queue      (frame_read_queue),
         .frame_read_data_valid (frame_read_data_valid),
         .frame_read_index      (frame_read_index),
-        .frame_read_counts     (frame_read_counts),
         .frame_write_valid     (frame_write_valid),
         .frame_write_ready     (frame_write_ready),
         .frame_write_queue     (frame_write_queue),
+        .frame_write_slots     (frame_write_slots),
         .frame_write_index     (frame_write_index),
-        .frame_write_counts    (frame_write_counts),
+        .frame_write_delivered (frame_write_delivered),
         .drop_event            (frame_drop_event),
         .pool_free_count       (pool_free_count),
         .pool_alloc_index      (pool_alloc_index),
@@ -661,12 +661,12 @@ module senlis_rxp #(
         .frame_read_queue      (frame_read_queue),
         .frame_read_data_valid (frame_read_data_valid),
         .frame_read_index      (frame_read_index),
-        .frame_read_counts     (frame_read_counts),
         .frame_write_valid     (frame_write_valid),
         .frame_write_ready     (frame_write_ready),
         .frame_write_queue     (frame_write_queue),
+        .frame_write_slots     (frame_write_slots),
         .frame_write_index     (frame_write_index),
-        .frame_write_counts    (frame_write_counts),
+        .frame_write_delivered (frame_write_delivered),
         .ring_read_valid       (ring_read_valid),
         .ring_read_ready       (ring_read_ready),
         .ring_read_queue       (ring_read_queue),
