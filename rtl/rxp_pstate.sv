@@ -82,9 +82,10 @@ module rxp_pstate (
     logic        count_read_stage;
     logic [7:0]  count_read_queue;
     logic        count_read_delivered;
-    logic [63:0] count_base;
     logic        count_update_valid;
     logic [7:0]  count_update_queue;
+    logic        count_update_delivered;
+    logic [63:0] count_update_base;
     logic [63:0] count_update_data;
     logic        count_update_write;
     logic        counts_busy;
@@ -227,8 +228,9 @@ module rxp_pstate (
     end
 
     // Add the frame to the counts read at its commit
-    // An update of the same queue that was not yet written when the counts were read is newer
-    // than the macro's word, so it is taken instead.
+    // The sum is formed on the way to the macro, so that the macro's data goes straight to a
+    // register. An update of the same queue that was not yet written when the counts were read
+    // is newer than the macro's word, so its sum is taken instead.
     always_ff @(posedge clk) begin
         if (rst) begin
             count_read_stage <= 1'b0;
@@ -244,8 +246,6 @@ module rxp_pstate (
         end
     end
 
-    assign count_base = (count_update_valid && (count_update_queue == count_read_queue)) ? count_update_data : counts_macro_data;
-
     always_ff @(posedge clk) begin
         if (rst) begin
             count_update_valid <= 1'b0;
@@ -259,10 +259,17 @@ module rxp_pstate (
     always_ff @(posedge clk) begin
         if (count_read_stage) begin
             count_update_queue <= count_read_queue;
-            count_update_data[63:32] <= count_base[63:32] + 32'(!count_read_delivered);
-            count_update_data[31:0] <= count_base[31:0] + 32'(count_read_delivered);
+            count_update_delivered <= count_read_delivered;
+            if (count_update_valid && (count_update_queue == count_read_queue)) begin
+                count_update_base <= count_update_data;
+            end else begin
+                count_update_base <= counts_macro_data;
+            end
         end
     end
+
+    assign count_update_data[63:32] = count_update_base[63:32] + 32'(!count_update_delivered);
+    assign count_update_data[31:0] = count_update_base[31:0] + 32'(count_update_delivered);
 
     // Macros
     rxp_sram_256x64 u_ring_base (
