@@ -24,6 +24,8 @@ module rxp_desc_cache #(
     input  logic [8:0]           queue_count,
     input  logic [NUM_CTX-1:0]   ctx_active,
     input  logic [NUM_CTX*8-1:0] ctx_queue,
+    input  logic [1:0]           waiting_valid,
+    input  logic [15:0]          waiting_queue,
     output logic                 overflow_event,
     input  logic [7:0]           status_queue,
     output logic                 status_busy,
@@ -461,14 +463,18 @@ module rxp_desc_cache #(
     assign probe_cached = |(probe_select & queue_cached);
     assign probe_enabled = |(probe_select & queue_enable) & ({1'b0, probe_queue} < queue_count);
 
+    // A frame is held from its first beat in the ingress until its context is freed
     always_comb begin
         probe_busy = 1'b0;
         for (int i = 0; i < NUM_CTX; i++) begin
             probe_busy = probe_busy | ctx_active[i] & (ctx_queue[8*i +: 8] == probe_queue);
         end
+        for (int i = 0; i < 2; i++) begin
+            probe_busy = probe_busy | waiting_valid[i] & (waiting_queue[8*i +: 8] == probe_queue);
+        end
     end
 
-    // Discard one slot per visit of a disabled queue that no context holds.
+    // Discard one slot per visit of a disabled queue of which no frame is held.
     // A pop of the queue in the visit or the discard cycle defers the discard
     // to the next visit, so the count never goes below zero.
     assign probe_popped = pop_valid & (pop_queue == probe_queue);

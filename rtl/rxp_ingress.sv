@@ -17,6 +17,12 @@ module rxp_ingress (
     input  logic [255:0] queue_enable,
     input  logic [8:0]   queue_count,
 
+    // first beats taken but not yet in a context, input register and skid
+    output logic [1:0]   waiting_valid,
+    output logic [15:0]  waiting_queue,
+    input  logic [7:0]   status_queue,
+    output logic         status_busy,
+
     // context allocation, in arrival order
     input  logic         ctx_alloc_ready,
     output logic         ctx_alloc_valid,
@@ -46,11 +52,14 @@ module rxp_ingress (
     logic [31:0]  beat_keep;
     logic         beat_last;
     logic [7:0]   beat_queue;
+    logic         beat_rejected;
     logic         skid_valid;
     logic [255:0] skid_data;
     logic [31:0]  skid_keep;
     logic         skid_last;
     logic [7:0]   skid_queue;
+    logic         skid_rejected;
+    logic         port_rejected;
     logic         stream_take;
     logic         beat_free;
     logic         skid_valid_next;
@@ -60,7 +69,6 @@ module rxp_ingress (
     logic         dropping;
     logic [15:0]  frame_bytes;
     logic         first_beat;
-    logic         queue_rejected;
     logic         drop_beat;
     logic [5:0]   last_bytes;
     logic [31:0]  keep_edge;
@@ -89,6 +97,12 @@ module rxp_ingress (
     assign stream_take = s_axis_tvalid & s_axis_tready;
     assign beat_free = ~beat_valid | advance;
 
+    // judge the queue at the handshake
+    // Every beat carries the verdict of its own handshake cycle, and a frame
+    // follows its first beat's, so a later enable or QUEUE_COUNT write never
+    // drops a frame that waits for a context.
+    assign port_rejected = ~queue_enable[s_axis_tuser] | ({1'b0, s_axis_tuser} >= queue_count);
+
     // load the input register from the skid first, then from the port
     always_ff @(posedge clk) begin
         if (beat_free) begin
@@ -97,11 +111,13 @@ module rxp_ingress (
                 beat_keep <= skid_keep;
                 beat_last <= skid_last;
                 beat_queue <= skid_queue;
+                beat_rejected <= skid_rejected;
             end else begin
                 beat_data <= s_axis_tdata;
                 beat_keep <= s_axis_tkeep;
                 beat_last <= s_axis_tlast;
                 beat_queue <= s_axis_tuser;
+                beat_rejected <= port_rejected;
             end
         end
     end
@@ -123,6 +139,7 @@ module rxp_ingress (
             skid_keep <= s_axis_tkeep;
             skid_last <= s_axis_tlast;
             skid_queue <= s_axis_tuser;
+            skid_rejected <= port_rejected;
         end
     end
 
@@ -138,10 +155,9 @@ module rxp_ingress (
         end
     end
 
-    // queue check on the first beat
+    // take the frame's verdict from its first beat
     assign first_beat = ~in_frame;
-    assign queue_rejected = ~queue_enable[beat_queue] | ({1'b0, beat_queue} >= queue_count);
-    assign drop_beat = first_beat ? queue_rejected : dropping;
+    assign drop_beat = first_beat ? beat_rejected : dropping;
 
     // ring space and write slot
     assign odd_position = beats_written[0];
@@ -156,8 +172,23 @@ module rxp_ingress (
     assign ctx_alloc_valid = beat_valid & first_beat & ctx_alloc_ready & space_ok;
     assign ctx_alloc_queue = beat_queue;
     assign ctx_alloc_start_beat = beats_written;
-    assign ctx_alloc_drop = queue_rejected;
+    assign ctx_alloc_drop = beat_rejected;
     assign ctx_end_valid = advance & beat_last;
+
+    // show first beats waiting for a context
+    // The skid holds a first beat when the input register holds a last beat.
+    // A first beat shows here up to its allocation cycle and in its context
+    // from the next cycle, so its queue never looks free in between.
+    assign waiting_valid = {skid_valid & beat_last, beat_valid & first_beat};
+    assign waiting_queue = {skid_queue, beat_queue};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            status_busy <= 1'b0;
+        end else begin
+            status_busy <= waiting_valid[0] & (beat_queue == status_queue) | waiting_valid[1] & (skid_queue == status_queue);
+        end
+    end
 
     // count the bytes of the last beat from its contiguous tkeep
     assign keep_edge = beat_keep & ~{1'b0, beat_keep[31:1]};
@@ -192,8 +223,8 @@ module rxp_ingress (
     // packer read of that old beat never hits the new word in the bypass. The
     // flag uses the freed pointer of the cycle before, which can only hold a
     // write one cycle longer than needed. Both outcomes of the beat are worked
-    // out ahead and chosen by it last, because the queue check before it is
-    // a 256-to-1 multiplexer.
+    // out ahead and chosen by it last, which keeps the adders off the stall
+    // path.
     assign written_step = beats_written + 10'd1;
     assign ring_used = beats_written - beats_freed;
     assign ring_used_step = ring_used + 10'd1;

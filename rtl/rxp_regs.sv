@@ -44,6 +44,7 @@ module rxp_regs (
     input  logic          drop_event,
     output logic [7:0]    status_queue,
     input  logic          status_busy_cache,
+    input  logic          status_busy_ingress,
     input  logic          status_busy_context,
     input  logic          status_busy_coalesce,
 
@@ -314,7 +315,7 @@ module rxp_regs (
     logic       queue_read_enable;
     logic [3:0] queue_read_size;
 
-    assign queue_idle = ~queue_read_enable & ~status_busy_cache & ~status_busy_context & ~status_busy_coalesce;
+    assign queue_idle = ~queue_read_enable & ~status_busy_cache & ~status_busy_ingress & ~status_busy_context & ~status_busy_coalesce;
     assign queue_value = {23'd0, queue_idle, queue_read_size, 3'd0, queue_read_enable};
 
     // Operation engine

@@ -110,6 +110,7 @@ module senlis_rxp #(
     logic          frame_drop_event;
     logic [7:0]    status_queue;
     logic          cache_status_busy;
+    logic          ingress_status_busy;
     logic          context_status_busy;
     logic          coalesce_status_busy;
     logic          walk_active;
@@ -129,6 +130,8 @@ module senlis_rxp #(
 
     // Front end
     logic                 ingress_tready;
+    logic [1:0]           waiting_valid;
+    logic [15:0]          waiting_queue;
     logic                 ctx_alloc_ready;
     logic                 ctx_alloc_valid;
     logic [7:0]           ctx_alloc_queue;
@@ -347,6 +350,7 @@ module senlis_rxp #(
         .drop_event           (frame_drop_event),
         .status_queue         (status_queue),
         .status_busy_cache    (cache_status_busy),
+        .status_busy_ingress  (ingress_status_busy),
         .status_busy_context  (context_status_busy),
         .status_busy_coalesce (coalesce_status_busy),
         .walk_active          (walk_active),
@@ -379,6 +383,10 @@ module senlis_rxp #(
         .s_axis_tready        (ingress_tready),
         .queue_enable         (cfg_queue_enable),
         .queue_count          (cfg_queue_count),
+        .waiting_valid        (waiting_valid),
+        .waiting_queue        (waiting_queue),
+        .status_queue         (status_queue),
+        .status_busy          (ingress_status_busy),
         .ctx_alloc_ready      (ctx_alloc_ready),
         .ctx_alloc_valid      (ctx_alloc_valid),
         .ctx_alloc_queue      (ctx_alloc_queue),
@@ -434,6 +442,8 @@ module senlis_rxp #(
         .queue_count       (cfg_queue_count),
         .ctx_active        (ctx_active),
         .ctx_queue         (ctx_queue),
+        .waiting_valid     (waiting_valid),
+        .waiting_queue     (waiting_queue),
         .overflow_event    (desc_overflow_event),
         .status_queue      (status_queue),
         .status_busy       (cache_status_busy),
