@@ -32,27 +32,35 @@ module rxp_timer_wheel (
         WALK_END
     } state_t;
 
+    // Shortest tick: one empty slot walk and one arm, two cycles each
+    localparam logic [15:0] SHORTEST_TICK = 16'd4;
+
     state_t      state;
 
     logic [15:0] tick_count;
     logic        tick;
+    logic        tick_counted;
+    logic [7:0]  tick_slot;
     logic [7:0]  ticks_pending;
     logic [7:0]  now;
+    logic        arm_turn;
+    logic        job_free;
 
     logic [7:0]  slot;
     logic [7:0]  armed_queue;
-    logic [7:0]  armed_rounds;
+    logic [8:0]  armed_rounds;
     logic [7:0]  current;
     logic        next_valid;
     logic [7:0]  next_queue;
-    logic [7:0]  rounds;
+    logic [8:0]  rounds;
     logic        kept_valid;
     logic [7:0]  kept_head;
 
     logic        start_walk;
     logic        start_arm;
     logic        entry_done;
-    logic [7:0]  whole_turns;
+    logic [16:0] arm_span;
+    logic [8:0]  whole_turns;
 
     logic        head_enable;
     logic        head_write;
@@ -69,13 +77,15 @@ module rxp_timer_wheel (
     logic [31:0] link_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Count core cycles per tick down to zero; a setting of 0 acts as 1
+    // Count core cycles per tick down to zero
+    // Settings below the shortest tick act as it, so that the walk keeps up
+    // with the ticks and still leaves time for arms.
     always_ff @(posedge clk) begin
         if (rst || walk_active) begin
             tick_count <= 16'd0;
             tick <= 1'b0;
         end else if (tick_count == 16'd0) begin
-            tick_count <= (cfg_tick_cycles == 16'd0) ? 16'd0 : cfg_tick_cycles - 16'd1;
+            tick_count <= (cfg_tick_cycles < SHORTEST_TICK) ? SHORTEST_TICK - 16'd1 : cfg_tick_cycles - 16'd1;
             tick <= 1'b1;
         end else begin
             tick_count <= tick_count - 16'd1;
@@ -83,29 +93,55 @@ module rxp_timer_wheel (
         end
     end
 
-    // Hold ticks until the previous slot is walked
+    // Hold ticks until their slots are walked
+    // The walk trails by at most 255 ticks, and a tick beyond that is lost.
+    assign tick_counted = tick && (start_walk || (ticks_pending != 8'hff));
+
     always_ff @(posedge clk) begin
         if (rst || walk_active) begin
             ticks_pending <= 8'd0;
-        end else if (tick && !start_walk && (ticks_pending != 8'hff)) begin
+        end else if (tick_counted && !start_walk) begin
             ticks_pending <= ticks_pending + 8'd1;
         end else if (!tick && start_walk) begin
             ticks_pending <= ticks_pending - 8'd1;
         end
     end
 
-    // Choose the next job
-    assign start_walk = (state == IDLE) && !walk_active && (ticks_pending != 8'd0);
-    assign start_arm = (state == IDLE) && !walk_active && (ticks_pending == 8'd0) && arm_valid;
+    // Keep the slot of the last tick, which is now plus the ticks held
+    always_ff @(posedge clk) begin
+        if (rst || walk_active) begin
+            tick_slot <= 8'd0;
+        end else if (tick_counted) begin
+            tick_slot <= tick_slot + 8'd1;
+        end
+    end
+
+    // Choose the next job, alternating while walks and arms both wait
+    assign job_free = (state == IDLE) && !walk_active;
+    assign start_arm = job_free && arm_valid && (arm_turn || (ticks_pending == 8'd0));
+    assign start_walk = job_free && (ticks_pending != 8'd0) && !start_arm;
     assign arm_ready = start_arm;
 
-    // A deadline beyond 256 ticks waits for whole turns of the wheel
-    assign whole_turns = 8'((arm_usecs - 16'd1) >> 8);
+    always_ff @(posedge clk) begin
+        if (rst || walk_active) begin
+            arm_turn <= 1'b0;
+        end else if (start_walk) begin
+            arm_turn <= 1'b1;
+        end else if (start_arm) begin
+            arm_turn <= 1'b0;
+        end
+    end
+
+    // Count the deadline from the last tick, past the slots still to walk
+    // An arm taken while the walk trails lands that many slots further on,
+    // and a deadline beyond 256 slots waits for whole turns of the wheel.
+    assign arm_span = {1'b0, arm_usecs} + {9'd0, ticks_pending};
+    assign whole_turns = 9'((arm_span - 17'd1) >> 8);
 
     // Entry finished: expired and accepted, or kept
-    assign entry_done = (state == ENTRY_ACT) && ((rounds != 8'd0) || expiry_ready);
+    assign entry_done = (state == ENTRY_ACT) && ((rounds != 9'd0) || expiry_ready);
 
-    assign expiry_valid = (state == ENTRY_ACT) && (rounds == 8'd0);
+    assign expiry_valid = (state == ENTRY_ACT) && (rounds == 9'd0);
     assign expiry_queue = current;
 
     always_ff @(posedge clk) begin
@@ -161,7 +197,7 @@ module rxp_timer_wheel (
             slot <= now + 8'd1;
         end
         if (start_arm) begin
-            slot <= now + arm_usecs[7:0];
+            slot <= tick_slot + arm_usecs[7:0];
             armed_queue <= arm_queue;
             armed_rounds <= whole_turns;
         end
@@ -169,8 +205,8 @@ module rxp_timer_wheel (
             current <= head_read_data[7:0];
         end
         if (state == ENTRY_DATA) begin
-            next_valid <= link_read_data[16];
-            rounds <= link_read_data[15:8];
+            next_valid <= link_read_data[17];
+            rounds <= link_read_data[16:8];
             next_queue <= link_read_data[7:0];
         end
         if (entry_done) begin
@@ -183,7 +219,7 @@ module rxp_timer_wheel (
         if (rst || start_walk) begin
             kept_valid <= 1'b0;
             kept_head <= 8'd0;
-        end else if (entry_done && (rounds != 8'd0)) begin
+        end else if (entry_done && (rounds != 9'd0)) begin
             kept_valid <= 1'b1;
             kept_head <= current;
         end
@@ -204,7 +240,7 @@ module rxp_timer_wheel (
             head_addr = now + 8'd1;
         end else if (start_arm) begin
             head_enable = 1'b1;
-            head_addr = now + arm_usecs[7:0];
+            head_addr = tick_slot + arm_usecs[7:0];
         end else if (state == ARM_HEAD) begin
             head_enable = 1'b1;
             head_write = 1'b1;
@@ -216,7 +252,7 @@ module rxp_timer_wheel (
         end
     end
 
-    // Queue links TW1: {next valid, rounds, next}
+    // Queue links TW1: {next valid, rounds, next}, rounds nine bits wide
     always_comb begin
         link_enable = 1'b0;
         link_write = 1'b0;
@@ -230,13 +266,13 @@ module rxp_timer_wheel (
             link_enable = 1'b1;
             link_write = 1'b1;
             link_addr = armed_queue;
-            link_write_data = {15'd0, head_read_data[8], armed_rounds, head_read_data[7:0]};
+            link_write_data = {14'd0, head_read_data[8], armed_rounds, head_read_data[7:0]};
         end else if (state == ENTRY_READ) begin
             link_enable = 1'b1;
-        end else if (entry_done && (rounds != 8'd0)) begin
+        end else if (entry_done && (rounds != 9'd0)) begin
             link_enable = 1'b1;
             link_write = 1'b1;
-            link_write_data = {15'd0, kept_valid, rounds - 8'd1, kept_head};
+            link_write_data = {14'd0, kept_valid, rounds - 9'd1, kept_head};
         end
     end
 
