@@ -922,11 +922,11 @@ module rxp_coalesce (
                     next_params = update_payload;
                     next_max_less = update_payload_less;
                 end
-                // Keep the armed flag, since the wheel still holds the queue
+                // Keep the armed flag, the released list and the owed count, since the wheel still holds the queue
+                // and the list's pool entries are freed only by its flush
                 if (update_table_write && !update_table_params) begin
                     write_counters = 1'b1;
-                    next_word = '0;
-                    next_word.armed = current_word.armed;
+                    next_word.packets = 16'd0;
                     next_word.published = update_payload[15:0];
                 end
             end
