@@ -510,7 +510,10 @@ module rxp_coalesce (
     logic        index_push;
     logic [7:0]  notify_entry [INDEXES];
     logic [2:0]  notify_count;
-    logic        notify_merge;
+    logic        notify_merge_waiting;
+    logic        notify_merge_shown;
+    logic        notify_push_taken;
+    logic        notify_push_kept;
     logic        notify_push;
     logic        notify_pop;
 
@@ -1435,17 +1438,21 @@ module rxp_coalesce (
     end
 
     // Notifications wait for the handshake of their used-index write
-    // A handshake of a queue whose notification waits behind the one on ntf_ merges into it.
+    // A handshake of a queue whose notification is still due merges into it. The one on ntf_ takes the merge
+    // only when it is not taken in the same cycle, so the late ready selects between the two matches last.
     always_comb begin
-        notify_merge = 1'b0;
+        notify_merge_waiting = 1'b0;
         for (int entry = 1; entry < INDEXES; entry++) begin
             if ((3'(entry) < notify_count) && (notify_entry[entry] == index_done_queue)) begin
-                notify_merge = 1'b1;
+                notify_merge_waiting = 1'b1;
             end
         end
     end
 
-    assign notify_push = index_done_valid && index_done_notify && !notify_merge;
+    assign notify_merge_shown = (notify_count != 3'd0) && (notify_entry[0] == index_done_queue);
+    assign notify_push_taken = index_done_valid && index_done_notify && !notify_merge_waiting;
+    assign notify_push_kept = notify_push_taken && !notify_merge_shown;
+    assign notify_push = (notify_pop && notify_push_taken) || (!notify_pop && notify_push_kept);
     assign notify_pop = ntf_valid && ntf_ready;
     assign ntf_valid = (notify_count != 3'd0);
     assign ntf_queue = notify_entry[0];
