@@ -68,6 +68,7 @@ module rxp_coalesce (
 
     // used-entry pool
     input  logic [8:0]    pool_free_count,
+    input  logic          pool_wait,
     output logic          pool_read_valid,
     input  logic          pool_read_ready,
     output logic [7:0]    pool_read_index,
@@ -555,6 +556,7 @@ module rxp_coalesce (
     logic        force_scanning;
     logic [3:0]  force_best_count;
     logic [7:0]  force_best_queue;
+    logic        pool_waiting;
     logic        pool_low;
 
     // Status
@@ -1612,8 +1614,17 @@ module rxp_coalesce (
     end
 
     // Forced flush of the queue with the most released entries while the pool is low, by size class
-    // Scans repeat while the pool stays low, so the next queue is chosen while the previous one is still walked.
-    assign pool_low = (pool_free_count < cfg_pool_low);
+    // The pool is also low while the packer holds a frame back for room, which POOL_LOW may not cover. Scans
+    // repeat while the pool stays low, so the next queue is chosen while the previous one is still walked.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pool_waiting <= 1'b0;
+        end else begin
+            pool_waiting <= pool_wait;
+        end
+    end
+
+    assign pool_low = (pool_free_count < cfg_pool_low) || pool_waiting;
 
     always_ff @(posedge clk) begin
         if (rst || walk_active) begin

@@ -78,6 +78,7 @@ module rxp_packer #(
     output logic [15:0]         pool_write_slot,
     output logic                pool_write_frame_last,
     output logic                pool_write_cut,
+    output logic                pool_wait,
 
     // release to the coalescer
     output logic                release_valid,
@@ -746,6 +747,9 @@ module rxp_packer #(
             pool_ok <= (10'(pool_free_count) + 10'(stock_count)) >= (10'(cfg_buffer_limit) + 10'(may_take));
         end
     end
+
+    // Ask for forced flushes while a frame with its first buffer waits for pool room
+    assign pool_wait = next_valid && next_is_frame && (next_desc_state == DESC_PRESENT) && !pool_ok;
 
     assign next_ready = next_valid && next_read_now
                      && (next_drop || next_lost || (next_desc_now && pool_ok && (stock_count != 2'd0)));

@@ -257,6 +257,7 @@ module senlis_rxp #(
     logic [15:0] pool_write_slot;
     logic        pool_write_frame_last;
     logic        pool_write_cut;
+    logic        pool_wait;
     logic        release_valid;
     logic        release_ready;
     logic [7:0]  release_queue;
@@ -564,6 +565,7 @@ module senlis_rxp #(
         .pool_write_slot       (pool_write_slot),
         .pool_write_frame_last (pool_write_frame_last),
         .pool_write_cut        (pool_write_cut),
+        .pool_wait             (pool_wait),
         .release_valid         (release_valid),
         .release_ready         (release_ready),
         .release_queue         (release_queue),
@@ -796,6 +798,7 @@ module senlis_rxp #(
         .ntf_ready            (ntf_ready & core_port_enable),
         .ntf_queue            (ntf_queue),
         .pool_free_count      (pool_free_count),
+        .pool_wait            (pool_wait),
         .pool_read_valid      (pool_read_valid),
         .pool_read_ready      (pool_read_ready),
         .pool_read_index      (pool_read_index),
