@@ -680,8 +680,9 @@ module rxp_coalesce (
 
     assign release_take = entry_free && select_release;
 
+    // Admit nothing while the walk clears the counters
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || walk_active) begin
             entry_valid <= 1'b0;
         end else if (entry_free) begin
             entry_valid <= select_any;
@@ -1480,10 +1481,11 @@ module rxp_coalesce (
     // Mirror the size class of the released list, the due and owed flags, and whether the queue holds anything
     // The walk clears them with the counters, so they need no reset of their own. They are written a cycle after
     // the write-back, from flip-flops, and the status counts the queue in this stage as busy.
+    // The walk flag resets high to cover the cycle between the reset and the start of the walk.
     always_ff @(posedge clk) begin
         if (rst) begin
             mirror_write <= 1'b0;
-            mirror_walk <= 1'b0;
+            mirror_walk <= 1'b1;
         end else begin
             mirror_write <= walk_active || commit_valid;
             mirror_walk <= walk_active;
@@ -1535,9 +1537,10 @@ module rxp_coalesce (
     end
 
     // Scan eight queues per cycle, in five register stages
-    assign mirror_settling = walk_active || mirror_walk;
+    assign mirror_settling = rst || walk_active || mirror_walk;
 
-    // The mirrors hold unknown values until the walk has passed them, so the scan reads zero during the walk.
+    // The mirrors hold unknown values until the walk has passed them, so the scan reads zero during the reset and
+    // the walk.
     always_ff @(posedge clk) begin
         if (rst) begin
             scan_group <= 5'd0;
