@@ -513,8 +513,12 @@ module rxp_coalesce (
     logic [2:0]  notify_count;
     logic        notify_merge_waiting;
     logic        notify_merge_shown;
-    logic        notify_push_taken;
-    logic        notify_push_kept;
+    logic        notify_new;
+    logic        notify_shift;
+    logic [2:0]  notify_count_less;
+    logic [2:0]  notify_count_more;
+    logic [INDEXES-1:0] notify_place_kept;
+    logic [INDEXES-1:0] notify_place_shifted;
     logic        notify_push;
     logic        notify_pop;
 
@@ -1441,8 +1445,8 @@ module rxp_coalesce (
     end
 
     // Notifications wait for the handshake of their used-index write
-    // A handshake of a queue whose notification is still due merges into it. The one on ntf_ takes the merge
-    // only when it is not taken in the same cycle, so the late ready selects between the two matches last.
+    // A handshake of a queue whose notification is still due merges into it. When the one on ntf_ is taken in
+    // the same cycle, it stays on ntf_ as the new notification instead, so that ntf_ready gates only the pop.
     always_comb begin
         notify_merge_waiting = 1'b0;
         for (int entry = 1; entry < INDEXES; entry++) begin
@@ -1453,26 +1457,39 @@ module rxp_coalesce (
     end
 
     assign notify_merge_shown = (notify_count != 3'd0) && (notify_entry[0] == index_done_queue);
-    assign notify_push_taken = index_done_valid && index_done_notify && !notify_merge_waiting;
-    assign notify_push_kept = notify_push_taken && !notify_merge_shown;
-    assign notify_push = (notify_pop && notify_push_taken) || (!notify_pop && notify_push_kept);
+    assign notify_new = index_done_valid && index_done_notify && !notify_merge_waiting;
+    assign notify_push = notify_new && !notify_merge_shown;
     assign notify_pop = ntf_valid && ntf_ready;
+    assign notify_shift = notify_pop && !(notify_new && notify_merge_shown);
     assign ntf_valid = (notify_count != 3'd0);
     assign ntf_queue = notify_entry[0];
+
+    // Work out the count and the place of a push for both outcomes of the shift, which both handshakes decide
+    assign notify_count_less = notify_count - 3'd1;
+    assign notify_count_more = notify_count + 3'd1;
+
+    always_comb begin
+        for (int entry = 0; entry < INDEXES; entry++) begin
+            notify_place_kept[entry] = (3'(entry) == notify_count);
+            notify_place_shifted[entry] = (3'(entry) == notify_count_less);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             notify_count <= 3'd0;
-        end else begin
-            notify_count <= notify_count + 3'(notify_push) - 3'(notify_pop);
+        end else if (notify_shift) begin
+            notify_count <= notify_push ? notify_count : notify_count_less;
+        end else if (notify_push) begin
+            notify_count <= notify_count_more;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < INDEXES; entry++) begin
-            if (notify_push && (3'(entry) == notify_count - 3'(notify_pop))) begin
+            if (notify_push && (notify_shift ? notify_place_shifted[entry] : notify_place_kept[entry])) begin
                 notify_entry[entry] <= index_done_queue;
-            end else if (notify_pop && (entry < INDEXES - 1)) begin
+            end else if (notify_shift && (entry < INDEXES - 1)) begin
                 notify_entry[entry] <= notify_entry[(entry + 1) % INDEXES];
             end
         end
