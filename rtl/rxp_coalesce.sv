@@ -68,6 +68,7 @@ module rxp_coalesce (
 
     // used-entry pool
     input  logic [8:0]    pool_free_count,
+    input  logic          pool_wait,
     output logic          pool_read_valid,
     input  logic          pool_read_ready,
     output logic [7:0]    pool_read_index,
@@ -510,7 +511,14 @@ module rxp_coalesce (
     logic        index_push;
     logic [7:0]  notify_entry [INDEXES];
     logic [2:0]  notify_count;
-    logic        notify_merge;
+    logic        notify_merge_waiting;
+    logic        notify_merge_shown;
+    logic        notify_new;
+    logic        notify_shift;
+    logic [2:0]  notify_count_less;
+    logic [2:0]  notify_count_more;
+    logic [INDEXES-1:0] notify_place_kept;
+    logic [INDEXES-1:0] notify_place_shifted;
     logic        notify_push;
     logic        notify_pop;
 
@@ -552,6 +560,7 @@ module rxp_coalesce (
     logic        force_scanning;
     logic [3:0]  force_best_count;
     logic [7:0]  force_best_queue;
+    logic        pool_waiting;
     logic        pool_low;
 
     // Status
@@ -675,8 +684,9 @@ module rxp_coalesce (
 
     assign release_take = entry_free && select_release;
 
+    // Admit nothing while the walk clears the counters
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || walk_active) begin
             entry_valid <= 1'b0;
         end else if (entry_free) begin
             entry_valid <= select_any;
@@ -922,11 +932,11 @@ module rxp_coalesce (
                     next_params = update_payload;
                     next_max_less = update_payload_less;
                 end
-                // Keep the armed flag, since the wheel still holds the queue
+                // Keep the armed flag, the released list and the owed count, since the wheel still holds the queue
+                // and the list's pool entries are freed only by its flush
                 if (update_table_write && !update_table_params) begin
                     write_counters = 1'b1;
-                    next_word = '0;
-                    next_word.armed = current_word.armed;
+                    next_word.packets = 16'd0;
                     next_word.published = update_payload[15:0];
                 end
             end
@@ -1435,34 +1445,51 @@ module rxp_coalesce (
     end
 
     // Notifications wait for the handshake of their used-index write
-    // A handshake of a queue whose notification waits behind the one on ntf_ merges into it.
+    // A handshake of a queue whose notification is still due merges into it. When the one on ntf_ is taken in
+    // the same cycle, it stays on ntf_ as the new notification instead, so that ntf_ready gates only the pop.
     always_comb begin
-        notify_merge = 1'b0;
+        notify_merge_waiting = 1'b0;
         for (int entry = 1; entry < INDEXES; entry++) begin
             if ((3'(entry) < notify_count) && (notify_entry[entry] == index_done_queue)) begin
-                notify_merge = 1'b1;
+                notify_merge_waiting = 1'b1;
             end
         end
     end
 
-    assign notify_push = index_done_valid && index_done_notify && !notify_merge;
+    assign notify_merge_shown = (notify_count != 3'd0) && (notify_entry[0] == index_done_queue);
+    assign notify_new = index_done_valid && index_done_notify && !notify_merge_waiting;
+    assign notify_push = notify_new && !notify_merge_shown;
     assign notify_pop = ntf_valid && ntf_ready;
+    assign notify_shift = notify_pop && !(notify_new && notify_merge_shown);
     assign ntf_valid = (notify_count != 3'd0);
     assign ntf_queue = notify_entry[0];
+
+    // Work out the count and the place of a push for both outcomes of the shift, which both handshakes decide
+    assign notify_count_less = notify_count - 3'd1;
+    assign notify_count_more = notify_count + 3'd1;
+
+    always_comb begin
+        for (int entry = 0; entry < INDEXES; entry++) begin
+            notify_place_kept[entry] = (3'(entry) == notify_count);
+            notify_place_shifted[entry] = (3'(entry) == notify_count_less);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             notify_count <= 3'd0;
-        end else begin
-            notify_count <= notify_count + 3'(notify_push) - 3'(notify_pop);
+        end else if (notify_shift) begin
+            notify_count <= notify_push ? notify_count : notify_count_less;
+        end else if (notify_push) begin
+            notify_count <= notify_count_more;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < INDEXES; entry++) begin
-            if (notify_push && (3'(entry) == notify_count - 3'(notify_pop))) begin
+            if (notify_push && (notify_shift ? notify_place_shifted[entry] : notify_place_kept[entry])) begin
                 notify_entry[entry] <= index_done_queue;
-            end else if (notify_pop && (entry < INDEXES - 1)) begin
+            end else if (notify_shift && (entry < INDEXES - 1)) begin
                 notify_entry[entry] <= notify_entry[(entry + 1) % INDEXES];
             end
         end
@@ -1471,10 +1498,11 @@ module rxp_coalesce (
     // Mirror the size class of the released list, the due and owed flags, and whether the queue holds anything
     // The walk clears them with the counters, so they need no reset of their own. They are written a cycle after
     // the write-back, from flip-flops, and the status counts the queue in this stage as busy.
+    // The walk flag resets high to cover the cycle between the reset and the start of the walk.
     always_ff @(posedge clk) begin
         if (rst) begin
             mirror_write <= 1'b0;
-            mirror_walk <= 1'b0;
+            mirror_walk <= 1'b1;
         end else begin
             mirror_write <= walk_active || commit_valid;
             mirror_walk <= walk_active;
@@ -1526,9 +1554,10 @@ module rxp_coalesce (
     end
 
     // Scan eight queues per cycle, in five register stages
-    assign mirror_settling = walk_active || mirror_walk;
+    assign mirror_settling = rst || walk_active || mirror_walk;
 
-    // The mirrors hold unknown values until the walk has passed them, so the scan reads zero during the walk.
+    // The mirrors hold unknown values until the walk has passed them, so the scan reads zero during the reset and
+    // the walk.
     always_ff @(posedge clk) begin
         if (rst) begin
             scan_group <= 5'd0;
@@ -1605,8 +1634,17 @@ module rxp_coalesce (
     end
 
     // Forced flush of the queue with the most released entries while the pool is low, by size class
-    // Scans repeat while the pool stays low, so the next queue is chosen while the previous one is still walked.
-    assign pool_low = (pool_free_count < cfg_pool_low);
+    // The pool is also low while the packer holds a frame back for room, which POOL_LOW may not cover. Scans
+    // repeat while the pool stays low, so the next queue is chosen while the previous one is still walked.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pool_waiting <= 1'b0;
+        end else begin
+            pool_waiting <= pool_wait;
+        end
+    end
+
+    assign pool_low = (pool_free_count < cfg_pool_low) || pool_waiting;
 
     always_ff @(posedge clk) begin
         if (rst || walk_active) begin
