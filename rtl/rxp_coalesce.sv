@@ -37,6 +37,7 @@ module rxp_coalesce (
     input  logic [7:0]    release_tail,
     input  logic [6:0]    release_count,
     input  logic [7:0]    release_seq,
+    input  logic          release_starved,
 
     // used-ring base from PS0, data two cycles after acceptance
     output logic          ring_read_valid,
@@ -166,6 +167,7 @@ module rxp_coalesce (
         logic [7:0]  tail;
         logic [6:0]  count;
         logic [7:0]  seq;
+        logic        starved;
     } release_t;
 
     // Add one to the upper ring base bits with a carry per nibble from an AND tree, so that the sum does not ripple
@@ -327,6 +329,8 @@ module rxp_coalesce (
     logic [31:0] update_params;
     logic [15:0] update_max_less;
     logic [6:0]  update_added;
+    logic        update_lost;
+    logic        update_starved;
     logic [15:0] update_payload_less;
     logic        fetch_from_update;
     logic        fetch_from_commit;
@@ -594,6 +598,7 @@ module rxp_coalesce (
     assign release_input.tail = release_tail;
     assign release_input.count = release_count;
     assign release_input.seq = release_seq;
+    assign release_input.starved = release_starved;
 
     // Every accepted release is written; a release taken straight from the input moves both pointers
     assign release_fill = release_write_pointer - release_read_pointer;
@@ -697,7 +702,7 @@ module rxp_coalesce (
         if (entry_free) begin
             entry_kind <= candidate_kind;
             entry_queue <= candidate_queue;
-            entry_payload <= select_table ? table_pending_data : {1'b0, release_next.count, release_next.seq, release_next.tail, release_next.head};
+            entry_payload <= select_table ? table_pending_data : {release_next.starved, release_next.count, release_next.seq, release_next.tail, release_next.head};
             entry_table_write <= table_pending_write;
             entry_table_params <= table_pending_params;
         end
@@ -788,6 +793,7 @@ module rxp_coalesce (
     assign update_head = update_payload[7:0];
     assign update_tail = update_payload[15:8];
     assign update_seq = update_payload[23:16];
+    assign update_starved = update_payload[31];
 
     // Fetch stage
     // Data registers load every cycle; only the valid flag depends on the entry stage.
@@ -827,6 +833,7 @@ module rxp_coalesce (
         update_queue <= fetch_queue;
         update_payload <= fetch_payload;
         update_added <= (fetch_kind == KIND_RELEASE) ? fetch_count : 7'd0;
+        update_lost <= (fetch_kind == KIND_RELEASE) && (fetch_count == 7'd0);
         update_payload_less <= packets_less_one(fetch_payload[15:0]);
         update_table_write <= fetch_table_write;
         update_table_params <= fetch_table_params;
@@ -885,17 +892,21 @@ module rxp_coalesce (
         case (update_kind)
             KIND_RELEASE: begin
                 write_counters = 1'b1;
-                chain_request = (current_word.count != 9'd0);
+                chain_request = (current_word.count != 9'd0) && !update_lost;
                 next_word.head = appended_head;
-                next_word.tail = update_tail;
+                next_word.tail = update_lost ? current_word.tail : update_tail;
                 next_word.count = appended_count;
                 list_head = appended_head;
                 list_count = appended_count;
-                if (reaches_max) begin
+                if (reaches_max && !update_lost) begin
                     flush_wanted = 1'b1;
                     own_notify = 1'b1;
                     next_word.packets = 16'd0;
-                end else begin
+                end else if (update_starved && ((current_word.count != 9'd0) || !update_lost)) begin
+                    flush_wanted = 1'b1;
+                    own_notify = 1'b1;
+                    next_word.packets = 16'd0;
+                end else if (!update_lost) begin
                     next_word.packets = packets_plus;
                     if ((current_word.packets == 16'd0) && (max_usecs != 16'd0) && !current_word.armed) begin
                         arm_request = 1'b1;
@@ -959,8 +970,8 @@ module rxp_coalesce (
         job_new.base = ring_read_data[63:2];
         job_new.high_next = high_plus_one(ring_read_data[63:20]);
         job_new.size_mask = update_size_mask;
-        job_new.ordered = release_seen || (update_kind == KIND_RELEASE);
-        job_new.after_seq = (update_kind == KIND_RELEASE) ? update_seq : last_release_seq;
+        job_new.ordered = release_seen || ((update_kind == KIND_RELEASE) && !update_lost);
+        job_new.after_seq = ((update_kind == KIND_RELEASE) && !update_lost) ? update_seq : last_release_seq;
     end
 
     // Write back the emptied list, or the owed notification
@@ -980,7 +991,7 @@ module rxp_coalesce (
         if (rst) begin
             release_seen <= 1'b0;
             last_release_seq <= 8'd0;
-        end else if (update_valid && (update_kind == KIND_RELEASE)) begin
+        end else if (update_valid && (update_kind == KIND_RELEASE) && !update_lost) begin
             release_seen <= 1'b1;
             last_release_seq <= update_seq;
         end
@@ -1120,7 +1131,7 @@ module rxp_coalesce (
 
     // Read a lone release's head element at the fetch stage, before its update decides on a flush
     // Only when nothing else is walked or queued, so that its data is the next element to arrive.
-    assign speculative_request = fetch_valid && (fetch_kind == KIND_RELEASE) && !walk_busy && !walk_have_job && (element_count == 2'd0) && !pool_read_data_valid && !(update_valid && (update_kind != KIND_TABLE));
+    assign speculative_request = fetch_valid && (fetch_kind == KIND_RELEASE) && (fetch_count != 7'd0) && !walk_busy && !walk_have_job && (element_count == 2'd0) && !pool_read_data_valid && !(update_valid && (update_kind != KIND_TABLE));
     assign speculative_issued = speculative_request && pool_read_ready;
     assign speculative_hit = speculative_update && job_create && (current_word.count == 9'd0);
     assign speculative_drop = speculative_settle && !speculative_keep;

@@ -88,6 +88,7 @@ module rxp_packer #(
     output logic [7:0]          release_tail,
     output logic [6:0]          release_count,
     output logic [7:0]          release_seq,
+    output logic                release_starved,
 
     // line commands to the rotator
     output logic                cmd_valid,
@@ -444,6 +445,7 @@ module rxp_packer #(
     logic [63:16]        cur_index_upper;
     logic                cur_finalized;
     logic                cur_cut;
+    logic                cur_starved;
     logic                cur_final;
     logic [6:0]          cur_count;
     logic [15:0]         slot_base;
@@ -660,7 +662,7 @@ module rxp_packer #(
 
     // A frame with all its buffers never takes another, so a commit never meets a take
     assign finalize_now = cur_valid && !cur_finalized && !write_pending && element_room_two && !link_pending
-                       && ((cur_kind != KIND_FRAME) || (release_room && (cur_cut || cur_final)));
+                       && ((cur_kind == KIND_DROP) || (release_room && ((cur_kind == KIND_LOST) || cur_cut || cur_final)));
 
     assign commit_slot = slot_base + 16'(cur_count);
     assign commit_slots = cur_kind == KIND_FRAME;
@@ -1031,6 +1033,7 @@ module rxp_packer #(
             cur_index_upper <= switch_index_word[63:16];
             cur_finalized <= 1'b0;
             cur_cut <= next_is_frame && first_short;
+            cur_starved <= next_lost && !next_drop;
             cur_final <= next_is_frame && next_single;
             cur_count <= next_is_frame ? 7'd1 : 7'd0;
             slot_base <= switch_index_word[15:0];
@@ -1154,6 +1157,7 @@ module rxp_packer #(
                 end
                 if (limit_reached || ((more_state == DESC_ABSENT) && (cur_wait >= cfg_buffer_wait))) begin
                     cur_cut <= 1'b1;
+                    cur_starved <= !limit_reached;
                     cur_state <= STATE_CLOSE;
                 end
             end else if ((cur_state == STATE_DISCARD) && discard_done) begin
@@ -1303,6 +1307,7 @@ module rxp_packer #(
         logic [6:0] count;
         logic [7:0] seq;
         logic [7:0] target;
+        logic       starved;
     } release_t;
 
     release_t   release_entry [2];
@@ -1318,7 +1323,7 @@ module rxp_packer #(
     logic       release_empty;
     logic [7:0] release_margin;
 
-    assign release_push = finalize_now && (cur_kind == KIND_FRAME);
+    assign release_push = finalize_now && (cur_kind != KIND_DROP);
     assign release_empty = release_count_q == 2'd0;
     assign release_direct = release_push && release_empty && (element_count == 3'd0) && (cur_count == 7'd1);
 
@@ -1329,6 +1334,7 @@ module rxp_packer #(
         release_new.count = cur_count;
         release_new.seq = cur_seq;
         release_new.target = element_pushed + 8'(push_count);
+        release_new.starved = cur_starved;
     end
 
     always_ff @(posedge clk) begin
@@ -1350,6 +1356,7 @@ module rxp_packer #(
     assign release_tail = release_empty ? release_new.tail : release_head_entry.tail;
     assign release_count = release_empty ? release_new.count : release_head_entry.count;
     assign release_seq = release_empty ? release_new.seq : release_head_entry.seq;
+    assign release_starved = release_empty ? release_new.starved : release_head_entry.starved;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -268,6 +268,7 @@ module senlis_rxp #(
     logic [7:0]  release_tail;
     logic [6:0]  release_count;
     logic [7:0]  release_seq;
+    logic        release_starved;
     logic        ring_read_valid;
     logic        ring_read_ready;
     logic [7:0]  ring_read_queue;
@@ -583,6 +584,7 @@ module senlis_rxp #(
         .release_tail          (release_tail),
         .release_count         (release_count),
         .release_seq           (release_seq),
+        .release_starved       (release_starved),
         .cmd_valid             (cmd_valid),
         .cmd_ready             (cmd_ready),
         .cmd_load              (cmd_load),
@@ -787,6 +789,7 @@ module senlis_rxp #(
         .release_tail         (release_tail),
         .release_count        (release_count),
         .release_seq          (release_seq),
+        .release_starved      (release_starved),
         .ring_read_valid      (ring_read_valid),
         .ring_read_ready      (ring_read_ready),
         .ring_read_queue      (ring_read_queue),
