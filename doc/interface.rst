@@ -64,10 +64,12 @@ Frame stream
      - in, out
      - Handshake. The block takes one beat per cycle when it has room.
 
-A frame is 1 to 65535 bytes long. The block drops a frame, accepting and discarding all of its beats, when at
-its first beat the queue is disabled or not below ``QUEUE_COUNT``. It also drops a frame for which no buffer
-arrives within ``BUFFER_WAIT`` cycles of the packer reaching it. Every dropped frame adds one to the queue's
-drop counter in ``PS2``.
+A frame is 1 to 65535 bytes long. The block drops a frame, accepting and discarding all of its beats, when in
+the cycle of its first beat's handshake the queue is disabled or not below ``QUEUE_COUNT``. It also drops a
+frame for which no buffer arrives within ``BUFFER_WAIT`` cycles of the packer reaching it. Every dropped frame
+adds one to the queue's drop counter in ``PS2``. A frame's count is added to the value that ``PS2`` holds when
+the block finishes with the frame, so a ``PS2`` write is never undone by a frame in flight. A frame dropped at
+its first beat or for want of a buffer changes no other table.
 
 Descriptor link
 ---------------
@@ -230,12 +232,13 @@ Registers
      - ``TICK_CYCLES``
      - RW, bits 15:0
      - 1062
-     - Cycles of ``core_clk`` per timer tick, which is 1 us at 1.0625 GHz. Zero acts as one.
+     - Cycles of ``core_clk`` per timer tick, which is 1 us at 1.0625 GHz. Values below 4 act as 4.
    * - 0x0018
      - ``POOL_LOW``
      - RW, bits 8:0
      - 96
-     - The block flushes used entries without a notification while fewer pool entries are free.
+     - The block flushes used entries without a notification while fewer pool entries are free, and while
+       a frame waits for pool room (see Coalescing).
    * - 0x0400 + 4q
      - ``QUEUE[q]``
      - bit 0 RW, bits 7:4 RW, bit 8 RO
@@ -285,8 +288,9 @@ in both cases.
    * - 0x4000 + 8q
      - ``COUNTERS[q]``
      - Bits 15:0 published used index, bits 31:16 frames since the last notification, bits 63:58 owed
-       notifications, which saturate at 63. The other bits are internal. A write sets bits 15:0 and clears the frame count. It keeps
-       the timer state, so a queue is never on the wheel twice.
+       notifications, which saturate at 63. The other bits are internal. A write sets bits 15:0 and clears the
+       frame count. It keeps the timer state, the pending used elements and the owed notifications, so a queue
+       is never on the wheel twice and its pending elements are written by the next flush.
      - cleared
    * - 0x5000 + 4q
      - ``PARAMS[q]``
@@ -351,24 +355,32 @@ count. When the count goes from 0 to 1 and ``max_usecs`` is not zero, a timer st
 is still running from before the last notification keeps its deadline, so a notification can come early but
 never late. A ``PARAMS`` write leaves a running timer's deadline as it is. Every notification comes with a
 used-index write, even when the index has not moved. When a second used-index write of the same queue is
-accepted before a due notification has been taken on ``ntf_``, the two merge into one notification.
+accepted before a due notification has been taken on ``ntf_``, the two merge into one notification. A
+notification taken on ``ntf_`` in the same cycle as the second write's handshake does not merge, so a second
+notification follows. When a frame of a queue is dropped or cut because no buffer came for it, and the queue
+has pending used elements, the block writes them, then the used index, and raises a notification, as when the
+count reaches ``max_packets``.
 
 A write to ``TICK_CYCLES`` takes effect from the next tick, so the tick that is running may end at its old
-length.
+length. The wheel takes two cycles for each tick and for each timer start, so with ``TICK_CYCLES`` below 16,
+timers that start within a few cycles of each other can expire late by several ticks (up to 20 ticks with 24
+timers started within 100 cycles at 4 cycles a tick).
 
-The block keeps at most 256 pending used elements, and all 256 can be pending at once. While fewer than ``POOL_LOW`` are free, it writes out the
-queue with the most pending elements and moves its used index without a notification. The queue is chosen by
-size class (exact up to 7 pending elements, then one class per power of two), so it holds at least half as
-many pending elements as the largest. This leaves the
-frame count and the timer as they were, so the queue is still notified when either limit is reached. The
-packer starts a frame only when the pool has ``BUFFER_LIMIT`` free entries beyond what the frame ahead of it
-may still take, so the pool never blocks a frame that has started.
+The block keeps at most 256 pending used elements, and all 256 can be pending at once. While fewer than
+``POOL_LOW`` are free, or while the packer holds back a frame that has its first buffer because the pool lacks
+the room described below, it writes out the queue with the most pending elements and moves its used index
+without a notification. The queue is chosen by size class (exact up to 7 pending elements, then one class per
+power of two), so it holds at least half as many pending elements as the largest. This leaves the frame count
+and the timer as they were, so the queue is still notified when either limit is reached. The packer starts a
+frame only when the pool has ``BUFFER_LIMIT`` free entries beyond what the frame ahead of it may still take,
+so the pool never blocks a frame that has started.
 
 Disabling a queue
 ~~~~~~~~~~~~~~~~~
 
 Clearing ``QUEUE[q].enable`` stops the queue. New frames for it are dropped. Frames that the block already
-holds finish and are published. When the queue has pending used elements, or frames completed since its last
+holds finish and are published. The block holds a frame from its first beat's handshake, also while the frame
+waits for a frame context, until it is published. When the queue has pending used elements, or frames completed since its last
 notification, the block writes the elements and the used index and raises a notification. A descriptor that
 arrives after the disable is discarded at once, so a frame in flight that needs more buffers than are cached
 is cut. When all of this has happened, ``QUEUE[q].idle`` reads 1. ``idle`` also waits for a timer that the
@@ -423,9 +435,11 @@ When requests meet
        free. No update is lost and the queue is never on the timer twice.
    * - A descriptor arrives for a queue while the packer consumes one of the same queue
      - Both take effect.
-   * - ``QUEUE[q].enable`` is cleared while a frame of the queue is arriving
-     - The state at the frame's first beat decides whether the frame is taken or dropped.
-   * - Software writes ``PS1``, ``PS2`` or ``COUNTERS`` of a queue that is not idle
+   * - ``QUEUE[q].enable`` is cleared, ``QUEUE_COUNT`` is written or ``cfg_rst_n`` is asserted while a frame
+       of the queue is arriving or waits in the block
+     - The state in the cycle of the frame's first-beat handshake decides whether the frame is taken or
+       dropped. A frame that was taken finishes and is published.
+   * - Software writes ``PS1`` or ``COUNTERS`` of a queue that is not idle
      - The write and the datapath's own update race, and the one that comes last stays. The order is free.
        Write these tables only while the queue is idle.
    * - A read and a write on the register interface in the same cycle
