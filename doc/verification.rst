@@ -118,9 +118,11 @@ Own checks
    * - ``make model``
      - Both Murphi models pass, and each of eight broken variants fails with its own error.
    * - ``make xcheck``
-     - Four-state Icarus run from X, with both resets at their minimum length, in which every control output
-       must be 0 or 1 after reset. ``make xcheck-damage`` shows it failing on a copy without the reset of
-       ``dma_wr_valid``.
+     - Four-state Icarus run from X, with both resets at their minimum length, then register accesses,
+       descriptors and frames, in which every control output must be 0 or 1 after reset. It runs on the RTL
+       and on the synthesized netlist (``build/senlis_rxp/1_synth.v``, which must exist); ``make xcheck-rtl``
+       runs the RTL alone. ``make xcheck-damage`` shows it failing on a copy without the reset of
+       ``dma_wr_valid``, and the netlist of the RTL before repair F9 failed it (run 48).
    * - ``make scan-shift``
      - Shifts a pattern through every scan chain of the stitched netlist and compares each chain with the
        flow's chain report.
@@ -249,10 +251,8 @@ loop of ``minreset`` follows that pattern and may stay at one queue; this has no
 Release 1.1
 -----------
 
-Release 1.1's bench and model change is the patch ``eco/frame_drop_bench.patch``, which ``make eco-source``
-applies with the RTL patch to a copy, and ``make eco-bench`` runs the copy's bench, coverage and mutants in
-CI beside release 1.0's. The sign-off command allows twelve runs and release 1.0 uses all twelve, so the new
-tests sit inside the existing runs:
+Release 1.1's register change and its tests are in the RTL, the bench and the model. The sign-off command
+allows twelve runs and all twelve are used, so the new tests sit inside the existing runs:
 
 .. list-table::
    :header-rows: 1
@@ -278,23 +278,73 @@ tests sit inside the existing runs:
    * - every run
      - At the end the bit equals the model's, unless a reset or a clear could have crossed a drop.
 
-The copy passes with 16 of 16 bench items, 99.5% of lines (2,426 of 2,437) and 99.0% of branches (1,035 of
-1,045), and 29 of 30 and 19 of 20 mutants (run 46). The mutant draw holds none of the new logic, so the new
-logic is covered by the hand-made faults of run 46 alone: a clear that wins, a core reset that clears the
-bit, and six more (one stretch stage, the clear decoded from bit 1, a clear on any ``STATUS`` write, a
-clear without strobes, no clear, the bit set by every commit), each failing a run.
-
 Known gaps of these tests: the sweep assumes that the paired read is served in the cycle after the write;
 the four-cycle limit is checked only loosely, since the ``STATUS`` read follows the ``PS2`` read's response;
 the watch misses a drop between a clear and its next baseline read, and a bit set without a drop is caught
-only by the delivered-frame check and the end-of-run comparison. The random runs now carry the
-disabled-queue frames, so their stimulus differs from release 1.0's. Gate-level simulation of the copy has
-not run, since the 1.1 layout is not built yet.
+only by the delivered-frame check and the end-of-run comparison.
+
+Repairs found at the ports
+--------------------------
+
+A verification of release 1.1 at the ports, at ``NUM_CTX`` 4 and 12, found nine functional faults and a
+latency figure that did not cover frames over several buffers (design review F1 to F10). Each has a test in
+the bench that failed on the RTL before its repair (run 48):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Test
+   * - F1, stale held line at ``BUFFER_LIMIT`` 1
+     - ``offsets``
+     - Twelve 100-byte frames cut in a 33-byte buffer at line offsets 20 to 31, each written whole and
+       notified, with twelve drops in ``PS2``.
+   * - F2, frames taken before a stop
+     - ``queues``, ``errors``, ``resets``
+     - A frame of q taken while every context is busy and the DMA channel stalled, then a disable, a
+       ``QUEUE_COUNT`` write or ``cfg_rst_n``: ``idle`` reads 0 while it waits, no more than one credit of q
+       comes back before its element, and it is published.
+   * - F3, tables written under drops
+     - ``queues``
+     - ``PS1``, ``COUNTERS`` and ``PS2`` written while the queue is idle and bursts of dropped frames run, read
+       back as written (``PS2`` plus later drops), and elements start at the written slot.
+   * - F4, short ticks
+     - ``coalesce``
+     - ``TICK_CYCLES`` 2, 1 and 0 notify within 200 cycles; four timed queues at 1 keep taking frames and a
+       disabled one reaches ``idle``.
+   * - F5, pool room
+     - ``queues``
+     - ``BUFFER_LIMIT`` 44, ``POOL_LOW`` 1, 240 short frames on four queues: the stream never stops.
+   * - F6, a queue out of buffers
+     - ``errors``
+     - The 40 frames of 9000 bytes on a 64-entry ring: each frame that finds no buffer publishes the queue
+       within 1500 cycles, and the model predicts the notifications.
+   * - F7, ``COUNTERS`` writes
+     - ``coalesce``, ``resets``
+     - A write swept 0 to 24 cycles after a frame's last beat, and one with three frames pending: every
+       element, index and notification still comes.
+   * - F8, merge into ``ntf_``
+     - ``offsets``
+     - A second index write accepted while ``ntf_valid`` shows the queue gives one notification.
+   * - F9, unknown state after reset
+     - ``make xcheck``
+     - The four-state run drives traffic after the walk, on the RTL and on the synthesized netlist.
+   * - F10, latency over several buffers
+     - ``latency``
+     - 26 frames over two to four buffers beside the one-buffer sweep; a one-buffer frame over 11 cycles fails
+       the run, and the figure is the worst over all frames.
+
+The latency figure is 28 cycles, from a 52-byte frame over four buffers, and stands as a miss in
+``signoff/pending``; one-buffer frames take at most 11. Known gaps: each failing test stops its run, so a
+run showed only its first failure before the repairs; the F2 test counts the frames that fill the contexts
+while the DMA channel is stalled, and assumes that a waiting 80-byte frame cannot be taken whole; the F3 test
+allows a drop to be counted up to 64 cycles after the frame's last beat; the F7 sweep places the start of the
+register write, not the table update.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 62849e6: ``rtl/`` and ``design.json`` have not changed since. The back-end runs
-that followed (runs 26 to 28) called for no RTL change, since placed setup was closed by mapping and repair.
-From here on, an RTL change needs a reason from a report, a review finding or a failing test, and the runs
-that it affects are repeated.
+Release 1.0's RTL was frozen at commit 62849e6. The RTL changed for release 1.1 (the register change and the
+repairs above), and it freezes again once the new layouts of both revisions pass sign-off. An RTL change needs
+a reason from a report, a review finding or a failing test, and the runs that it affects are repeated.
