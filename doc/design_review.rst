@@ -365,7 +365,8 @@ began. The review found no functional fault in the change itself. The cases belo
        wire, the fewest M2 wires above first. The edit is tried on a copy before the ceiling on
        ``nets_rerouted`` is set. Sizing and threshold voltage swaps are allowed on any path.
      - Run 46 (trial on revision A's routed database): all 28 cells on such sites, none with an M2 wire
-       above it, 67 nets to route. Its routing was stopped for memory, so no ceiling is set yet: open.
+       above it, 67 nets to route. Closed without a routed result: release 1.1 is now laid out again from
+       its RTL (F1 to F10), and the ECO's scripts stay in ``eco/`` as they ran at commit 1d69dc8.
    * - E2
      - Release 1.0 of both revisions takes about seven hours from a clean checkout (run 44). The patched
        synthesis, two edits with routing, two final stages and two more sign-off runs, run one after
@@ -375,7 +376,7 @@ began. The review found no functional fault in the change itself. The cases belo
      - The patched synthesis (``make eco-synth``) and each revision's edit, repair and final stages
        (``make frame-drop``) are make stages kept by the content of their inputs. A clean-checkout run
        takes two sessions, and its record names the parts.
-     - Open: the clean-checkout ``make signoff`` of release 1.1 has not run.
+     - Carried to the new layout: the clean-checkout ``make signoff`` of both revisions has not run.
    * - E3
      - Revision B's 1.0 configuration proves through ``[frozen]`` that it carries revision A's netlist. A
        1.1 table that starts from revision B's 1.0 database loses that link, and chains relinked by place
@@ -385,7 +386,7 @@ began. The review found no functional fault in the change itself. The cases belo
        named sibling, is applied to both revisions. A second configuration of revision B checks
        ``frozen`` (logic, pins) against revision A's 1.1 database, and revision B's scan shift uses
        revision A's 1.1 chain list (``make eco-checks-b``).
-     - Open: revision B's 1.1 layout has not been built.
+     - Closed without a run: revision B's 1.1 layout is built by its own flow from revision A's new netlist.
    * - E4
      - The new path from ``core_clk`` to ``cfg_clk``, repaired only in sign-off's view (clock ports driven
        by a BUFx4, which puts ``core_clk`` 13.4 ps later), can hold less than the late bound of 1.0's
@@ -396,4 +397,92 @@ began. The review found no functional fault in the change itself. The cases belo
        for setup and hold, puts hold buffers on new paths until the window's late bound holds, and fails
        where any of the four figures is short of 1.0's window. ``clocks.txt`` and the integration notes
        are written again from 1.1.
-     - Open: the repair stage has not run.
+     - Carried to the new layout: the window is measured again by ``make handoff`` on both new layouts,
+       which have not been built yet.
+
+Faults found at the ports
+-------------------------
+
+A verification of release 1.1 at the ports (at ``NUM_CTX`` 4 and 12) found the faults below after the plan
+and RTL were complete. Each has a test in the bench that failed before its fix (:doc:`verification`, run 48).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``BUFFER_LIMIT`` 1, a 33-byte buffer at line offset 25, a 100-byte frame: the held ``num_buffers``
+       line is also the frame's last line, its store and read-back meet in one cycle, and the context
+       returned its previous line, so a stale or power-up line was written.
+     - high
+     - ``rxp_ctx`` forwards a line being stored to a read-back of the same context in that cycle.
+     - ``offsets``
+   * - F2
+     - A frame of q taken while every context is busy, then q disabled (or ``QUEUE_COUNT`` lowered, or
+       ``cfg_rst_n``): the ingress judged the queue when the beat left its register, and the descriptor
+       cache and ``idle`` saw only contexts, so the frame was dropped and q's credits came back.
+     - high
+     - The ingress judges the queue at the first beat's handshake and registers the verdict with the beat;
+       a first beat waiting in the ingress keeps the queue's descriptors and holds ``idle`` at 0.
+     - ``queues``, ``errors``, ``resets``
+   * - F3
+     - Frames dropped for an idle, disabled queue wrote back ``PS1`` and ``PS2`` as read at their entry,
+       undoing a software write made in between.
+     - high
+     - A frame dropped at its first beat reads and writes no ``PS1``; every frame adds its count to
+       ``PS2`` as the table holds it at the frame's end.
+     - ``queues``
+   * - F4
+     - ``TICK_CYCLES`` 0, 1 or 2: the wheel took an arm only with no tick pending, so no timer started.
+     - high
+     - Values below 4 act as 4, and walks and arms take turns.
+     - ``coalesce``
+   * - F5
+     - ``POOL_LOW`` 1 with ``BUFFER_LIMIT`` 44: the free count sat between the flush threshold and the
+       packer's room, and the stream stopped for good.
+     - high
+     - Forced flushes also run while the packer waits for pool room.
+     - ``queues``
+   * - F6
+     - A queue whose pending elements hold every buffer that its driver can post, with ``max_usecs`` 0 and
+       ``max_packets`` not reached, was never published.
+     - high
+     - A frame dropped or cut because no buffer came publishes its queue's pending elements with a
+       notification.
+     - ``errors``
+   * - F7
+     - A ``COUNTERS`` write cleared the queue's released list and owed count, so elements were lost.
+     - medium
+     - The write changes only the published index and the frame count.
+     - ``coalesce``, ``resets``
+   * - F8
+     - A used-index write accepted while the queue's notification was on ``ntf_`` gave a second
+       notification.
+     - low
+     - The merge also considers the entry on ``ntf_`` unless it is taken in that cycle.
+     - ``offsets``
+   * - F9
+     - The synthesized netlist, simulated four-state with traffic, left ``dma_wr_valid``, ``ntf_valid`` and
+       the AXI4-Lite readies unknown after reset: the coalescer's scan loaded unreset mirrors during reset.
+     - low
+     - The scan is held during reset and the cycle after it, and the entry is cleared while the walk runs.
+     - ``make xcheck`` on the netlist
+   * - F10
+     - Frames over two to four buffers take 10 to 28 cycles from the last beat to the first used element,
+       where the specification's Known risks give 11 and the bench measured one-buffer frames only.
+     - medium
+     - None yet: the packer commits only after the last buffer's serial look-up, and the coalescer walks
+       the released list through the pool. Listed in ``signoff/pending``.
+     - ``latency`` (figure 28, open)
+   * - F11
+     - Revision B's flow takes out revision A's repair and hold buffers and repairs again, where the
+       specification's Revision B asks for revision A's signed-off netlist unchanged.
+     - medium
+     - None: kept whole, revision A's netlist missed setup by 42.1 ps at revision B's global route (run
+       32). The plan states what revision B is, and the miss is listed in ``signoff/pending``.
+     - Open
