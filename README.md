@@ -7,11 +7,19 @@ channel, and raises per-queue notifications when `max_packets` is reached or a t
 flat in ASAP7 at 1.0625 GHz (941 ps) at the slow corner, with 17 SRAM macros, and delivered in two
 outlines, revision A and revision B.
 
-![Revision A after routing](runs/final_a.png)
+![Revision A after routing, release 1.0](runs/final_a.png)
 
-![Revision B after routing, run 43](runs/final_b.png)
+![Revision B after routing, release 1.0, run 43](runs/final_b.png)
 
-**Both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
+**Release 1.1 is not signed off.** The RTL now holds release 1.1's register change (`STATUS.frame_drop`,
+`ID` 0x52585002) and the repairs of ten faults that a verification at the ports found (`doc/design_review.rst`,
+F1 to F10). Its bench passes 16 of 16 items with every new test, coverage and mutants pass (run 48, commit
+aac49f7), but the layouts of both revisions have to be built again from it and no sign-off run has been made
+on it. The latency of frames over several buffers (28 cycles against 11) and revision B's netlist, which is
+not revision A's unchanged, stand as misses in `signoff/pending`. The figures of sign-off below are release
+1.0's, on the RTL of commit 62849e6.
+
+**Release 1.0: both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
 +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release` on the same build passed
 too (runs 34 and 39). Revision B starts from revision A's final netlist; its ECO splits register clock nets
 over their slew limit at the typical corner (design review W19), routes every signal net again after each
@@ -27,13 +35,11 @@ sessions) rebuilt every stage database and netlist of both revisions byte for by
 every own check, and ended `SIGNOFF PASS` for each (`runs/44_clean_checkout.rst`); `make handoff` from that
 build passed. `signoff run --release` on that build (run 45, commit fa160c6) ends `SIGNOFF PASS` for both
 revisions (`runs/45_release.rst`). Release 1.0 (`doc/release_1_0.rst`) is commit cd24d14, whose build
-inputs are those of commit b5c9ada. The RTL is frozen (see below).
+inputs are those of commit b5c9ada.
 
-**Release 1.1 is not built yet.** It adds the `STATUS.frame_drop` bit and a new `ID` as an ECO on the
-signed-off layouts (`doc/plan.rst`, Release 1.1). Its RTL, bench and model patch passes the bench, coverage
-and mutant checks on a patched copy in CI, its edit list passes the equivalence check on a placed trial copy,
-and on a copy of revision A's routed database the edit placed all 28 cells clear of 1.0's wires (run 46). No
-1.1 layout has been routed to the end and no 1.1 sign-off run has been made (see Closed and open).
+Release 1.1 was first planned as an ECO on the signed-off layouts. Its patches and layout scripts stay in
+`eco/`, outside the build and CI, and run at commit 1d69dc8; the repairs change seven units, so release 1.1
+is laid out again from its RTL.
 
 ## Targets and results
 
@@ -42,9 +48,9 @@ and on a copy of revision A's routed database the edit placed all 28 cells clear
 | 1514-byte stream | at least 990 beats per 1000 cycles | 994 | bench `workload`, commit b1cccd2 |
 | 64-byte frames, with used ring | at most 3.57 cycles per frame | 3.41 | bench `short`, commit b1cccd2 |
 | 64-byte frames, without used ring | at most 3.00 cycles per frame | 3.00 | bench `short`, commit b1cccd2 |
-| Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 | bench `latency`, commit b1cccd2 |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 | `signoff run`, run 33, commit 8ec84f7 |
-| Coverage | 90% of lines and branches | 99.5% of lines (2,414 of 2,425), 99.0% of branches (1,029 of 1,039) | `signoff run`, run 33, commit 8ec84f7 |
+| Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 for one-buffer frames; 28 for frames over several buffers: miss, in `signoff/pending` | bench `latency`, run 48, commit aac49f7 |
+| Mutants | 26 of 30, 14 of 20 caught | 27 of 30, 19 of 20 (release 1.0: 29 of 30, 19 of 20, run 33) | `signoff run --only`, run 48, commit aac49f7 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run --only`, run 48, commit aac49f7 |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
 | Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +5.4 ps (run 43, commit 72f560e) | `signoff run` |
 | Hold, routed | WNS 0 at every corner | A +4.8 ps, B +4.2 ps (fast corner, both modes; runs 33 and 43) | `signoff run` |
@@ -60,15 +66,15 @@ and on a copy of revision A's routed database the edit placed all 28 cells clear
 
 ## RTL freeze
 
-The RTL is frozen at commit 62849e6 (`rtl/` and `design.json` have not changed since). The back-end runs
-of this round called for no RTL change: placed setup was closed by mapping and repair (run 26). Any
-later RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.0's RTL was frozen at commit 62849e6. The RTL changed for release 1.1 (commits 77edd45 to
+8b4e2e1: the register change and the repairs, each with its failing test), and it freezes again once the
+new layouts of both revisions pass sign-off.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants of release 1.0 and of release 1.1's patched copy through `signoff run --only lock,design,bench,coverage,mutants`, beside the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, beside the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
@@ -78,11 +84,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
-| `make xcheck` | Four-state Icarus run in which no control output is unknown after reset |
+| `make xcheck` | Four-state Icarus run with traffic in which no control output is unknown after reset, on the RTL and on the synthesized netlist (`make xcheck-rtl` for the RTL alone) |
 | `make handoff` | The hand-off views of both revisions into `build/handoff/A` and `B` (see below) |
-| `make eco-source`, `make eco-bench`, `make eco-xcheck`, `make eco-synth` | Release 1.1: the patches of `eco/` applied to a copy in `build/eco/src`, its bench, coverage and mutants, its four-state reset run, and its synthesis into `build/senlis_rxp_eco` |
-| `make frame-drop` (`REVISION=B` for revision B) | Release 1.1's layout: the revision's 1.0 build, then the edit of its final database with the touched nets routed again, the repair with the clock ports driven and undriven, the final views and GDS, into `build/senlis_rxp_eco` or `build/senlis_rxp_revb_eco` |
-| `make eco-checks-a`, `make eco-checks-b`, `make eco-compare-pins` | Own checks of release 1.1: SLVT share, port registers and clock slew, scan shift (revision B with revision A's 1.1 chains), and pins of each 1.1 layout against 1.0 and of the two revisions |
 
 `make NUM_CTX=8 ...` builds with another context count, and `THREADS=N` sets the threads of every tool run.
 The default is eight, the count of the runs of record. A stage's record of its inputs includes the count,
@@ -145,8 +148,8 @@ times of its header and structures, so the GDS hash changes with each rebuild.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `senlis_rxp` (release 1.0, frozen) |
-| `eco/` | Release 1.1: the RTL and the bench and model patches, and the edit, repair and final scripts of the layout |
+| `rtl/` | SystemVerilog, one module per file, top `senlis_rxp` (release 1.1) |
+| `eco/` | Release 1.1's first form as an ECO on release 1.0's layouts: its patches, make targets, layout scripts and sign-off configurations, outside the build and CI, as they ran at commit 1d69dc8 |
 | `tb/`, `model/` | Top-level bench, its simulation models, the reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes, and the pin order |
 | `flow/`, `scripts/` | Yosys and OpenROAD stages, and the project's own checks |
@@ -172,8 +175,8 @@ Revision B's run 43 (commit 72f560e) ends `SIGNOFF PASS` with 29 checks passed (
 (`runs/43_revision_b.rst`). The own checks pass on it: pin comparison, revision B's floorplan, SLVT share,
 port registers, scan shift through all 16 chains, and the checks' damaged copies. With the clock ports
 undriven, as the tile drives them, its paths between the two clocks have +8.0 ps of setup at the slow
-corner (run 42's build, without the crossing stage, read -3.7 ps; design review W21). `signoff/pending` is
-empty.
+corner (run 42's build, without the crossing stage, read -3.7 ps; design review W21). `signoff/pending` was
+empty for release 1.0.
 
 `make signoff` from a clean checkout with an empty build folder (run 44) ended `SIGNOFF PASS` for both
 revisions with every own check passed. It began on commit fff5aa4 and was resumed on four later commits,
@@ -183,20 +186,23 @@ an empty folder it takes about seven hours at eight threads, more than one sessi
 Release 1.0 is made (`doc/release_1_0.rst`): its release runs on run 44's build end `SIGNOFF PASS` with 29
 checks for revision A and 30 for revision B (run 45).
 
-Release 1.1 (the frame-drop status bit) is open:
+Release 1.1 is open:
 
-- Its patched copy passes bench (16 of 16), coverage (99.5% of lines, 99.0% of branches) and mutants (29 of
-  30, 19 of 20) in the copy's scratch runs of run 46, and CI runs the same checks; its four-state reset run
-  passes. The edit list passes the equivalence check on a placed trial copy (run 46).
-- The edit's trial on a copy of revision A's routed database placed all 28 cells on sites with no short and
-  no M2 wire above; its routing of the 67 touched nets was stopped for memory in its first pass (793
-  violations counted at 90%), so the ceiling on `nets_rerouted` in the 1.1 configurations is a provisional
-  60, not yet set from a trial (design review E1).
-- The repair with the clock ports undriven (E4), the final stage, revision B's edit (E3), both 1.1 sign-off
-  runs, the own checks on 1.1, the 1.1 hand-off views and release notes, and the clean-checkout `make
-  signoff` of both releases in two sessions (E2) have not run.
-- Revision A's release 1.0 was rebuilt on this machine from an empty build folder, byte for byte the
-  database and netlist of record (run 46); revision B's was not rebuilt here.
+- The RTL with the register change and the repairs F1 to F9 passes the bench (16 of 16), coverage (99.6% of
+  lines, 99.2% of branches) and mutants (27 of 30, 19 of 20) in run 48 (commit aac49f7); every new test failed
+  on the RTL before its repair. Mutant survivors 10 (the used pool's free map) and 21 (the ingress's busy
+  compare for `idle`) are new and have no better test yet; 19 was a survivor of release 1.0 too.
+- Latency over several buffers (F10) is 28 cycles against 11, listed in `signoff/pending` with its cause.
+  Only one analysis has been made; the three attempts that a miss needs have not.
+- Revision B's netlist is not revision A's unchanged (F11), listed in `signoff/pending`; no attempt with
+  revision A's netlist kept whole has been made on the new RTL.
+- With `TICK_CYCLES` below 16, timers started together can expire several ticks late (up to 20 ticks with
+  24 timers at 4 cycles a tick), which the interface page states; the expiry rule of one tick holds only
+  while the wheel keeps up.
+- The placement of the RTL with the register change alone met setup within 0.3 ps (run 47, four threads).
+  Revision A's flow on the repaired RTL was started in run 48 and had not passed synthesis when this was
+  written; no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
+  `make signoff` has been made on release 1.1.
 
 Release 1.0 has nothing open. Known limits:
 
