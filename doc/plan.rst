@@ -160,7 +160,8 @@ Memories
    * - Packer state
      - 3 x 256x64
      - PS0 used ring base, PS1 used allocation index, PS2 frame and drop counters
-     - PS0 one read per flush, PS1 and PS2 one read and one write
+     - PS0 one read per flush, PS1 one read and one write per frame that takes buffers, PS2 one read and
+       one write per frame
    * - Used-entry pool
      - 2 x 256x64
      - UP0 ``{link, last, cut, len, id, slot}`` with ``len`` in 17 bits, UP1 the link from a frame's last
@@ -214,8 +215,12 @@ are part of this plan.
   that notification.
 - A release that reaches ``max_packets`` does not arm the timer, and a wheel entry that remains after such a
   flush expires without effect while the packet count is zero.
-- The commit's write to PS1 and PS2 has the port, and an entry read waits while a commit writes. The commit
-  also writes its values into every younger context of the same queue.
+- The commit's write to PS1 has the port, and an entry read waits while a commit writes. A commit that
+  writes PS1 also writes its value into every younger context of the same queue. A frame dropped at its
+  first beat reads and writes no PS1.
+- Each frame adds one to a count of PS2 at its commit, to the word that the table holds then, or to an update
+  of the same queue not yet written. A table access to PS2 waits until that write is done, so a software
+  write is never undone by a frame in flight.
 - The write-back of the coalescing counters has the port, so an operation waits at most three cycles at the
   entry of the counter pipeline.
 - A register write to ``COUNTERS`` keeps the timer state, so a queue that is still on the wheel is never linked
@@ -369,10 +374,9 @@ Release 1.1
 -----------
 
 Release 1.1 adds one status bit and changes the identification value (see :doc:`interface`, Changes from
-release 1.0). It is made as an ECO on the signed-off layouts, so the frozen RTL and flow still rebuild
-release 1.0 exactly. The RTL, bench and reference-model change is a patch in ``eco/``, which ``make
-eco-source`` applies to a copy in ``build/eco/src``. ``make eco-synth`` synthesizes the copy with the 1.0
-synthesis script; that netlist is the reference for equivalence and takes no part in the layout.
+release 1.0), and carries the repairs of the faults found at the ports (:doc:`design_review`, F1 to F9). It
+is built from its RTL by the same flow as release 1.0. It was first planned as an ECO on release 1.0's
+layouts, whose patches and scripts stay in ``eco/`` as they ran at commit 1d69dc8.
 
 The logic change is small. The packer's commit of a frame that is not delivered whole, the moment at which a
 drop counter of ``PS2`` is incremented, gives a one-cycle ``core_clk`` pulse. Like the descriptor overflow
@@ -380,56 +384,3 @@ event, it is stretched over two ``core_clk`` cycles (``drop_stretch``, two flip-
 flip-flop on ``cfg_clk`` in the register block (``frame_drop``). ``cfg_clk`` is ``core_clk`` divided by two
 with aligned edges, so the path is a timed synchronous one. The read data of ``ID`` and ``STATUS`` change
 with it.
-
-The layout change is one edit list (``eco/frame_drop_edit.tcl``) that both revisions take, so revision B keeps
-carrying revision A's netlist. It finds every object through a register name, never through a net or gate
-name that synthesis made, and adds 28 cells under fixed names, the three flip-flops with the names that
-synthesis of the patched RTL gives them. The decode bits of an access are separate registers, so the new
-gates keep every term of the RTL's decision (mapped, a register, not a table access while the core is not
-ready) even where the decode makes a term redundant, and equivalence holds in every state:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Cells
-     - Inputs
-   * - Drop pulse
-     - 2 gates
-     - Next state and output of ``write_pending`` (register ``frame_write_valid``), ``cur_kind``, ``cur_cut``
-   * - Stretch
-     - 2 scan flip-flops, 2 gates
-     - The pulse, a buffered copy of ``core_rst``
-   * - Sticky bit
-     - 1 scan flip-flop, 10 gates
-     - Both stretch stages, the write decode registers, ``write_data[2]``, ``core_ready``, a buffered copy of
-       ``cfg_rst``
-   * - Read data
-     - 11 gates
-     - ``rvalid``, the engine state, the read decode registers, ``core_ready``, the old next state of
-       ``s_axil_rdata[2:0]``
-
-The drop pulse is taken from ``write_pending``'s next state while it is low, which is the packer's commit,
-since a commit never starts while a state write is pending. Each new flip-flop takes its clock and scan
-enable nets from a flip-flop of the same clock beside it (``write_pending``, ``overflow_stretch[1]``,
-``desc_overflow``) and follows it on its scan chain, which takes one relinked scan connection each.
-
-New cells go into free sites beside the cells they connect. A site is free where only fill stands and no
-shape of the new cell on M1, V1 or M2 comes within 36 nm of a wire of 1.0: the scan flip-flop's M2 shapes
-would short the M2 wires that run over the fill. Among the free sites the one with the fewest M2 wires
-above it is taken, then the nearest. Only the nets whose pins change are routed again, from 1.0's global
-routes. The repair stage (``eco/frame_drop_repair.tcl``) times the result at both corners with the clock
-ports driven, as sign-off does, and undriven, as the tile drives them. It puts hold buffers on new paths
-only, until they have the ECO's 5 ps margin and the new paths between the clocks hold 1.0's clock pin window
-(:doc:`integration`), and repairs setup anywhere by threshold voltage swaps, which keep every cell in place.
-The final stage fills the gaps and writes the views under 1.0's names. ``make frame-drop`` builds a
-revision's release 1.1 (``REVISION=B`` for revision B) into ``build/senlis_rxp_eco`` or
-``build/senlis_rxp_revb_eco``.
-
-Each revision's 1.1 sign-off configuration includes the same locked limits and common settings, with the
-patched copy as design, its synthesis as reference, and a frozen table whose start is that revision's 1.0
-final database. It keeps pins, pin order, outline and placement, with fill excepted, and holds
-``cells_moved`` to 0 and ``nets_rerouted`` to a ceiling set from a routed trial of the edit on revision A
-(60 until that trial has routed, run 46). A second
-configuration of revision B checks, with ``--only frozen``, that its 1.1 layout keeps revision A's 1.1 logic
-and pins.
