@@ -329,9 +329,11 @@ must always accept them.
 
 Release 1.1 adds ``STATUS.frame_drop`` (bit 2, write 1 to clear), set by every frame that a drop counter of
 ``PS2`` counts, so that a driver sees a drop without reading the 256 counters, and reads 0x52585002 from
-``ID`` (1.0: 0x52585001), by which software tells the two apart. Ports, pins and every other register are
-those of 1.0. Release 1.1's views are not delivered yet; the clock pin window below stays 1.0's until the
-1.1 databases are measured.
+``ID`` (1.0: 0x52585001), by which software tells the two apart. Ports and pins are those of 1.0. Release
+1.1 also carries repairs that change what software sees in a few cases (``TICK_CYCLES`` below 4, a queue
+stopped with a frame waiting, ``PS2`` writes, a queue that runs out of buffers); :doc:`interface` states
+the rules. Release 1.1 is laid out again, and its views are not delivered yet. Every figure of timing,
+clocks and power below is release 1.0's and will be measured again on the new layouts.
 
 Revisions A and B
 -----------------
