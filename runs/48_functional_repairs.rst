@@ -1,0 +1,135 @@
+Run 48: release 1.1's RTL with the repairs
+==========================================
+
+Release 1.1's register change went into the RTL (commit 77edd45), and a verification at the ports found ten
+faults in it (design review F1 to F10). Each fault got a bench test first, written from the interface page,
+and each test was run on the RTL before its repair. The repairs then went into seven units. Commits 77edd45
+to aac49f7.
+
+Tests on the RTL before the repairs
+-----------------------------------
+
+Each new test failed in its run, with every older check of that run passing before it::
+
+    offsets   [9663] DMA write to line 0000000000000000 with no strobe                          (F1)
+    errors    queue 40: 4 credits returned while its frame waited for the stalled DMA channel   (F2)
+    queues    PS1[90] reads index 0 300 cycles after 34748 was written while the queue was idle (F3)
+    coalesce  TICK_CYCLES 2: no notification of queue 40 within 200 cycles                       (F4)
+    queues    [8976] stream stopped for 2000 cycles with 22 frames still to send, 0 of 240 elements published (F5)
+    errors    [13818] queue 210: frame 13 of 40 found no buffer, and 1501 cycles later its 64 elements are not published (F6)
+    coalesce  [13482] queue 220 idle with used index covering 0 of 1 elements                   (F7)
+    offsets   [9756] queue 250: 2 notifications for two used-index writes that met on ntf_, expected one (F8)
+    latency   FIGURE used_latency_cycles 28                                                      (F10)
+
+The four-state run with traffic on the synthesized netlist of the RTL before repair F9 read ``dma_wr_valid``
+unknown from cycle 269 and ``ntf_valid`` from cycle 270, and the AXI4-Lite readies from cycle 697. With the
+repair it passed (1,383 cycles, all ten control outputs known).
+
+Repairs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Units
+     - Repair
+   * - F1
+     - ``rxp_ctx``
+     - A held line stored in the cycle of its own read-back is forwarded to the read.
+   * - F2
+     - ``rxp_ingress``, ``rxp_desc_cache``, ``rxp_regs``
+     - The queue is judged at the first beat's handshake; a first beat waiting in the ingress keeps the
+       queue's descriptors and ``idle`` at 0.
+   * - F3
+     - ``rxp_packer``, ``rxp_pstate``
+     - No PS1 access for a frame dropped at its first beat; PS2 counts added at the commit to the table's
+       word.
+   * - F4
+     - ``rxp_timer_wheel``
+     - Ticks of at least 4 cycles; walks and arms take turns; an arm taken while the walk is behind.
+   * - F5
+     - ``rxp_packer``, ``rxp_coalesce``
+     - Forced flushes also while the packer waits for pool room (``pool_wait``).
+   * - F6
+     - ``rxp_packer``, ``rxp_coalesce``
+     - A frame cut or lost for want of a buffer is released marked, and publishes its queue.
+   * - F7
+     - ``rxp_coalesce``
+     - A ``COUNTERS`` write keeps the released list and the owed count.
+   * - F8
+     - ``rxp_coalesce``
+     - The merge also takes the entry on ``ntf_`` unless it is popped in that cycle.
+   * - F9
+     - ``rxp_coalesce``
+     - The mirror scan is held during reset and the cycle after, and the entry clears while the walk runs.
+
+F10 has no repair. A scratch measurement over 1,400 frames with every buffer cached and both output
+channels ready gave these cycles from the last beat to the first used element:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Mean
+     - Worst
+   * - 1
+     - 9.6
+     - 11
+   * - 2
+     - 13.7
+     - 19
+   * - 3
+     - 16.4
+     - 24
+   * - 4
+     - 18.9
+     - 28
+
+The packer commits a frame only after its last buffer is taken, and each further buffer costs a serial
+descriptor look-up of about four cycles; the coalescer then reads only a lone release's head element early
+and walks the rest of the list through the pool. Even with a commit as early as for one buffer, two-buffer
+frames would need about 12 cycles, so meeting 11 needs both the packer's look-ups and the coalescer's walk
+rebuilt. The figure stands in ``signoff/pending``.
+
+Sign-off function checks
+------------------------
+
+``signoff run signoff/senlis_rxp.toml --only lock,design,bench,coverage,mutants -j 14`` on aac49f7::
+
+    PASS  bench        16 of 16 items passed, 52 s
+    PASS  coverage     3 of 3 items passed, 60 s
+    PASS  mutants      2 of 2 items passed, 376 s
+            note: survivor 10 (all): rtl/rxp_used_pool.sv:274: '(fifo_count != 2'd2) && group_taken[group]' stuck at 1
+            note: survivor 19 (all): u_packer.push_first[44] stuck at 0 in 'memwr_v2'
+            note: survivor 21 (all): rtl/rxp_ingress.sv:189: u_ingress.skid_queue[0] inverted in 'skid_queue == status_queue'
+            note: survivor 103 (control): rtl/rxp_regs.sv:421: 'start_table && !cfg_rst' stuck at 1
+    figures: bench_stream_beats_per_kcycle=994 bench_short_cycles_x100=341 bench_short_used_beats_x100=41 bench_used_latency_cycles=28 bench_odd_frame_beats_per_kcycle=1000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 33)
+     - Run 48
+   * - Mutants, all / control
+     - 29 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Coverage, lines / branches
+     - 99.5%, 99.0%
+     - 99.6%, 99.2%
+   * - Simulation of the twelve runs
+     - 23.6 s
+     - 22.4 s (beside the mutant runs, so not comparable)
+   * - Latency figure
+     - 11 (one-buffer frames only)
+     - 28 (one-buffer frames 11)
+
+Survivors 10 and 21 are new and have no better test yet. Throughput figures are unchanged.
+
+Layout
+------
+
+The placement of the RTL with the register change alone (commit 77edd45, four threads, run 47) met setup
+within 0.3 ps, as release 1.0's did. Revision A's flow on the repaired RTL was started at eight threads on
+commit aac49f7; it had not passed synthesis when this record was written, and no later stage has run.
