@@ -132,4 +132,8 @@ Layout
 
 The placement of the RTL with the register change alone (commit 77edd45, four threads, run 47) met setup
 within 0.3 ps, as release 1.0's did. Revision A's flow on the repaired RTL was started at eight threads on
-commit aac49f7; it had not passed synthesis when this record was written, and no later stage has run.
+commit aac49f7. Its synthesis ended in 357 s::
+
+    1_synth: 87525 standard cells and 17 macros, area 29395 um2, 18411 flops (18407 scan, 4 reset synchronizer)
+
+against 88,396 cells for release 1.0 (run 33). The later stages had not ended when this record was written.

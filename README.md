@@ -200,8 +200,8 @@ Release 1.1 is open:
   24 timers at 4 cycles a tick), which the interface page states; the expiry rule of one tick holds only
   while the wheel keeps up.
 - The placement of the RTL with the register change alone met setup within 0.3 ps (run 47, four threads).
-  Revision A's flow on the repaired RTL was started in run 48 and had not passed synthesis when this was
-  written; no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
+  Revision A's flow on the repaired RTL was started in run 48: its synthesis gave 87,525 cells (release
+  1.0: 88,396); the later stages had not ended when this was written, and no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
   `make signoff` has been made on release 1.1.
 
 Release 1.0 has nothing open. Known limits:
