@@ -136,4 +136,9 @@ commit aac49f7. Its synthesis ended in 357 s::
 
     1_synth: 87525 standard cells and 17 macros, area 29395 um2, 18411 flops (18407 scan, 4 reset synchronizer)
 
-against 88,396 cells for release 1.0 (run 33). The later stages had not ended when this record was written.
+against 88,396 cells for release 1.0 (run 33). ``make xcheck`` then passed on the RTL and on this netlist::
+
+    XCHECK PASS: 10 control outputs known in all 1136 cycles after reset took effect, traffic included
+    XCHECK PASS: netlist build/senlis_rxp/1_synth.v, ready inputs x
+
+ The later stages had not ended when this record was written.
