@@ -1292,17 +1292,7 @@ module senlis_rxp_tb;
     endtask
 
     task disable_queue(int q);
-      ring_track r;
-      model.set_enable(q, 0);
-      r = current_ring[q];
-      if (r != null) begin
-        r.ntf_exact = 0;
-        r.deadline_check = 0;
-        r.pending_at_disable = (r.index_count < r.ring.elements.size());
-      end
-      prefetch_pending -= prefetch_list[q].size();
-      prefetch_list[q].delete();
-      void'(model.discard_descriptors(q));
+      forget_queue(q);
       reg_write(REG_QUEUE + 16'(4 * q), {queue_size[q][3:0], 4'b0000});
     endtask
 
@@ -1874,7 +1864,7 @@ module senlis_rxp_tb;
         fail("18 frames passed the stream port with the DMA channel stalled, so no frame waits for a context");
     endtask
 
-    // What disable_queue keeps on the bench side, for a queue that cfg_rst_n disabled
+    // Bench side of a disable, also for a queue that cfg_rst_n disabled
     function void forget_queue(int q);
       ring_track r;
       model.set_enable(q, 0);
