@@ -2281,6 +2281,105 @@ module senlis_rxp_tb;
       progress($sformatf("worst with the frames over several buffers: %0d cycles", latency_worst));
     endtask
 
+    // A first beat in the skid behind a one-beat frame, both waiting for a context
+    // The ingress shows two waiting queues then, and the idle bit of the queue in the skid and of its
+    // bit-0 neighbour is read while the DMA channel is stalled.
+    task skid_first_beat_idle(int q, int first_filler);
+      frame_track  fillers[$];
+      frame_track  single;
+      frame_track  frame;
+      int          contexts;
+      int          single_queue;
+      longint      start;
+      logic [31:0] value;
+
+      progress($sformatf("first beat of queue %0d in the skid behind a one-beat frame, all contexts busy", q));
+      for (int k = first_filler; k <= filler_queue(first_filler, 17); k++)
+        setup_queue(k, 6, $urandom_range(0, 65535), 1, 0);
+      count_contexts(first_filler, contexts);
+      setup_queue(q, 6, $urandom_range(0, 65535), 1, 0);
+      single_queue = filler_queue(first_filler, contexts);
+
+      // Cache every buffer first
+      for (int i = 0; i < contexts; i++)
+        for (int b = 0; b < filler_buffers(i); b++)
+          void'(post_buffer(filler_queue(first_filler, i), 2048, $urandom_range(0, 31)));
+      void'(post_buffer(single_queue, 2048, $urandom_range(0, 31)));
+      void'(post_buffer(q, 2048, $urandom_range(0, 31)));
+      start = cycle;
+      while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 2000)
+        @(posedge core_clk);
+      wait_cycles(16);
+
+      // Stall the DMA channel inside the first frame
+      for (int i = 0; i < contexts; i++)
+        fillers.push_back(send_frame(filler_queue(first_filler, i), filler_length(i)));
+      single = send_frame(single_queue, 20);
+      frame = send_frame(q, 38);
+      while (fillers[0].first_beat_cycle < 0)
+        @(posedge core_clk);
+      wait_cycles($urandom_range(30, 60));
+      stall_dma(cycle + 1000000);
+      start = cycle;
+      while (frame.first_beat_cycle < 0 && cycle - start < 1000)
+        @(posedge core_clk);
+      if (frame.first_beat_cycle < 0 || single.last_beat_cycle < 0) begin
+        fail($sformatf("queue %0d: first beat not taken behind a one-beat frame with the DMA channel stalled", q));
+        finish_bench();
+      end
+
+      // Read both idle bits while the beats wait
+      wait_cycles(20);
+      disable_queue(q);
+      wait_cycles($urandom_range(20, 80));
+      reg_read(REG_QUEUE + 16'(4 * q), value);
+      if (value[8])
+        fail($sformatf("QUEUE[%0d].idle reads 1 while its first beat waits in the skid", q));
+      reg_read(REG_QUEUE + 16'(4 * (q ^ 1)), value);
+      if (!value[8] || value[0])
+        fail($sformatf("QUEUE[%0d] reads %h while only queue %0d has a first beat in the skid", q ^ 1, value, q));
+      if (frame.last_beat_cycle >= 0)
+        fail($sformatf("queue %0d: frame taken whole while a one-beat frame waits for a context", q));
+      stall_dma(cycle);
+
+      // Then everything is published and the queue goes idle
+      wait_resolved();
+      for (int k = first_filler; k <= single_queue; k++)
+        wait_flushed(k, 1);
+      wait_flushed(q, 1);
+      check_stopped_queue(q);
+    endtask
+
+    // Every pool entry held by one queue until max_packets publishes them
+    // Small frames arrive back to back, so the pool's pick queue stays full while entries are taken.
+    // All 256 fit only if no entry went missing on the way, and then the used index moves once, at the
+    // notification, since POOL_LOW 0 allows no forced flush.
+    task pool_full_publish(int q);
+      longint start;
+
+      progress($sformatf("POOL_LOW 0, BUFFER_LIMIT 1: 256 one-beat frames of queue %0d at max_packets 256", q));
+      setup_queue(q, 9, $urandom_range(0, 65535), 256, 0);
+      wait_dma_quiet(50);
+      reg_write(REG_POOL_LOW, 0);
+      set_buffer_limit(1);
+      for (int i = 0; i < 256; i++)
+        void'(send_with_buffers(q, $urandom_range(1, 20), 128, 128, 0));
+      start = cycle;
+      while (current_ring[q].ntf_covered != 256 && cycle - start < 4000)
+        @(posedge core_clk);
+      if (current_ring[q].ntf_covered != 256)
+        fail($sformatf("queue %0d: %0d of 256 elements published and notified at max_packets 256 with POOL_LOW 0",
+                       q, current_ring[q].ntf_covered));
+      if (current_ring[q].index_writes != 1)
+        fail($sformatf("queue %0d: used index written %0d times for 256 elements at max_packets 256 with POOL_LOW 0",
+                       q, current_ring[q].index_writes));
+      progress($sformatf("queue %0d: 256 elements published with %0d used index write", q, current_ring[q].index_writes));
+      wait_resolved();
+      wait_flushed(q, 1);
+      reg_write(REG_POOL_LOW, 96);
+      set_buffer_limit(32);
+    endtask
+
     // Sustained 1514-byte frames: throughput and the power activity
     task test_workload();
       int     frames;
@@ -3304,6 +3403,8 @@ module senlis_rxp_tb;
       pool_room_flushes(184, 240);
       rewrite_idle_tables(90);
       stop_behind_contexts(70, 64, "disable");
+      skid_first_beat_idle(121, 112);
+      pool_full_publish(130);
       final_checks();
     endtask
 
