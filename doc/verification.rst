@@ -335,6 +335,10 @@ the bench that failed on the RTL before its repair (run 48):
      - 26 frames over two to four buffers beside the one-buffer sweep; a one-buffer frame over 11 cycles fails
        the run, and the figure is the worst over all frames.
 
+Two more tests in ``queues`` answer mutant survivors of the repaired RTL: ``idle`` of a queue whose first
+beat waits in the ingress skid and of its bit-0 neighbour, and 256 one-beat frames at ``max_packets`` 256 with
+``POOL_LOW`` 0, which must give exactly one used-index write (run 48).
+
 The latency figure is 28 cycles, from a 52-byte frame over four buffers, and stands as a miss in
 ``signoff/pending``; one-buffer frames take at most 11. Known gaps: each failing test stops its run, so a
 run showed only its first failure before the repairs; the F2 test counts the frames that fill the contexts

@@ -114,7 +114,7 @@ Sign-off function checks
      - Run 48
    * - Mutants, all / control
      - 29 of 30, 19 of 20
-     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20 (aac49f7); 29 of 30, 19 of 20 (0040a76)
    * - Coverage, lines / branches
      - 99.5%, 99.0%
      - 99.6%, 99.2%
@@ -125,7 +125,20 @@ Sign-off function checks
      - 11 (one-buffer frames only)
      - 28 (one-buffer frames 11)
 
-Survivors 10 and 21 are new and have no better test yet. Throughput figures are unchanged.
+Survivors 10 and 21 were new. Two tests of the ``queues`` run were added for them (commit d54023b): ``idle``
+of a queue whose first beat waits in the ingress skid and of its bit-0 neighbour, and 256 one-beat frames at
+``max_packets`` 256 with ``POOL_LOW`` 0, which must give exactly one used-index write. Each failed on a copy of
+the RTL with its mutant applied by hand. The check again on commit 0040a76::
+
+    PASS  bench        16 of 16 items passed, 63 s
+    PASS  coverage     3 of 3 items passed, 71 s
+    PASS  mutants      2 of 2 items passed, 440 s
+            note: survivor 19 (all): u_packer.push_first[44] stuck at 0 in 'memwr_v2'
+            note: survivor 103 (control): rtl/rxp_regs.sv:421: 'start_table && !cfg_rst' stuck at 1
+
+29 of 30 and 19 of 20, as release 1.0. Survivor 19 changes a stored copy of an element that is never read
+(no element is pushed while another waits, checked by a probe over all twelve runs), as for release 1.0.
+Throughput figures are unchanged.
 
 Layout
 ------
