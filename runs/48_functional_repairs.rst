@@ -149,9 +149,20 @@ commit aac49f7. Its synthesis ended in 357 s::
 
     1_synth: 87525 standard cells and 17 macros, area 29395 um2, 18411 flops (18407 scan, 4 reset synchronizer)
 
-against 88,396 cells for release 1.0 (run 33). ``make xcheck`` then passed on the RTL and on this netlist::
+against 88,396 cells for release 1.0 (run 33). Placement then missed setup, where run 47's RTL without the
+repairs met it within 0.3 ps::
+
+    4_place_before: mode func WNS -194.7 ps TNS -44634.4 ps hold WNS -28.0 ps
+    final |       4 |     219 |        8 |      3 |     8 |    +0.0% |  -79.934 |  -104204.2 |     -140.2 |      2 | ctx_alloc_drop$_DFFE_PP_/D
+    4_place: mode func WNS -79.9 ps TNS -140.2 ps hold WNS -28.0 ps
+
+The worst endpoint is the ingress's drop verdict, which repair F2 moved into the cycle of the first beat's
+handshake: ``s_axis_tuser``, with its 376 ps input budget, now selects one of 256 queue enables and compares
+with ``QUEUE_COUNT`` ahead of that register. Only two endpoints are left failing after repair. The path has
+not been read in full yet; the next layout needs the verdict restructured (for example from a copy of the
+enables one cycle old, judged in the cycle after the handshake) before the tree is built. ``make xcheck`` then passed on the RTL and on this netlist::
 
     XCHECK PASS: 10 control outputs known in all 1136 cycles after reset took effect, traffic included
     XCHECK PASS: netlist build/senlis_rxp/1_synth.v, ready inputs x
 
- The later stages had not ended when this record was written.
+ Scan stitching followed; the later stages had not ended when this record was written.

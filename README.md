@@ -202,7 +202,9 @@ Release 1.1 is open:
   while the wheel keeps up.
 - The placement of the RTL with the register change alone met setup within 0.3 ps (run 47, four threads).
   Revision A's flow on the repaired RTL was started in run 48: its synthesis gave 87,525 cells (release
-  1.0: 88,396); the later stages had not ended when this was written, and no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
+  1.0: 88,396), and its placement missed setup by 79.9 ps on two endpoints, at the ingress's drop verdict
+  that repair F2 moved into the cycle of the first beat's handshake behind `s_axis_tuser`'s 376 ps input
+  budget. That path must be restructured before the layout goes on; no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
   `make signoff` has been made on release 1.1.
 
 Release 1.0 has nothing open. Known limits:
