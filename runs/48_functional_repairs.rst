@@ -166,3 +166,5 @@ enables one cycle old, judged in the cycle after the handshake) before the tree 
     XCHECK PASS: netlist build/senlis_rxp/1_synth.v, ready inputs x
 
  Scan stitching followed; the later stages had not ended when this record was written.
+
+The placed layout is in ``runs/48_place_a.png`` (written by the placement stage).
