@@ -59,7 +59,12 @@ module rxp_ingress (
     logic         skid_last;
     logic [7:0]   skid_queue;
     logic         skid_rejected;
-    logic         port_rejected;
+    logic         beat_fresh;
+    logic         skid_fresh;
+    logic [255:0] enable_held;
+    logic [8:0]   count_held;
+    logic         beat_verdict;
+    logic         skid_verdict;
     logic         stream_take;
     logic         beat_free;
     logic         skid_valid_next;
@@ -97,11 +102,19 @@ module rxp_ingress (
     assign stream_take = s_axis_tvalid & s_axis_tready;
     assign beat_free = ~beat_valid | advance;
 
-    // judge the queue at the handshake
-    // Every beat carries the verdict of its own handshake cycle, and a frame
-    // follows its first beat's, so a later enable or QUEUE_COUNT write never
-    // drops a frame that waits for a context.
-    assign port_rejected = ~queue_enable[s_axis_tuser] | ({1'b0, s_axis_tuser} >= queue_count);
+    // judge the queue as it was in the handshake cycle
+    // A beat is judged in the cycle after its handshake, from copies of the
+    // enables and QUEUE_COUNT one cycle old, and then keeps its verdict, so a
+    // later enable or QUEUE_COUNT write never drops a frame that waits for a
+    // context. Judging at the port itself put the 256-to-1 enable select
+    // behind the stream's input budget.
+    always_ff @(posedge clk) begin
+        enable_held <= queue_enable;
+        count_held <= queue_count;
+    end
+
+    assign beat_verdict = beat_fresh ? (~enable_held[beat_queue] | ({1'b0, beat_queue} >= count_held)) : beat_rejected;
+    assign skid_verdict = skid_fresh ? (~enable_held[skid_queue] | ({1'b0, skid_queue} >= count_held)) : skid_rejected;
 
     // load the input register from the skid first, then from the port
     always_ff @(posedge clk) begin
@@ -111,14 +124,37 @@ module rxp_ingress (
                 beat_keep <= skid_keep;
                 beat_last <= skid_last;
                 beat_queue <= skid_queue;
-                beat_rejected <= skid_rejected;
             end else begin
                 beat_data <= s_axis_tdata;
                 beat_keep <= s_axis_tkeep;
                 beat_last <= s_axis_tlast;
                 beat_queue <= s_axis_tuser;
-                beat_rejected <= port_rejected;
             end
+        end
+    end
+
+    // keep each beat's verdict once it is judged
+    always_ff @(posedge clk) begin
+        if (beat_free && skid_valid) begin
+            beat_rejected <= skid_verdict;
+        end else if (!beat_free) begin
+            beat_rejected <= beat_verdict;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            beat_fresh <= 1'b0;
+            skid_fresh <= 1'b0;
+        end else begin
+            beat_fresh <= beat_free & ~skid_valid;
+            skid_fresh <= ~skid_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (skid_valid) begin
+            skid_rejected <= skid_verdict;
         end
     end
 
@@ -139,7 +175,6 @@ module rxp_ingress (
             skid_keep <= s_axis_tkeep;
             skid_last <= s_axis_tlast;
             skid_queue <= s_axis_tuser;
-            skid_rejected <= port_rejected;
         end
     end
 
@@ -157,7 +192,7 @@ module rxp_ingress (
 
     // take the frame's verdict from its first beat
     assign first_beat = ~in_frame;
-    assign drop_beat = first_beat ? beat_rejected : dropping;
+    assign drop_beat = first_beat ? beat_verdict : dropping;
 
     // ring space and write slot
     assign odd_position = beats_written[0];
@@ -172,7 +207,7 @@ module rxp_ingress (
     assign ctx_alloc_valid = beat_valid & first_beat & ctx_alloc_ready & space_ok;
     assign ctx_alloc_queue = beat_queue;
     assign ctx_alloc_start_beat = beats_written;
-    assign ctx_alloc_drop = beat_rejected;
+    assign ctx_alloc_drop = beat_verdict;
     assign ctx_end_valid = advance & beat_last;
 
     // show first beats waiting for a context
