@@ -427,8 +427,9 @@ and RTL were complete. Each has a test in the bench that failed before its fix (
        ``cfg_rst_n``): the ingress judged the queue when the beat left its register, and the descriptor
        cache and ``idle`` saw only contexts, so the frame was dropped and q's credits came back.
      - high
-     - The ingress judges the queue at the first beat's handshake and registers the verdict with the beat;
-       a first beat waiting in the ingress keeps the queue's descriptors and holds ``idle`` at 0.
+     - The ingress judges each beat in the cycle after its handshake from copies of the enables and
+       ``QUEUE_COUNT`` one cycle old, and keeps the verdict; a first beat waiting in the ingress keeps the
+       queue's descriptors and holds ``idle`` at 0.
      - ``queues``, ``errors``, ``resets``
    * - F3
      - Frames dropped for an idle, disabled queue wrote back ``PS1`` and ``PS2`` as read at their entry,

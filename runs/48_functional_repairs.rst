@@ -158,9 +158,20 @@ repairs met it within 0.3 ps::
 
 The worst endpoint is the ingress's drop verdict, which repair F2 moved into the cycle of the first beat's
 handshake: ``s_axis_tuser``, with its 376 ps input budget, now selects one of 256 queue enables and compares
-with ``QUEUE_COUNT`` ahead of that register. Only two endpoints are left failing after repair. The path has
-not been read in full yet; the next layout needs the verdict restructured (for example from a copy of the
-enables one cycle old, judged in the cycle after the handshake) before the tree is built. ``make xcheck`` then passed on the RTL and on this netlist::
+with ``QUEUE_COUNT`` ahead of that register. Only two endpoints are left failing after repair. The flow was stopped in its clock tree stage.
+
+The verdict was then restructured (commit after 0040a76, ``rxp_ingress``): a beat is judged in the cycle
+after its handshake, from copies of the 256 enables and of ``QUEUE_COUNT`` one cycle old, for the input
+register and the skid alike, and keeps its verdict while it waits. The select now starts at registers, as in
+release 1.0, and the rule is unchanged. The function checks passed again::
+
+    PASS  bench        16 of 16 items passed, 69 s
+    PASS  coverage     3 of 3 items passed, 75 s
+    PASS  mutants      2 of 2 items passed, 419 s
+            note: survivor 19 (all): u_packer.push_first[44] stuck at 0 in 'memwr_v2'
+            note: survivor 103 (control): rtl/rxp_regs.sv:421: 'start_table && !cfg_rst' stuck at 1
+
+and ``make xcheck-rtl`` passed. Its placement has not been run to the end in this run. ``make xcheck`` then passed on the RTL and on this netlist::
 
     XCHECK PASS: 10 control outputs known in all 1136 cycles after reset took effect, traffic included
     XCHECK PASS: netlist build/senlis_rxp/1_synth.v, ready inputs x
