@@ -176,11 +176,17 @@ and ``make xcheck`` passed on the RTL and on its synthesis::
     1_synth: 88819 standard cells and 17 macros, area 29462 um2, 18678 flops (18674 scan, 4 reset synchronizer)
     XCHECK PASS: netlist build/senlis_rxp/1_synth.v, ready inputs x
 
-The 267 more flops are the copies of the enables and ``QUEUE_COUNT``. ``make xcheck`` then passed on the RTL and on this netlist::
+The 267 more flops are the copies of the enables and ``QUEUE_COUNT``. Placement of this netlist (run 49,
+``make place THREADS=8`` on commit f4da1f0) met setup within 1.3 ps, as release 1.0's did::
+
+    4_place: 107973 cells, 14624 um2 of cells, 16503 um2 of macros, utilization 52.1%, SLVT 0.5% of cells
+    4_place: mode func WNS -1.3 ps TNS -1.3 ps hold WNS -28.0 ps
+
+Hold is repaired after the tree. The later stages have not run. ``make xcheck`` then passed on the RTL and on this netlist::
 
     XCHECK PASS: 10 control outputs known in all 1136 cycles after reset took effect, traffic included
     XCHECK PASS: netlist build/senlis_rxp/1_synth.v, ready inputs x
 
  Scan stitching followed; the later stages had not ended when this record was written.
 
-The placed layout is in ``runs/48_place_a.png`` (written by the placement stage).
+Run 49's placed layout is in ``runs/49_place_a.png`` (written by the placement stage).

@@ -87,3 +87,4 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 47_trial_place_a,2026-12-29,77edd45 (release 1.1 register change in the RTL; four threads),place,4,106464,14448,51.8,-0.3,-0.3,-27.7,,,placement of the RTL with the frame-drop change before the functional repairs: setup as release 1.0 (-0.2 ps at run 26); hold is repaired after the tree
 48_bench_repairs,2026-12-30,aac49f7 and 0040a76 (release 1.1 RTL with the repairs F1 to F9),bench,4,,,,,,,,,bench 16 of 16; coverage 99.6% lines 99.2% branches; mutants 27 of 30 and 19 of 20 (aac49f7) then 29 of 30 and 19 of 20 with two more tests (0040a76); latency figure 28 over several buffers (one-buffer 11) (runs/48_functional_repairs.rst)
 48_place_a,2026-12-30,aac49f7 (release 1.1 RTL with the repairs; eight threads),place,4,106390,14524,52.0,-79.9,-140.2,-28.0,,,placement misses setup at ctx_alloc_drop (ingress drop verdict judged in the first beat's handshake cycle behind s_axis_tuser's 376 ps input budget; repair F2); scan stitched; later stages stopped by the session's end (runs/48_functional_repairs.rst)
+49_place_a,2026-12-30,f4da1f0 (ingress verdict judged the cycle after the handshake; eight threads),place,4,107973,14624,52.1,-1.3,-1.3,-28.0,,,placement of release 1.1 with the repairs meets setup within 1.3 ps after the ingress restructuring (run 48: -79.9); later stages not run (runs/48_functional_repairs.rst)

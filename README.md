@@ -205,7 +205,8 @@ Release 1.1 is open:
   1.0: 88,396), and its placement missed setup by 79.9 ps on two endpoints, at the ingress's drop verdict
   that repair F2 moved into the cycle of the first beat's handshake behind `s_axis_tuser`'s 376 ps input
   budget. The verdict is now judged in the cycle after the handshake from copies of the enables one cycle
-  old (bench, coverage and mutants pass again; synthesis 88,819 cells), and its placement has not run yet; no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
+  old (bench, coverage and mutants pass again; synthesis 88,819 cells), and its placement met setup within
+  1.3 ps (run 49, commit f4da1f0); the stages after placement have not run, and no stage of the new layouts, no sign-off run, own check on a layout, hand-off or clean-checkout
   `make signoff` has been made on release 1.1.
 
 Release 1.0 has nothing open. Known limits:
