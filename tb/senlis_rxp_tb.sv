@@ -1879,33 +1879,28 @@ module senlis_rxp_tb;
       void'(model.discard_descriptors(q));
     endfunction
 
-    // A frame taken while its queue is live waits behind full contexts, then the queue is stopped
-    // The stop is a disable ("disable"), a QUEUE_COUNT below the queue ("queue_count") or cfg_rst_n
-    // ("cfg_rst_n"). The frame must be written into the first cached buffer and published, and the other
-    // cached descriptors come back only after that.
-    task stop_behind_contexts(int q, int first_filler, string how);
-      frame_track  fillers[$];
-      frame_track  frame;
-      ring_track   r;
-      int          contexts;
-      int          fillers_used;
-      int          stopped[$];
-      longint      stop_cycle;
-      longint      start;
-      logic [31:0] value;
+    // Fill every context with frames of filler queues, then a frame of queue q, and stall the DMA channel
+    // inside the first filler. With a single, a one-beat frame of the next filler queue goes ahead of q's.
+    // The caller checks frame.first_beat_cycle, which stays negative if the first beat was not taken.
+    task stall_behind_contexts(int q, int first_filler, int buffers, bit with_single,
+                               output int contexts, output frame_track single, output frame_track frame);
+      frame_track fillers[$];
+      int         single_queue;
+      longint     start;
 
-      progress($sformatf("frame of queue %0d waits behind full contexts while the queue is stopped by %s", q, how));
       for (int k = first_filler; k <= filler_queue(first_filler, 17); k++)
         setup_queue(k, 6, $urandom_range(0, 65535), 1, 0);
       count_contexts(first_filler, contexts);
       setup_queue(q, 6, $urandom_range(0, 65535), 1, 0);
-      r = current_ring[q];
+      single_queue = filler_queue(first_filler, contexts);
 
       // Cache every buffer first
       for (int i = 0; i < contexts; i++)
         for (int b = 0; b < filler_buffers(i); b++)
           void'(post_buffer(filler_queue(first_filler, i), 2048, $urandom_range(0, 31)));
-      for (int b = 0; b < 4; b++)
+      if (with_single)
+        void'(post_buffer(single_queue, 2048, $urandom_range(0, 31)));
+      for (int b = 0; b < buffers; b++)
         void'(post_buffer(q, 2048, $urandom_range(0, 31)));
       start = cycle;
       while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 2000)
@@ -1915,6 +1910,8 @@ module senlis_rxp_tb;
       // Stall the DMA channel inside the first frame
       for (int i = 0; i < contexts; i++)
         fillers.push_back(send_frame(filler_queue(first_filler, i), filler_length(i)));
+      if (with_single)
+        single = send_frame(single_queue, 20);
       frame = send_frame(q, 38);
       while (fillers[0].first_beat_cycle < 0)
         @(posedge core_clk);
@@ -1923,6 +1920,26 @@ module senlis_rxp_tb;
       start = cycle;
       while (frame.first_beat_cycle < 0 && cycle - start < 1000)
         @(posedge core_clk);
+    endtask
+
+    // A frame taken while its queue is live waits behind full contexts, then the queue is stopped
+    // The stop is a disable ("disable"), a QUEUE_COUNT below the queue ("queue_count") or cfg_rst_n
+    // ("cfg_rst_n"). The frame must be written into the first cached buffer and published, and the other
+    // cached descriptors come back only after that.
+    task stop_behind_contexts(int q, int first_filler, string how);
+      frame_track  frame;
+      frame_track  single;
+      ring_track   r;
+      int          contexts;
+      int          fillers_used;
+      int          stopped[$];
+      longint      stop_cycle;
+      longint      start;
+      logic [31:0] value;
+
+      progress($sformatf("frame of queue %0d waits behind full contexts while the queue is stopped by %s", q, how));
+      stall_behind_contexts(q, first_filler, 4, 0, contexts, single, frame);
+      r = current_ring[q];
       if (frame.first_beat_cycle < 0) begin
         fail($sformatf("queue %0d: first beat not taken behind %0d frames with the DMA channel stalled", q, contexts));
         finish_bench();
@@ -2275,44 +2292,15 @@ module senlis_rxp_tb;
     // The ingress shows two waiting queues then, and the idle bit of the queue in the skid and of its
     // bit-0 neighbour is read while the DMA channel is stalled.
     task skid_first_beat_idle(int q, int first_filler);
-      frame_track  fillers[$];
       frame_track  single;
       frame_track  frame;
       int          contexts;
       int          single_queue;
-      longint      start;
       logic [31:0] value;
 
       progress($sformatf("first beat of queue %0d in the skid behind a one-beat frame, all contexts busy", q));
-      for (int k = first_filler; k <= filler_queue(first_filler, 17); k++)
-        setup_queue(k, 6, $urandom_range(0, 65535), 1, 0);
-      count_contexts(first_filler, contexts);
-      setup_queue(q, 6, $urandom_range(0, 65535), 1, 0);
+      stall_behind_contexts(q, first_filler, 1, 1, contexts, single, frame);
       single_queue = filler_queue(first_filler, contexts);
-
-      // Cache every buffer first
-      for (int i = 0; i < contexts; i++)
-        for (int b = 0; b < filler_buffers(i); b++)
-          void'(post_buffer(filler_queue(first_filler, i), 2048, $urandom_range(0, 31)));
-      void'(post_buffer(single_queue, 2048, $urandom_range(0, 31)));
-      void'(post_buffer(q, 2048, $urandom_range(0, 31)));
-      start = cycle;
-      while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 2000)
-        @(posedge core_clk);
-      wait_cycles(16);
-
-      // Stall the DMA channel inside the first frame
-      for (int i = 0; i < contexts; i++)
-        fillers.push_back(send_frame(filler_queue(first_filler, i), filler_length(i)));
-      single = send_frame(single_queue, 20);
-      frame = send_frame(q, 38);
-      while (fillers[0].first_beat_cycle < 0)
-        @(posedge core_clk);
-      wait_cycles($urandom_range(30, 60));
-      stall_dma(cycle + 1000000);
-      start = cycle;
-      while (frame.first_beat_cycle < 0 && cycle - start < 1000)
-        @(posedge core_clk);
       if (frame.first_beat_cycle < 0 || single.last_beat_cycle < 0) begin
         fail($sformatf("queue %0d: first beat not taken behind a one-beat frame with the DMA channel stalled", q));
         finish_bench();
