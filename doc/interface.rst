@@ -364,7 +364,10 @@ count reaches ``max_packets``.
 A write to ``TICK_CYCLES`` takes effect from the next tick, so the tick that is running may end at its old
 length. The wheel takes two cycles for each tick and for each timer start, so with ``TICK_CYCLES`` below 16,
 timers that start within a few cycles of each other can expire late by several ticks (up to 20 ticks with 24
-timers started within 100 cycles at 4 cycles a tick).
+timers started within 100 cycles at 4 cycles a tick). The wheel holds at most 255 ticks that it has not yet walked, and a
+further tick is dropped. Each expiry takes three cycles more, so under a continuous stream of timer starts and
+expiries at ``TICK_CYCLES`` of 4 to 6 the wheel can fall that far behind, and running timers then expire later
+by the dropped ticks.
 
 The block keeps at most 256 pending used elements, and all 256 can be pending at once. While fewer than
 ``POOL_LOW`` are free, or while the packer holds back a frame that has its first buffer because the pool lacks
