@@ -102,11 +102,9 @@ endif
 scan-stitched: cts
 	SCAN_OUT_DIR=$(BUILD)/scan scripts/scan_shift.sh $(BUILD)/5_2_cts.v $(BUILD)/scan_chains.txt
 
-# Clock tree, then setup and hold repair at both corners; revision B then delays its plan registers' clock
-CTS_SCRIPTS := flow/cts.tcl
-ifeq ($(REVISION),B)
-CTS_SCRIPTS += flow/revb_skew.tcl
-endif
+# Clock tree, then setup and hold repair at both corners; then the capture clock of the registers at the end
+# of the longest paths is delayed (flow/skew.tcl)
+CTS_SCRIPTS := flow/cts.tcl flow/skew.tcl
 cts: scan
 	$(call stage,5_2_cts,$(BUILD)/5_2_cts.odb,$(BUILD)/5_1_scan.odb.hash $(CTS_SCRIPTS) $(LATE_SCRIPTS),THREADS=$(THREADS) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS),\
 		sh -c 'for script in $(CTS_SCRIPTS); do SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) $(OPENROAD) $$script || exit 1; done')

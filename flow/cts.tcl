@@ -125,7 +125,12 @@ estimate_parasitics -placement
 read_mode_sdc func
 
 # Balance cfg_clk to core_clk at the slow corner: buffers after the cfg_clk port until the mean arrival at
-# its registers reaches that of core_clk. The two clocks share edges, so the crossings see only the difference.
+# its registers comes within a lead of that of core_clk. The two clocks share edges, so the crossings see
+# only the difference. The lead favours the paths from the configuration registers into core_clk logic:
+# balanced to the mean, the BUFFER_WAIT and BUFFER_LIMIT registers were clocked about 50 ps after the
+# core_clk registers they feed, and their paths were 964 of the 1,466 failing endpoints after the tree's
+# repair (run 50), while the worst path from core_clk into cfg_clk had 59 ps to spare.
+set cfg_lead 45.0
 set balance_buffer BUFx4_ASAP7_75t_L
 set core_arrival [mean_clock_arrival core_clk func]
 set cfg_arrival [mean_clock_arrival cfg_clk func]
@@ -134,7 +139,7 @@ set port_net [[$block findBTerm cfg_clk] getNet]
 set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set master [[ord::get_db] findMaster $balance_buffer]
 set added 0
-while {$core_arrival - $cfg_arrival > 8.0 && $added < 60} {
+while {$core_arrival - $cfg_arrival > $cfg_lead + 8.0 && $added < 60} {
     set name "cfg_clk_balance_$added"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]

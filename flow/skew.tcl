@@ -1,4 +1,4 @@
-# Revision B: useful skew for the plan registers
+# Useful skew for the registers at the end of the longest paths
 source flow/common.tcl
 source flow/corners.tcl
 
@@ -17,14 +17,28 @@ report_corners 5_2_cts_skew_before func
 
 set block [ord::get_db_block]
 
-# The packer's plan registers capture the longest paths of revision B: from the context allocation
-# queue through the plan logic, 26 cells nearly all SLVT, launched from the other half of the tree.
-# On the global routes of run 33 their launch clock arrived 70.5 ps after their capture clock (34.0 ps
-# of it credited back as common path), 96 of 138 failing endpoints were plan registers, and repair
-# stopped at -29.5 ps on them; their outputs had 173 ps to spare and their inputs 25.7 ps of hold.
-# A buffer on their clock leaf delays their capture, and hold repair then buffers the inputs it pushes
-# under the margin. Port registers are left alone, since the port budgets count from the clock's mean.
-set skew_patterns {u_packer.next_plan*}
+# A buffer on the clock leaf of a register delays its capture, and hold repair then buffers the inputs
+# it pushes under the margin. Port registers are left alone, since the port budgets count from the
+# clock's mean.
+#
+# Revision B: the packer's plan registers capture the longest paths, from the context allocation queue
+# through the plan logic, 26 cells nearly all SLVT, launched from the other half of the tree. On the
+# global routes of run 33 their launch clock arrived 70.5 ps after their capture clock (34.0 ps of it
+# credited back as common path), 96 of 138 failing endpoints were plan registers, and repair stopped at
+# -29.5 ps on them; their outputs had 173 ps to spare and their inputs 25.7 ps of hold.
+#
+# Revision A: after the tree's repair of run 52, 88 endpoints still failed, nearly all the descriptor
+# cache's queue tails behind the packer's descriptor pops, and the worst the coalescer's line-builder job
+# behind the DMA completion compare (-47.1 ps). Their outputs had 210 ps or more to spare. Delayed, they
+# left the ingress's pending-beat clock gate last (-21.5 ps at its enable). The tree clocks that gate's
+# registers about 60 ps before the ungated ones, so the gate is delayed too.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
+if {$revision eq "B"} {
+    set skew_patterns {u_packer.next_plan*}
+} else {
+    set skew_patterns {u_coalesce.build_base* u_coalesce.build_entry* u_desc_cache.queue_tail* u_packer.next_plan*
+        u_ingress.u_pending_gate.u_cell}
+}
 set skew_buffer BUFx2_ASAP7_75t_L
 
 # Port registers: reached from an input or driving an output through logic alone
@@ -51,16 +65,21 @@ foreach pattern $skew_patterns {
     }
 }
 if {![llength $registers]} {
-    error "revb_skew: no register matches $skew_patterns"
+    error "skew: no register matches $skew_patterns"
 }
 
-# Setup slack at the registers' data inputs, worst and mean, and their mean late clock arrival, in ps
+# Setup slack at the registers' data inputs (a clock gate's enable), worst and mean, and their mean late
+# clock arrival, in ps
 proc input_slack {registers} {
     set worst 1e9
     set sum 0.0
     set arrival 0.0
     foreach name $registers {
-        set slack [get_property [get_pins $name/D] slack_max]
+        set data [get_pins -quiet $name/D]
+        if {$data eq ""} {
+            set data [get_pins $name/ENA]
+        }
+        set slack [get_property $data slack_max]
         set worst [expr {min($worst, $slack)}]
         set sum [expr {$sum + $slack}]
         set arrival [expr {$arrival + [get_property [get_pins $name/CLK] arrival_max_rise]}]
@@ -106,7 +125,7 @@ detailed_placement
 estimate_parasitics -placement
 read_mode_sdc func
 lassign [input_slack $registers] worst_after mean_after arrival_after
-puts [format "revb_skew: %d plan registers on %d clock leaves behind %s (%d port registers left alone): mean clock\
+puts [format "skew: %d registers on %d clock leaves behind %s (%d port registers left alone): mean clock\
     arrival %.1f -> %.1f ps, setup slack worst %.1f -> %.1f ps, mean %.1f -> %.1f ps" [llength $registers] $index \
     $skew_buffer $port_registers $arrival_before $arrival_after $worst_before $worst_after $mean_before $mean_after]
 
