@@ -90,6 +90,9 @@ it up again (run 52):
    * - 29 ps ahead, then useful skew
      -
      - -21.5 ps, TNS -24.9 ps at two endpoints, hold +15.0 ps
+   * - 29 ps ahead, then useful skew with the pending-beat clock gate
+     -
+     - -2.7 ps, TNS -3.6 ps, hold +16.0 ps
 
 ``cfg_clk`` is now balanced to a lead of 45 ps on the mean ``core_clk`` arrival, which the buffers' steps
 make 29 ps. A larger lead moved the failures to the paths from ``core_clk`` into ``cfg_clk``. The first

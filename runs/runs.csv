@@ -88,3 +88,9 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 48_bench_repairs,2026-12-30,aac49f7 and 0040a76 (release 1.1 RTL with the repairs F1 to F9),bench,4,,,,,,,,,bench 16 of 16; coverage 99.6% lines 99.2% branches; mutants 27 of 30 and 19 of 20 (aac49f7) then 29 of 30 and 19 of 20 with two more tests (0040a76); latency figure 28 over several buffers (one-buffer 11) (runs/48_functional_repairs.rst)
 48_place_a,2026-12-30,aac49f7 (release 1.1 RTL with the repairs; eight threads),place,4,106390,14524,52.0,-79.9,-140.2,-28.0,,,placement misses setup at ctx_alloc_drop (ingress drop verdict judged in the first beat's handshake cycle behind s_axis_tuser's 376 ps input budget; repair F2); scan stitched; later stages stopped by the session's end (runs/48_functional_repairs.rst)
 49_place_a,2026-12-30,f4da1f0 (ingress verdict judged the cycle after the handshake; eight threads),place,4,107973,14624,52.1,-1.3,-1.3,-28.0,,,placement of release 1.1 with the repairs meets setup within 1.3 ps after the ingress restructuring (run 48: -79.9); later stages not run (runs/48_functional_repairs.rst)
+50_bench_refactor,2026-12-30,82c25dc (bench set-up of two tests shared),bench,4,,,,,,,,,bench 16 of 16; coverage and mutants pass with survivors 19 and 103 as in run 48; simulation 27.7 s beside the flow
+50_tree_a,2026-12-30,f4da1f0 (run 49 placement; eight threads),cts,4,118325,16716,55.6,-49.8,-4215.8,-98.9,,,tree: 956 of 1466 failing endpoints from the BUFFER_WAIT and BUFFER_LIMIT registers of cfg_clk clocked about 50 ps after their core_clk loads; global route -249.0 ps before repair and -47.8 ps after; stopped before detailed routing (runs/50_revision_a_tree.rst)
+51_latency_trial,2026-12-30,side branch from 3d4cd21 (not in the release),bench,4,,,,,,,,,latency figure 28 to 19 cycles (buffers taken one a cycle from descriptors looked up together; release at the commit; earlier list walk); not taken (runs/51_latency_attempt.rst)
+52_trial_lead29,2026-12-30,c683b4a cfg_clk lead only (trial on run 50's placement),cts,4,118285,16707,55.6,-49.8,-1144.0,-98.9,,,cfg_clk balanced 29 ps ahead of core_clk: tree TNS -28388.8 ps before repair; global route -42.2 ps after repair with 919 failing endpoints; stopped
+52_trial_lead77,2026-12-30,cfg_clk lead of 77 ps (scratch copy of the tree stage; six threads),cts,4,,,,-49.8,-4904.1,-98.9,,,larger lead moves the failures to paths from core_clk into cfg_clk
+52_trial_skew,2026-12-30,c683b4a skew step by hand on the lead-29 tree database (four threads),cts,4,,,,-2.7,-3.6,16.0,,,869 clock pins delayed behind 290 BUFx2 leaf buffers; hold repaired to its margin
