@@ -29,6 +29,7 @@ module senlis_rxp_tb;
   localparam logic [31:0] ID_VALUE = 32'h5258_5002;
   localparam int WALK_CYCLES = 256;
   localparam int LATENCY_LIMIT = 11;
+  localparam int POOL_ENTRIES = 256;
 
   // cfg_clk cycles from a drop counter's update to STATUS.frame_drop
   localparam int FRAME_DROP_DELAY = 4;
@@ -1410,6 +1411,35 @@ module senlis_rxp_tb;
         @(posedge core_clk);
       end
     endtask
+
+    // Wait until every frame up to last is written, or until nothing moves on the stream or the DMA channel
+    // for stall_limit cycles
+    task wait_moving(frame_track last, int stall_limit, output bit stopped);
+      longint moves;
+      longint last_move;
+      stopped = 0;
+      moves = stream_beats + dma_beats;
+      last_move = cycle;
+      while (!last.resolved() || stream_queue.size() > 0 || source_active) begin
+        @(posedge core_clk);
+        if (stream_beats + dma_beats != moves) begin
+          moves = stream_beats + dma_beats;
+          last_move = cycle;
+        end else if (cycle - last_move > stall_limit) begin
+          stopped = 1;
+          return;
+        end
+      end
+    endtask
+
+    // Used elements released and not yet covered by a used-index write, over every ring
+    function int pending_elements();
+      int count;
+      count = 0;
+      foreach (active_rings[i])
+        count += active_rings[i].ring.elements.size() - active_rings[i].index_count;
+      return count;
+    endfunction
 
     // Resets
     // Reset pins change on falling core_clk edges only, away from every rising edge of both clocks
@@ -3379,6 +3409,8 @@ module senlis_rxp_tb;
       forced_flush_order('{200, 57, 7, 165, 6, 114}, '{40, 9, 5, 3, 2, 1});
       pool_fill(20, 21);
       pool_room_flushes(184, 240);
+      limit_raised_pool_wait(140, 150, 8, 64, 2573);
+      limit_raised_pool_wait(140, 151, 2, 16, 1500);
       rewrite_idle_tables(90);
       stop_behind_contexts(70, 64, "disable");
       skid_first_beat_idle(121, 112);
@@ -3807,8 +3839,7 @@ module senlis_rxp_tb;
     // frames still due and nothing moving on the stream or the DMA channel, is a stop.
     task pool_room_flushes(int first_queue, int frames);
       frame_track  last;
-      longint      moves;
-      longint      last_move;
+      bit          stopped;
       int          stall_limit;
       int unsigned total;
       int unsigned published;
@@ -3824,24 +3855,17 @@ module senlis_rxp_tb;
         last = send_with_buffers(first_queue + $urandom_range(0, 3), $urandom_range(1, 100), 128, 128);
 
       // Watch the stream and the DMA channel until every frame is written
-      moves = stream_beats + dma_beats;
-      last_move = cycle;
-      while (!last.resolved() || stream_queue.size() > 0 || source_active) begin
-        @(posedge core_clk);
-        if (stream_beats + dma_beats != moves) begin
-          moves = stream_beats + dma_beats;
-          last_move = cycle;
-        end else if (cycle - last_move > stall_limit) begin
-          total = 0;
-          published = 0;
-          for (int q = first_queue; q < first_queue + 4; q++) begin
-            total += current_ring[q].ring.elements.size();
-            published += current_ring[q].index_count;
-          end
-          fail($sformatf("stream stopped for %0d cycles with %0d frames still to send, %0d of %0d elements published",
-                         stall_limit, stream_queue.size() + source_active, published, total));
-          finish_bench();
+      wait_moving(last, stall_limit, stopped);
+      if (stopped) begin
+        total = 0;
+        published = 0;
+        for (int q = first_queue; q < first_queue + 4; q++) begin
+          total += current_ring[q].ring.elements.size();
+          published += current_ring[q].index_count;
         end
+        fail($sformatf("stream stopped for %0d cycles with %0d frames still to send, %0d of %0d elements published",
+                       stall_limit, stream_queue.size() + source_active, published, total));
+        finish_bench();
       end
       wait_resolved();
       wait_dma_quiet(100);
@@ -3864,6 +3888,119 @@ module senlis_rxp_tb;
         disable_queue(q);
       for (int q = first_queue; q < first_queue + 4; q++)
         check_stopped_queue(q);
+    endtask
+
+    // A frame that starts under a small BUFFER_LIMIT, which is raised after its first buffer
+    // The pool keeps one entry more than the starting limit free, so the frame runs out of pool entries a few
+    // buffers in, and only forced flushes let it finish. The model applies one limit to a whole frame, so it
+    // gets the raised one, which is the limit from the frame's second buffer on.
+    task limit_raised_pool_wait(int first_queue, int q, int start_limit, int raised_limit, int length);
+      prefetch_item_t held[$];
+      frame_track     frame;
+      longint         start;
+      int             buffers;
+      int             fill;
+      int             posted;
+      int             taken;
+      int             published;
+      bit             stopped;
+
+      buffers = (length + HEADER_BYTES + 99) / 100;
+      progress($sformatf("POOL_LOW 0, %0d pool entries free: BUFFER_LIMIT %0d raised to %0d after the first of %0d buffers of a %0d-byte frame",
+                         start_limit + 1, start_limit, raised_limit, buffers, length));
+      wait_dma_quiet(50);
+      reg_write(REG_POOL_LOW, 0);
+      reg_write(REG_BUFFER_WAIT, 60000);
+      set_buffer_limit(start_limit);
+      for (int k = first_queue; k < first_queue + 8; k++)
+        setup_queue(k, 9, $urandom_range(0, 65535), 65535, 0);
+      setup_queue(q, 9, $urandom_range(0, 65535), 1, 0);
+
+      // Fill the pool to one entry more than the starting limit
+      // The last frames go one at a time, so that none is held back for pool room and forces a flush.
+      fill = POOL_ENTRIES - (start_limit + 1) - pending_elements();
+      queue_traffic(first_queue, 8, fill - 2 * start_limit, 1, 200);
+      wait_resolved();
+      for (int i = 0; i < 2 * start_limit; i++) begin
+        queue_traffic(first_queue, 8, 1, 1, 200);
+        wait_resolved();
+      end
+      wait_dma_quiet(50);
+      if (pending_elements() != POOL_ENTRIES - (start_limit + 1))
+        fail($sformatf("%0d used elements pending after the fill, expected %0d", pending_elements(),
+                       POOL_ENTRIES - (start_limit + 1)));
+      progress($sformatf("%0d frames over queues %0d to %0d, %0d used elements pending", fill, first_queue,
+                         first_queue + 7, pending_elements()));
+
+      // Frame of q waits for its first buffer
+      for (int i = 0; i < 64; i++)
+        held.push_back(held_descriptor(q, 100));
+      model.buffer_limit = raised_limit;
+      frame = send_frame(q, length);
+      while (frame.first_beat_cycle < 0)
+        @(posedge core_clk);
+      wait_cycles(50);
+
+      // Offer one descriptor, then raise the limit once the frame has written into that buffer
+      posted = 0;
+      post_within_window(q, 1, held, posted);
+      start = cycle;
+      while (frame.bytes_left == frame.prediction.data_bytes) begin
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: first buffer of the waiting frame not written", q));
+          finish_bench();
+        end
+        @(posedge core_clk);
+      end
+      reg_write(REG_BUFFER_LIMIT, raised_limit);
+      post_within_window(q, 64, held, posted);
+
+      // Forced flushes make room for the rest of the frame
+      wait_moving(frame, 2000, stopped);
+      if (stopped) begin
+        taken = posted - prefetch_list[q].size() - (4 - credits[q]);
+        fail($sformatf("queue %0d: frame of %0d buffers stopped after %0d, nothing on the stream or DMA channel for 2000 cycles with %0d used elements of other queues pending",
+                       q, buffers, taken, pending_elements() - (current_ring[q].ring.elements.size() - current_ring[q].index_count)));
+        finish_bench();
+      end
+      wait_resolved();
+      wait_flushed(q, 1);
+      published = 0;
+      for (int k = first_queue; k < first_queue + 8; k++) begin
+        published += current_ring[k].index_count;
+        if (current_ring[k].ntf_count != 0)
+          fail($sformatf("queue %0d notified by a forced flush", k));
+      end
+      progress($sformatf("frame written over %0d buffers, %0d elements of the other queues published by forced flushes",
+                         frame.prediction.num_buffers, published));
+      if (published < buffers - (start_limit + 1))
+        fail($sformatf("forced flushes published %0d elements, the frame needed room for %0d",
+                       published, buffers - (start_limit + 1)));
+
+      // Send more frames behind it
+      for (int i = 0; i < 4; i++)
+        void'(send_frame(q, $urandom_range(1, 300)));
+      queue_traffic(first_queue, 8, 8, 1, 1514);
+      wait_resolved();
+      wait_flushed(q, 1);
+      progress("four more frames of the queue and eight of the others written");
+
+      // Write everything out without a notification
+      reg_write(REG_POOL_LOW, POOL_ENTRIES);
+      for (int k = first_queue; k < first_queue + 8; k++) begin
+        wait_flushed(k, 0);
+        if (current_ring[k].ntf_count != 0)
+          fail($sformatf("queue %0d notified by a forced flush", k));
+      end
+      reg_write(REG_POOL_LOW, 96);
+      reg_write(REG_BUFFER_WAIT, 4096);
+      set_buffer_limit(32);
+      for (int k = first_queue; k < first_queue + 8; k++)
+        disable_queue(k);
+      disable_queue(q);
+      for (int k = first_queue; k < first_queue + 8; k++)
+        check_stopped_queue(k);
+      check_stopped_queue(q);
     endtask
 
     // Post held descriptors while fewer than the window are taken and not yet published
