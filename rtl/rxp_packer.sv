@@ -754,7 +754,11 @@ module rxp_packer #(
     end
 
     // Ask for forced flushes while a frame with its first buffer waits for pool room
-    assign pool_wait = next_valid && next_is_frame && (next_desc_state == DESC_PRESENT) && !pool_ok;
+    // A frame under way waits for an entry only after BUFFER_LIMIT was raised beyond the room
+    // reserved at its start, and the stock is empty only while the pool is.
+    assign pool_wait = (next_valid && next_is_frame && (next_desc_state == DESC_PRESENT) && !pool_ok)
+                    || (cur_valid && (cur_kind == KIND_FRAME) && (cur_state == STATE_WAIT) && more_plan_valid
+                        && !limit_reached && (stock_count == 2'd0));
 
     assign next_ready = next_valid && next_read_now
                      && (next_drop || next_lost || (next_desc_now && pool_ok && (stock_count != 2'd0)));
