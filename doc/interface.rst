@@ -351,32 +351,34 @@ For each queue the block counts the frames completed since the last notification
 frames do not count. When the count reaches or passes ``max_packets`` (0 acts as 1), the block writes the
 queue's pending used elements, then the used index, then raises ``ntf_valid`` with the queue, and clears the
 count. When the count goes from 0 to 1 and ``max_usecs`` is not zero, a timer starts. When it expires,
-``max_usecs`` ticks later to within one tick, and the count is not zero, the block does the same. A timer that
-is still running from before the last notification keeps its deadline, so a notification can come early but
-never late. A ``PARAMS`` write leaves a running timer's deadline as it is. Every notification comes with a
-used-index write, even when the index has not moved. When a second used-index write of the same queue is
-accepted before a due notification has been taken on ``ntf_``, the two merge into one notification. A
-notification taken on ``ntf_`` in the same cycle as the second write's handshake does not merge, so a second
-notification follows. When a frame of a queue is dropped or cut because no buffer came for it, and the queue
-has pending used elements, the block writes them, then the used index, and raises a notification, as when the
-count reaches ``max_packets``.
+``max_usecs`` ticks later to within one tick while the wheel keeps up (see below), and the count is not zero,
+the block does the same. A timer that is still running from before the last notification keeps its deadline,
+so a notification can come early, and late only as the next paragraph states. A ``PARAMS`` write leaves a
+running timer's deadline as it is. Every notification comes with a used-index write, even when the index has
+not moved. When a second used-index write of the same queue is accepted before a due notification has been
+taken on ``ntf_``, the two merge into one notification. A notification taken on ``ntf_`` in the same cycle as
+the second write's handshake does not merge, so a second notification follows. When a frame of a queue is
+dropped or cut because no buffer came for it, and the queue has pending used elements, the block writes them,
+then the used index, and raises a notification, as when the count reaches ``max_packets``.
 
 A write to ``TICK_CYCLES`` takes effect from the next tick, so the tick that is running may end at its old
 length. The wheel takes two cycles for each tick and for each timer start, so with ``TICK_CYCLES`` below 16,
 timers that start within a few cycles of each other can expire late by several ticks (up to 20 ticks with 24
-timers started within 100 cycles at 4 cycles a tick). The wheel holds at most 255 ticks that it has not yet walked, and a
-further tick is dropped. Each expiry takes three cycles more, so under a continuous stream of timer starts and
-expiries at ``TICK_CYCLES`` of 4 to 6 the wheel can fall that far behind, and running timers then expire later
-by the dropped ticks.
+timers started within 100 cycles at 4 cycles a tick). The wheel holds at most 255 ticks that it has not yet
+walked, and a further tick is dropped. Each expiry takes three cycles more, so under a continuous stream of
+timer starts and expiries at ``TICK_CYCLES`` of 4 to 6 the wheel can fall that far behind, and running timers
+then expire later by the dropped ticks.
 
 The block keeps at most 256 pending used elements, and all 256 can be pending at once. While fewer than
-``POOL_LOW`` are free, or while the packer holds back a frame that has its first buffer because the pool lacks
-the room described below, it writes out the queue with the most pending elements and moves its used index
-without a notification. The queue is chosen by size class (exact up to 7 pending elements, then one class per
-power of two), so it holds at least half as many pending elements as the largest. This leaves the frame count
-and the timer as they were, so the queue is still notified when either limit is reached. The packer starts a
-frame only when the pool has ``BUFFER_LIMIT`` free entries beyond what the frame ahead of it may still take,
-so the pool never blocks a frame that has started.
+``POOL_LOW`` are free, or while the packer holds back a frame because the pool lacks room for it as described
+below, it writes out the queue with the most pending elements and moves its used index without a notification.
+The queue is chosen by size class (exact up to 7 pending elements, then one class per power of two), so it
+holds at least half as many pending elements as the largest. This leaves the frame count and the timer as they
+were, so the queue is still notified when either limit is reached. The packer starts a frame only when the
+pool has ``BUFFER_LIMIT`` free entries beyond what the frame ahead of it may still take, so the pool never
+blocks a frame that has started while ``BUFFER_LIMIT`` stays as it was. A frame under way that a raised
+``BUFFER_LIMIT`` lets take more buffers than were reserved at its start waits at its next buffer for a free
+entry, and the block writes out queues as above until one is free.
 
 Disabling a queue
 ~~~~~~~~~~~~~~~~~
