@@ -212,6 +212,8 @@ module senlis_rxp_tb;
   // Latency
   bit           latency_check;
   int           latency_worst;
+  int           latency_by_buffers[int];
+  int           frames_by_buffers[int];
   int           latency_misses;
   string        latency_first_miss;
   int           latency_misses_several;
@@ -946,6 +948,13 @@ module senlis_rxp_tb;
       latency = int'(cycle - frame.last_beat_cycle);
       if (latency > latency_worst)
         latency_worst = latency;
+      if (!latency_by_buffers.exists(frame.prediction.num_buffers)) begin
+        latency_by_buffers[frame.prediction.num_buffers] = 0;
+        frames_by_buffers[frame.prediction.num_buffers] = 0;
+      end
+      frames_by_buffers[frame.prediction.num_buffers]++;
+      if (latency > latency_by_buffers[frame.prediction.num_buffers])
+        latency_by_buffers[frame.prediction.num_buffers] = latency;
       // Count one-buffer and several-buffer frames apart: the first fail the run, the second stand
       // as a listed miss that the figure carries to the latency goal
       if (latency > LATENCY_LIMIT && frame.prediction.num_buffers == 1) begin
@@ -2259,14 +2268,42 @@ module senlis_rxp_tb;
       set_tick(old_tick);
     endtask
 
-    // Frames over two, three and four buffers, every buffer cached before the frame
-    task latency_buffers(int q);
+    // Report the worst latency at one buffer count
+    function void report_latency(int buffers);
+      string noun;
+      noun = "buffers";
+      if (buffers == 1)
+        noun = "buffer";
+      if (frames_by_buffers.exists(buffers))
+        progress($sformatf("frames over %0d %s: worst %0d cycles over %0d frames", buffers, noun,
+                           latency_by_buffers[buffers], frames_by_buffers[buffers]));
+    endfunction
+
+    // Send a frame once its buffers are cached, and wait for its notification
+    // The cache holds four descriptors per queue, so the buffers of a larger frame beyond the fourth are
+    // prefetched as the packer frees slots. The prefetcher answers each credit in the next cycle, which keeps
+    // the cache ahead of the packer.
+    task latency_frame(int q, int length);
+      longint start;
+      start = cycle;
+      while (((prefetch_pending > 0 && credits[q] > 0) || prefetch_busy) && cycle - start < 1000)
+        @(posedge core_clk);
+      wait_cycles(32);
+      void'(send_frame(q, length));
+      wait_resolved();
+      wait_flushed(q, 1);
+      wait_cycles(4);
+    endtask
+
+    // Frames over 2 to 64 buffers, one at a time at BUFFER_LIMIT 64
+    task latency_buffers(int q, int many_queue);
       int lengths[$];
       int counts[$];
+      int many_counts[$];
+      int sizes[$];
       int stream;
       int remaining;
       int size;
-      longint start;
 
       // 52-byte frames over four 16-byte buffers at eight header offsets, then larger frames
       for (int i = 0; i < 8; i++) begin
@@ -2288,7 +2325,8 @@ module senlis_rxp_tb;
         counts.push_back(0);
       end
 
-      progress($sformatf("%0d frames over two, three and four buffers, every buffer cached", lengths.size()));
+      set_buffer_limit(64);
+      progress($sformatf("BUFFER_LIMIT 64: %0d frames over two, three and four buffers, every buffer cached", lengths.size()));
       foreach (lengths[k]) begin
         stream = lengths[k] + HEADER_BYTES;
         if (counts[k] == 0) begin
@@ -2306,16 +2344,33 @@ module senlis_rxp_tb;
             remaining -= size;
           end
         end
-        start = cycle;
-        while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 1000)
-          @(posedge core_clk);
-        wait_cycles(32);
-        void'(send_frame(q, lengths[k]));
-        wait_resolved();
-        wait_flushed(q, 1);
-        wait_cycles(4);
+        latency_frame(q, lengths[k]);
       end
-      progress($sformatf("worst with the frames over several buffers: %0d cycles", latency_worst));
+      for (int n = 2; n <= 4; n++)
+        report_latency(n);
+
+      // Small buffers: the first 13 to 20 bytes, the others 1 to 16, and the frame ends in the last
+      // The ring of many_queue holds a whole 64-buffer frame.
+      many_counts = '{5, 6, 8, 12, 16, 20, 32, 48, 64};
+      setup_queue(many_queue, 8, $urandom_range(0, 65535), 1, 0);
+      foreach (many_counts[c]) begin
+        progress($sformatf("three frames over %0d buffers of 1 to 20 bytes", many_counts[c]));
+        for (int i = 0; i < 3; i++) begin
+          sizes.delete();
+          sizes.push_back($urandom_range(13, 20));
+          stream = sizes[0];
+          for (int b = 1; b < many_counts[c]; b++) begin
+            sizes.push_back($urandom_range(1, 16));
+            stream += sizes[b];
+          end
+          stream -= $urandom_range(0, sizes[many_counts[c] - 1] - 1);
+          foreach (sizes[b])
+            void'(post_buffer(many_queue, sizes[b], (i == 0 && b == 0) ? 0 : $urandom_range(0, 31)));
+          latency_frame(many_queue, stream - HEADER_BYTES);
+        end
+        report_latency(many_counts[c]);
+      end
+      set_buffer_limit(32);
     endtask
 
     // A first beat in the skid behind a one-beat frame, both waiting for a context
@@ -2494,7 +2549,8 @@ module senlis_rxp_tb;
           progress($sformatf("64-byte frames over 32 offsets and 4 slot positions: worst %0d cycles", worst_short));
         end
       end
-      latency_buffers(0);
+      report_latency(1);
+      latency_buffers(0, 1);
       latency_check = 0;
       progress($sformatf("worst over %0d frames: %0d cycles", tracks.size(), latency_worst));
       figure("used_latency_cycles", latency_worst);
