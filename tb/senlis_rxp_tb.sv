@@ -3955,6 +3955,7 @@ module senlis_rxp_tb;
       frame_track     frame;
       longint         start;
       int             buffers;
+      int             descriptors;
       int             fill;
       int             posted;
       int             taken;
@@ -3989,7 +3990,9 @@ module senlis_rxp_tb;
                          first_queue + 7, pending_elements()));
 
       // Frame of q waits for its first buffer
-      for (int i = 0; i < 64; i++)
+      // Four more frames of up to 300 bytes follow it, so at least 16 buffers are left over for them.
+      descriptors = (buffers + 16 > 64) ? buffers + 16 : 64;
+      for (int i = 0; i < descriptors; i++)
         held.push_back(held_descriptor(q, 100));
       model.buffer_limit = raised_limit;
       frame = send_frame(q, length);
@@ -4009,7 +4012,7 @@ module senlis_rxp_tb;
         @(posedge core_clk);
       end
       reg_write(REG_BUFFER_LIMIT, raised_limit);
-      post_within_window(q, 64, held, posted);
+      post_within_window(q, descriptors, held, posted);
 
       // Forced flushes make room for the rest of the frame
       wait_moving(frame, 2000, stopped);
