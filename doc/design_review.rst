@@ -445,9 +445,11 @@ and RTL were complete. Each has a test in the bench that failed before its fix (
      - ``coalesce``
    * - F5
      - ``POOL_LOW`` 1 with ``BUFFER_LIMIT`` 44: the free count sat between the flush threshold and the
-       packer's room, and the stream stopped for good.
+       packer's room, and the stream stopped for good. The same after ``BUFFER_LIMIT`` was raised under a
+       frame that had started, which then needed more entries than were reserved at its start.
      - high
-     - Forced flushes also run while the packer waits for pool room.
+     - Forced flushes also run while the packer waits for pool room, for the frame in setup and for a
+       frame under way.
      - ``queues``
    * - F6
      - A queue whose pending elements hold every buffer that its driver can post, with ``max_usecs`` 0 and
@@ -474,12 +476,13 @@ and RTL were complete. Each has a test in the bench that failed before its fix (
      - The scan is held during reset and the cycle after it, and the entry is cleared while the walk runs.
      - ``make xcheck`` on the netlist
    * - F10
-     - Frames over two to four buffers take 10 to 28 cycles from the last beat to the first used element,
-       where the specification's Known risks give 11 and the bench measured one-buffer frames only.
+     - Frames over several buffers take about 4 cycles more for each buffer beyond the first, from the
+       last beat to the first used element, where the specification's Known risks give 11 and the bench
+       measured one-buffer frames only.
      - medium
-     - None yet: the packer commits only after the last buffer's serial look-up, and the coalescer walks
-       the released list through the pool. Listed in ``signoff/pending``.
-     - ``latency`` (figure 28, open)
+     - None: the packer takes one buffer at a time behind a serial look-up, and the coalescer walks the
+       released list through the pool. Listed in ``signoff/pending``.
+     - ``latency`` (open)
    * - F11
      - Revision B's flow takes out revision A's repair and hold buffers and repairs again, where the
        specification's Revision B asks for revision A's signed-off netlist unchanged.

@@ -60,8 +60,10 @@ Runs
      - 2000 back-to-back 64-byte frames on 16 queues. Prints ``short_cycles_x100`` and
        ``short_used_beats_x100`` (R5, R10).
    * - ``latency``
-     - Single frames with ``max_packets`` 1 over every header offset and every used-slot position. Asserts
-       at most 11 cycles for each frame and prints ``used_latency_cycles`` (R4).
+     - Single frames with ``max_packets`` 1 over every header offset and every used-slot position, then
+       frames over 2 to 64 buffers at ``BUFFER_LIMIT`` 64. Asserts at most 11 cycles for each one-buffer
+       frame, prints the worst for each buffer count and prints ``used_latency_cycles``, the worst over all
+       frames (R4).
    * - ``offsets``
      - Header offsets 20, 21, 22, 24, 28 and 31 with one- and three-buffer frames, and buffer ends at every
        offset (R1).
@@ -315,7 +317,10 @@ the bench that failed on the RTL before its repair (run 48):
        disabled one reaches ``idle``.
    * - F5, pool room
      - ``queues``
-     - ``BUFFER_LIMIT`` 44, ``POOL_LOW`` 1, 240 short frames on four queues: the stream never stops.
+     - ``BUFFER_LIMIT`` 44, ``POOL_LOW`` 1, 240 short frames on four queues: the stream never stops. Then
+       247 elements pending, ``POOL_LOW`` 0, and ``BUFFER_LIMIT`` raised from 8 to 64 (and from 2 to 16)
+       after a frame's first buffer: the frame takes its 26 (16) buffers through forced flushes and the
+       stream goes on.
    * - F6, a queue out of buffers
      - ``errors``
      - The 40 frames of 9000 bytes on a 64-entry ring: each frame that finds no buffer publishes the queue
@@ -332,19 +337,26 @@ the bench that failed on the RTL before its repair (run 48):
      - The four-state run drives traffic after the walk, on the RTL and on the synthesized netlist.
    * - F10, latency over several buffers
      - ``latency``
-     - 26 frames over two to four buffers beside the one-buffer sweep; a one-buffer frame over 11 cycles fails
-       the run, and the figure is the worst over all frames.
+     - 26 frames over two to four buffers and three frames at each of 5, 6, 8, 12, 16, 20, 32, 48 and 64
+       buffers beside the one-buffer sweep; a one-buffer frame over 11 cycles fails the run, and the figure
+       is the worst over all frames.
 
 Two more tests in ``queues`` answer mutant survivors of the repaired RTL: ``idle`` of a queue whose first
 beat waits in the ingress skid and of its bit-0 neighbour, and 256 one-beat frames at ``max_packets`` 256 with
 ``POOL_LOW`` 0, which must give exactly one used-index write (run 48).
 
-The latency figure is 28 cycles, from a 52-byte frame over four buffers, and stands as a miss in
-``signoff/pending``; one-buffer frames take at most 11. Known gaps: each failing test stops its run, so a
-run showed only its first failure before the repairs; the F2 test counts the frames that fill the contexts
-while the DMA channel is stalled, and assumes that a waiting 80-byte frame cannot be taken whole; the F3 test
-allows a drop to be counted up to 64 cycles after the frame's last beat; the F7 sweep places the start of the
-register write, not the table update.
+The latency figure is 254 cycles, from a frame over 64 buffers, and stands as a miss in ``signoff/pending``.
+One-buffer frames take at most 11 cycles and each further buffer about 4 more (28 over four, 91 over 20, run
+53). The descriptor cache holds four descriptors of a queue, so a frame over more than four buffers starts
+with four cached and takes the rest as they are prefetched. The prefetch keeps three descriptors ahead of
+the packer, so the pace of about four cycles a buffer is the packer's own.
+
+Known gaps: each failing test stops its run, so a run showed only its first failure before the repairs; the F2
+test counts the frames that fill the contexts while the DMA channel is stalled, and assumes that a waiting
+80-byte frame cannot be taken whole; the F3 test allows a drop to be counted up to 64 cycles after the frame's
+last beat; the F7 sweep places the start of the register write, not the table update; the model applies one
+``BUFFER_LIMIT`` to a whole frame, so the raised-limit test gives it the raised limit from the start, and a
+raise that lands before the end of a frame's first buffer at a starting limit of 1 is not tested.
 
 RTL freeze
 ----------
