@@ -106,3 +106,11 @@ on the clock leaf of those registers (868 on 289 leaves, mean clock arrival 507.
 slack at their inputs -49.8 to -24.0 ps) and repairs again. The hold repair after it reached its margin,
 since setup was no longer far short. The ingress's pending-beat clock gate, whose registers the tree clocks
 early, was then the last failure and is delayed too.
+
+Run 52 ran the flow with both changes (``make gds THREADS=8`` at commit edf5fac, from run 50's scan stage).
+Its tree stage ended at -2.7 ps, TNS -3.6 ps, hold +16.0 ps (fast corner +14.9 ps), with 869 clock pins
+behind 290 leaf buffers. At global route, setup read -220.4 ps (TNS -113,747 ps) before repair and -20.4 ps
+(TNS -853.8 ps, 425 endpoints) after it, hold +16.8 ps, the fast corner +199.4 ps setup and +14.2 ps hold,
+121,144 cells at 56.1% and 1.8% SLVT, and no overflow. The last worst endpoint of the repair was the enable
+of the ingress's assembly clock gate (-16.7 ps). Detailed routing was started and stopped at the session's
+end, and the build was lost with the machine, so release 1.1's layout was run again from its RTL (run 53).
