@@ -25,6 +25,8 @@ The stage reports, slow corner, functional mode::
     6_1_grt: global routing overflow 0
     6_2_route: 0 router violations
     6_3_eco_before: scene func       setup WNS     -1.6 ps TNS         -3.4 ps, hold WNS   -20.4 ps TNS      -20.4 ps
+    6_3_eco_before: scene func_fast  setup WNS    226.9 ps TNS          0.0 ps, hold WNS   -14.8 ps TNS      -14.8 ps
+    6_3_eco_before: pins over their slew limit 17, over their capacitance limit 0
     6_3_eco: 3 cells swapped to another threshold voltage
     6_4_eco_1: scene func       setup WNS      8.0 ps TNS          0.0 ps, hold WNS    -8.5 ps TNS       -8.5 ps
 

@@ -13,14 +13,14 @@ outlines, revision A and revision B.
 
 ![Revision B after routing, release 1.0, run 43](runs/final_b.png)
 
-**Release 1.1 is not signed off.** The RTL now holds release 1.1's register change (`STATUS.frame_drop`,
-`ID` 0x52585002) and the repairs of ten faults that a verification at the ports found (`doc/design_review.rst`,
-F1 to F10). Its bench passes 16 of 16 items with every new test, coverage and mutants pass (run 53, commit
-0997ccb), but the layouts of both revisions have to be built again from it and no sign-off run has been made
-on it. Revision A's new layout is routed at -1.6 ps with hold -20.4 ps before its ECO, whose route
-failed with 1,433 markers (`runs/53_revision_a.rst`, run 53). The latency of frames over several buffers (254 cycles over 64 buffers against 11) and revision B's netlist, which is
-not revision A's unchanged, stand as misses in `signoff/pending`. The figures of sign-off below are release
-1.0's, on the RTL of commit 62849e6.
+**Release 1.1 is not signed off.** The RTL now holds release 1.1's register change (`STATUS.frame_drop`, `ID`
+0x52585002) and the repairs of ten faults that a verification at the ports found (`doc/design_review.rst`, F1
+to F10). Its bench passes 16 of 16 items with every new test, coverage and mutants pass (run 53, commit
+0997ccb), but neither revision has a final layout from it and no sign-off run has been made on it. Revision
+A's new layout is routed at -1.6 ps with hold -20.4 ps before its ECO, whose route failed with 1,433 markers
+(`runs/53_revision_a.rst`, run 53, commit 10ad531). The latency of frames over several buffers (254 cycles
+over 64 buffers against 11) and revision B's netlist, which is not revision A's unchanged, stand as misses in
+`signoff/pending`. The figures of sign-off below are release 1.0's, on the RTL of commit 62849e6.
 
 **Release 1.0: both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
 +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release` on the same build passed
@@ -219,10 +219,11 @@ Release 1.1 is open:
   ps, global route -1.9 ps, and a clean detailed route at -1.6 ps with hold -20.4 ps. Its ECO round then
   failed: the route of its 23 nets stopped on scan pins without access points, and after every scan enable
   net had been unrouted no route in that session, that of every signal net included, came below 1,433
-  markers (`runs/53_revision_a.rst`). No final stage, GDS, sign-off run, own check on a layout, hand-off,
+  markers (`runs/53_revision_a.rst`, commit 10ad531). No final stage, GDS, sign-off run, own check on a layout, hand-off,
   revision B or clean-checkout `make signoff` exists for release 1.1.
 - A frame under way that a raised `BUFFER_LIMIT` lets take more buffers than were reserved at its start asks
-  for forced flushes while it waits for a pool entry (run 53, bench 16 of 16, mutants 29 of 30 and 19 of 20).
+  for forced flushes while it waits for a pool entry (run 53, commit 0997ccb, bench 16 of 16, mutants 29 of 30
+  and 19 of 20).
 - The interface page now states that the timer wheel holds at most 255 unwalked ticks and drops further
   ticks, so timers expire late under continuous starts and expiries at ticks of 4 to 6 cycles; this case is
   not tested.
