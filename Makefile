@@ -139,18 +139,15 @@ eco: route
 	@cat $(BUILD)/6_3_eco_report.txt
 
 # Rounds of hold buffers, drive and setup repair on the routed database, with the touched nets routed again;
-# revision B's rounds split register clock nets over their slew limit at the typical corner, route every
-# signal net again in a session of its own after a round's first attempt, and close each routed round by
-# threshold voltage swaps of clock buffers and data cells
-ECO_ROUTE := flow/eco_route.sh
-ECO_ROUTE_SCRIPTS := flow/eco_route.sh flow/eco_route.tcl
+# a round's later routing attempts route every signal net again in a session of their own, and each routed
+# round is closed by threshold voltage swaps of data cells; revision B's rounds also split register clock
+# nets over their slew limit at the typical corner and swap clock buffers
+ECO_ROUTE_SCRIPTS := flow/eco_route.sh flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_wires.tcl flow/eco.tcl
 ifeq ($(REVISION),B)
-ECO_ROUTE := flow/revb_eco_route.sh
-ECO_ROUTE_SCRIPTS := flow/revb_eco_route.sh flow/revb_eco_route.tcl flow/revb_reroute.tcl flow/eco_route.tcl \
-	flow/revb_swap.tcl flow/eco.tcl flow/revb_clock_slew.tcl scripts/handoff_corners.tcl flow/revb_wires.tcl
+ECO_ROUTE_SCRIPTS += flow/revb_eco_route.tcl flow/revb_swap.tcl flow/revb_clock_slew.tcl scripts/handoff_corners.tcl
 endif
 eco-route: eco
-	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash $(ECO_ROUTE_SCRIPTS) flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(ECO_ROUTE))
+	$(call stage,6_4_eco,$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb.hash $(ECO_ROUTE_SCRIPTS) flow/extract.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),flow/eco_route.sh)
 	@cat $(BUILD)/6_4_eco_report.txt
 
 # Revision B: the paths between the two clocks timed with the clock ports undriven, as the tile drives

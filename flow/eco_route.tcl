@@ -81,7 +81,10 @@ foreach net [$block getNets] {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-read_guides $out_dir/6_1_grt.guide
+# Read the previous round's guides in a later round: they hold the nets that earlier rounds made, which
+# 6_1_grt.guide lacks. With 6_1's guides, revision B's second round of run 41 routed every signal net
+# again and left the 23 nets of its first round without a wire.
+read_guides [expr {$round == 1 ? "$out_dir/6_1_grt.guide" : "$out_dir/6_4_eco_[expr {$round - 1}].guide"}]
 global_route -start_incremental
 
 # Put a hold buffer in front of each such endpoint, from the fastest kind up until the endpoint clears
@@ -167,6 +170,17 @@ foreach driver [lsort -unique $drivers] {
     }
 }
 
+# Estimate every net from the placement and lay the extraction over it again in a round that placed no
+# buffer: a round that only sized drivers with replace_cell stopped at the repair with EST-0104
+# (inconsistent parasitics state; revision B, round 2 of run 38), while an insertion updates the estimator
+if {$added == 0 && $buffered == 0} {
+    estimate_parasitics -placement
+    foreach scene {func func_fast} {
+        read_spef -corner $scene $out_dir/$stage.spef
+    }
+    read_mode_sdc func
+}
+
 # Repair setup with the swaps' margin, keeping every hold buffer
 set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
 set_dont_touch $hold_buffers
@@ -240,46 +254,19 @@ global_route -end_incremental -congestion_report_file $out_dir/${stage}_congesti
 global_connect
 check_supply_pins $stage
 
-# Route the touched nets. The router can stop on a pin of an untouched net that has no access point in its
-# window (DRT-1231; revision B trial of run 31: scan enable pins of SDFHx1, whose M2 strap crosses the
-# router's window edge near one end while the access point lies at the other). On the first such stop,
-# unroute every net on a pin of that name of the cell's family (every drive and threshold voltage); on the
-# next four, the net named; on the sixth, every signal net. Each is routed again on its kept guides.
+# Route the touched nets, keeping the round's guides. The router can stop on a pin of an untouched net that
+# has no access point in its window (DRT-1231: scan enable and scan input pins of SDFHx*, revision B from
+# run 31, revision A in run 53). An attempt after such a stop in the same session starts from the stopped
+# attempt's markers: revision B's run 37 routed every signal net again in the stopped session and held the
+# 502 violations that the stop had counted, and revision A's run 53 held 1,433 through five attempts, while
+# a session of its own routed every net of revision B to none (run 38). So the round's first attempt runs
+# here; after a stop, or when it ends with violations, this session unroutes every signal net, writes the
+# database, and ends, and flow/eco_route.sh routes it in sessions of their own (flow/eco_reroute.tcl).
+write_guides $out_dir/$stage.guide
 set route_args [list -output_drc $out_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1]
-set stops {}
-while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} route_error]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [llength $stops] > 5} {
-        error $route_error
-    }
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    lappend stops $pin
-    if {[llength $stops] == 1} {
-        set master [[[$iterm getInst] getMaster] getName]
-        set family [expr {[regexp {^(.*?)x[0-9p]+f?_} $master -> base] ? "${base}x*" : $master}]
-        set term [[$iterm getMTerm] getName]
-        set nets {}
-        foreach other [$block getInsts] {
-            if {[string match $family [[$other getMaster] getName]]} {
-                set net [[$other findITerm $term] getNet]
-                if {$net ne "NULL"} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-        dict for {name net} $nets {
-            unroute $net
-        }
-        set action "the [dict size $nets] nets on $term of every $family routed again"
-    } elseif {[llength $stops] < 6} {
-        unroute [$iterm getNet]
-        set action "its net [[$iterm getNet] getName] routed again"
-    } else {
-        unroute_signals $block
-        set action "every signal net routed again"
-    }
-    puts "$stage: $pin has no access point in the router's window: $action"
-    append summary "; DRT-1231 on $pin: $action"
+set stopped [catch {tee -variable route_log [list detailed_route {*}$route_args]} route_error]
+if {$stopped && ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $route_error
 }
 
 # Count the router's remaining markers
@@ -293,17 +280,16 @@ proc count_markers {file} {
     return $markers
 }
 set markers [count_markers $out_dir/${stage}_drc.rpt]
-
-# Route every signal net again on its kept guides once, when the router ends with violations (revision B,
-# run 33: 13 shorts left in round 3 after its scan enable nets were routed again)
-if {$markers > 0 && [llength $stops] < 6} {
-    set action "$markers router violations: every signal net routed again"
+if {$stopped || $markers > 0} {
+    set action [expr {$stopped ? "DRT-1231 on $pin" : "$markers router violations"}]
+    append action ": every signal net routed again on its kept guides in a session of its own"
     puts "$stage: $action"
-    append summary "; $action"
     unroute_signals $block
-    file delete $out_dir/${stage}_drc.rpt
-    detailed_route {*}$route_args
-    set markers [count_markers $out_dir/${stage}_drc.rpt]
+    write_db $out_dir/${stage}_reroute.odb
+    set report [open $out_dir/${stage}_report.txt a]
+    puts $report "$summary; $action"
+    close $report
+    exit
 }
 check_antennas -report_file $out_dir/${stage}_antennas.txt
 set report [open $out_dir/${stage}_report.txt a]
@@ -311,7 +297,4 @@ puts $report $summary
 puts $report "$stage: $markers router violations"
 close $report
 puts "$stage: $markers router violations"
-if {$markers > 0} {
-    error "$stage: $markers router violations after the ECO"
-}
 write_db $out_dir/$stage.odb

@@ -1,33 +1,7 @@
 # Revision B's buffer ECO round
 #
-# Revision B's rounds stopped on DRT-1231 (a pin with no access point in the router's window) on pins of
-# nets they had not touched, in runs 33 to 38. A routing attempt after such a stop in the same session
-# starts from the stopped attempt's markers: run 37 routed every signal net again in the stopped session
-# and held exactly the 502 violations that the stopped attempt had counted, through 60 iterations, while a
-# session of its own routed the same nets to none (run 38). Incremental attempts in sessions of their own
-# stopped again on other pins (trial on run 38's round 2). So here the round's first attempt runs in this
-# session, and any later one routes every signal net again on the round's guides in a session of its own:
-# this session writes the database unrouted and ends, and flow/revb_eco_route.sh runs flow/revb_reroute.tcl
-# on it. Revision A's rounds met no stop and do not read this file.
-
-# Wrap the router: keep the round's guides, run the first attempt here, and hand any later one, with every
-# signal net unrouted, to a session of its own
-rename detailed_route revb_route_once
-set revb_route_calls 0
-proc detailed_route {args} {
-    if {[incr ::revb_route_calls] == 1} {
-        write_guides $::out_dir/${::stage}.guide
-        return [revb_route_once {*}$args]
-    }
-    set action "every signal net routed again on its kept guides in a session of its own"
-    puts "$::stage: $action"
-    unroute_signals [ord::get_db_block]
-    write_db $::out_dir/${::stage}_reroute.odb
-    set report [open $::out_dir/${::stage}_report.txt a]
-    puts $report "$::summary; $action"
-    close $report
-    exit
-}
+# Revision B's rounds add one step to flow/eco_route.tcl: before the setup repair, each register clock net
+# that flow/revb_clock_slew.tcl listed for the round is split.
 
 # Split each register clock net that flow/revb_clock_slew.tcl listed for this round: a copy of its driver,
 # on the same input net, takes the eastern half of its registers, and each driver stands at the centre of
@@ -98,14 +72,11 @@ proc split_clock_nets {} {
     return $split
 }
 
-# Wrap the setup repair: split the listed clock nets first. In a round that has split one, or has only sized
-# up drivers with replace_cell, estimate every net from the placement and lay the extraction over it again.
-# A resize-only round stopped at the repair with EST-0104 (inconsistent parasitics state; round 2 of run 38,
-# and a probe session on its database), while a round that inserts buffers through the resizer updates the
-# estimator.
+# Wrap the setup repair: split the listed clock nets first, then estimate every net from the placement and
+# lay the extraction over it again, so that the repair times the split nets on their new placement
 rename repair_timing revb_repair_timing
 proc repair_timing {args} {
-    if {[split_clock_nets] > 0 || ($::added == 0 && $::buffered == 0)} {
+    if {[split_clock_nets] > 0} {
         estimate_parasitics -placement
         foreach scene {func func_fast} {
             read_spef -corner $scene $::out_dir/$::stage.spef
@@ -113,17 +84,6 @@ proc repair_timing {args} {
         read_mode_sdc func
     }
     revb_repair_timing {*}$args
-}
-
-# Read the previous round's guides in a later round: they hold the nets that the earlier rounds made, which
-# 6_1_grt.guide lacks. With 6_1's guides, run 41's second round routed every signal net again and left the
-# 23 nets of its first round's hold buffers and clock splits without a wire.
-rename read_guides revb_read_guides
-proc read_guides {file} {
-    if {$::round > 1 && [file tail $file] eq "6_1_grt.guide"} {
-        set file $::out_dir/6_4_eco_[expr {$::round - 1}].guide
-    }
-    revb_read_guides $file
 }
 
 # Run the round

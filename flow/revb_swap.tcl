@@ -4,7 +4,7 @@
 # on the packer's plan paths, whose data cells are all SLVT already, so swapping data cells alone stopped
 # there. A threshold voltage swap keeps every pin and outline, so the round's wires and their extraction
 # stay valid. This session swaps clock buffers: a slower flavour on the capture side of a failing
-# register, a faster one on its launch side. flow/revb_eco_route.sh then runs the ECO stage's data cell
+# register, a faster one on its launch side. flow/eco_route.sh then runs the ECO stage's data cell
 # swaps (flow/eco.tcl) on the result.
 source flow/common.tcl
 source flow/corners.tcl

@@ -1,4 +1,4 @@
-# Revision B's ECO reroute, one attempt a session
+# ECO reroute, one attempt a session
 source flow/common.tcl
 
 # Read the round's database, with the nets to route unrouted, and its guides
