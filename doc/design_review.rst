@@ -209,10 +209,10 @@ Cases found during the work
      - On the first stop the round unroutes every net on that pin name of the cell's family (1,052 scan
        enable nets) and routes again; later stops unroute the named net, and the sixth every signal net.
        In run 35 one round stopped five times, on SE, SI and D pins of SDFHx1, and the sixth attempt ended
-       with 5,079 router violations, counted in the stopped session (W16). Revision B's rounds now run every
-       attempt after the first in a session of its own (``flow/revb_eco_route.tcl``, runs 37 and 38, and a
-       trial of rounds 2 onward). Routing every signal net again there cleared the round (run 38), but moved
-       setup from -2.8 to -11.2 ps, which threshold voltage swaps then closed (W18, run 40).
+       with 5,079 router violations, counted in the stopped session (W16). The rounds of both revisions now
+       run every attempt after the first in a session of its own, with every signal net unrouted (W16).
+       Routing every signal net again there cleared revision B's round (run 38), but moved setup from -2.8
+       to -11.2 ps, which threshold voltage swaps then closed (W18, run 40).
      - trial of revision B, run 31; runs 32, 35, 37, 38, 40
    * - W11
      - The buffer ECO timed every net that its edits made or changed with no wire (EST-0027), since the
@@ -266,11 +266,12 @@ Cases found during the work
        violations that the stopped attempt had counted, through 60 iterations, on ordinary nets along the
        south and east edges.
      - high
-     - Revision B's rounds write the database and its guides and route it in a session of its own
-       (``flow/revb_reroute.tcl``), which routed all 120,773 nets to 0 violations in 57 minutes.
-       ``flow/eco_route.tcl``, which revision A shares, still retries in the same session; revision A's
-       rounds met no stop.
-     - runs 37, 38
+     - After a stop, or with violations left, a round unroutes every signal net, writes the database and its
+       guides, and routes it in a session of its own (``flow/eco_reroute.tcl``), which routed all 120,773
+       nets of revision B to 0 violations in 57 minutes (run 38). Revision A's rounds kept the same-session
+       retries until run 53, whose round 1 stopped four times and held 1,433 violations through its last
+       attempt; they now take the same path.
+     - runs 37, 38, 53
    * - W17
      - An ECO round that only sized up a driver with ``replace_cell`` stopped at its setup repair with
        EST-0104 (inconsistent parasitics state): nothing had updated the estimator after the resize, as the
@@ -279,8 +280,7 @@ Cases found during the work
      - high
      - Revision B's rounds that place no buffer estimate every net from the placement and lay the extraction
        over it again before the repair. Probe on run 38's round-1 database: the repair then ran (-11.2 to +5.8 ps on its
-       estimates). ``flow/eco_route.tcl`` keeps the sequence for revision A, whose two editing rounds of run
-       33 each placed hold buffers (161 and 11).
+       estimates). ``flow/eco_route.tcl`` does the same for both revisions.
      - run 38
    * - W18
      - A full reroute of revision B moved setup by about 8 ps (-2.8 to -11.2 ps, run 38), on the packer's
@@ -292,7 +292,7 @@ Cases found during the work
        on its launch side, above no port register or macro, kept only where TNS improves and hold stays at
        5 ps), then the ECO stage's data cell swaps. Run 40: 26 clock-side swaps took -11.2 to -9.4 ps
        (TNS -142.8 to -12.0 ps), 24 data cell swaps to +0.4 ps, hold +5.9 ps, and the next round found
-       nothing to repair.
+       nothing to repair. Revision A's routed rounds close by the data cell swaps alone.
      - run 40
    * - W19
      - One gated clock leaf of revision B (``u_coalesce.g_job[1].job_clk``, a BUFx12f with 18 registers)
@@ -314,8 +314,8 @@ Cases found during the work
        and without a violation, the rounds timed them on placement estimates, and only the final stage's
        extraction count caught them.
      - high
-     - Revision B's later rounds read the previous round's guides, and a routed round fails where a signal
-       net with two or more pins has no wire (``flow/revb_wires.tcl``, seen to fail on run 41's round-2
+     - Later rounds of both revisions read the previous round's guides, and a routed round fails where a
+       signal net with two or more pins has no wire (``flow/eco_wires.tcl``, seen to fail on run 41's round-2
        database). Run 42: every signal net had a wire after each of its two routed rounds (120,577 and
        120,578), and the final stage extracted them all.
      - runs 41, 42

@@ -81,8 +81,8 @@ new layouts of both revisions pass sign-off.
 | `make bench` | The bench, coverage and the mutant check alone |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
-| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair and useful skew for the registers at the end of the longest paths (`flow/skew.tcl`), shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (and, where the router stops on a pin without access point, the nets of that pin kind; revision B routes every signal net again in a session of its own), final views and GDS |
-| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage delays the plan registers' clock (`flow/skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), routes every signal net again in a session of its own after a round's first attempt (`flow/revb_eco_route.tcl`, `flow/revb_reroute.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) and data cells; its crossing stage then times the paths between the two clocks with the clock ports undriven, as the tile drives them, and swaps their data cells where they miss the ECO's margin (`flow/revb_xclk.tcl`) |
+| `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair and useful skew for the registers at the end of the longest paths (`flow/skew.tcl`), shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (where the router stops on a pin without access point, or leaves violations, every signal net is routed again in a session of its own, `flow/eco_reroute.tcl`) and each routed round closed by threshold voltage swaps, final views and GDS |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage delays the plan registers' clock (`flow/skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) before the data cell swaps; its crossing stage then times the paths between the two clocks with the clock ports undriven, as the tile drives them, and swaps their data cells where they miss the ECO's margin (`flow/revb_xclk.tcl`) |
 | `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; then release 1.1 of both revisions, its own checks, its two sign-off runs and revision B's frozen check against revision A's 1.1; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
