@@ -270,8 +270,9 @@ Cases found during the work
        guides, and routes it in a session of its own (``flow/eco_reroute.tcl``), which routed all 120,773
        nets of revision B to 0 violations in 57 minutes (run 38). Revision A's rounds kept the same-session
        retries until run 53, whose round 1 stopped four times and held 1,433 violations through its last
-       attempt; they now take the same path.
-     - runs 37, 38, 53
+       attempt; they now take the same path. Run 54's round 1 stopped at the same pin, and a session of its
+       own routed every signal net to 0 violations in 34 minutes (setup +4.9 ps, +9.0 ps after one swap).
+     - runs 37, 38, 53, 54
    * - W17
      - An ECO round that only sized up a driver with ``replace_cell`` stopped at its setup repair with
        EST-0104 (inconsistent parasitics state): nothing had updated the estimator after the resize, as the
