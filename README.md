@@ -9,18 +9,18 @@ outlines, revision A and revision B.
 
 ![Revision A after routing, release 1.0](runs/final_a.png)
 
-![Revision A of release 1.1 after detailed routing, before its ECO, run 53](runs/53_route_a.png)
+![Revision A of release 1.1, final layout, run 54](runs/54_final_a.png)
 
 ![Revision B after routing, release 1.0, run 43](runs/final_b.png)
 
 **Release 1.1 is not signed off.** The RTL now holds release 1.1's register change (`STATUS.frame_drop`, `ID`
 0x52585002) and the repairs of ten faults that a verification at the ports found (`doc/design_review.rst`, F1
-to F10). Its bench passes 16 of 16 items with every new test, coverage and mutants pass (run 53, commit
-0997ccb), but neither revision has a final layout from it and no sign-off run has been made on it. Revision
-A's new layout is routed at -1.6 ps with hold -20.4 ps before its ECO, whose route failed with 1,433 markers
-(`runs/53_revision_a.rst`, run 53, commit 10ad531). The latency of frames over several buffers (254 cycles
-over 64 buffers against 11) and revision B's netlist, which is not revision A's unchanged, stand as misses in
-`signoff/pending`. The figures of sign-off below are release 1.0's, on the RTL of commit 62849e6.
+to F10). Revision A's new layout (run 54, commit 7d88a1b, `runs/54_revision_a.rst`) ends `SIGNOFF OPEN`:
+27 checks pass, setup +9.0 ps, hold +5.9 ps, clock slew 58.2 ps, and the only open item is the latency goal,
+a listed miss (254 cycles over 64 buffers against 11, `signoff/pending`). Revision B of release 1.1 has no
+final layout, and revision B's netlist, which is not revision A's unchanged, stands as a second miss in
+`signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for
+revision B, each with its run.
 
 **Release 1.0: both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
 +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release` on the same build passed
@@ -52,20 +52,20 @@ is laid out again from its RTL.
 | 64-byte frames, with used ring | at most 3.57 cycles per frame | 3.41 | bench `short`, commit b1cccd2 |
 | 64-byte frames, without used ring | at most 3.00 cycles per frame | 3.00 | bench `short`, commit b1cccd2 |
 | Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 for one buffer, about 4 more for each further buffer: 28 over 4, 91 over 20, 254 over 64 buffers: miss, in `signoff/pending` | bench `latency`, run 53, commit 0997ccb |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (release 1.0 the same, run 33) | `signoff run --only`, run 48, commit 0040a76 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run --only`, run 48, commit aac49f7 |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (release 1.0 the same, run 33) | `signoff run`, run 54, commit 7d88a1b |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run`, run 54, commit 7d88a1b |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
-| Setup, routed, slow corner | WNS 0 | A +6.9 ps (run 33, commit 8ec84f7); B +5.4 ps (run 43, commit 72f560e) | `signoff run` |
-| Hold, routed | WNS 0 at every corner | A +4.8 ps, B +4.2 ps (fast corner, both modes; runs 33 and 43) | `signoff run` |
-| Standard cells | about 50,000, at most 100,000 | 88,396 after synthesis, 119,760 routed | run 33, commit 8ec84f7 |
+| Setup, routed, slow corner | WNS 0 | A +9.0 ps (release 1.1, run 54, commit 7d88a1b); B +5.4 ps (release 1.0, run 43, commit 72f560e) | `signoff run` |
+| Hold, routed | WNS 0 at every corner | A +5.9 ps (release 1.1, run 54), B +4.2 ps (release 1.0, run 43); fast corner, both modes | `signoff run` |
+| Standard cells | about 50,000, at most 100,000 | A 89,318 after synthesis, 123,014 routed (release 1.1) | run 54, commit 7d88a1b |
 | Starting utilization, aspect | A 50%, 2:1; B 55.6%, 20:9 | A 49.72%, 2:1 (run 30); B 55.54%, 20:9 on revision A's synthesized netlist (run 29, same outline) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | A 1.3% (run 33, commit 8ec84f7); B 2.6% (run 43, commit 72f560e) | `make check-vt` |
+| SLVT share | at most 28% of cells | A 1.2% (release 1.1, run 54, commit 7d88a1b); B 2.6% (release 1.0, run 43, commit 72f560e) | `make check-vt` |
 | Uncertainty, port budgets | 28/8 ps, 376 to 941 ps | in the SDC; `sdc` check of sign-off | run 33 |
-| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.95% VSS (run 33); B 0.76% VDD, 0.68% VSS (run 43) | `signoff run` |
+| Static IR drop | at most 3% per rail | A 0.91% VDD, 0.97% VSS (release 1.1, run 54); B 0.76% VDD, 0.68% VSS (release 1.0, run 43) | `signoff run` |
 | Pins of revision B | none moved | 972 signal pins and 64 supply shapes unchanged (revision A of run 33 against revision B of run 43) | `make compare-pins`, and the pin comparison of `make handoff` |
 | Outline | A at most 60,845 um2, B at most 54,761 um2 | A 348.84 x 174.42 um, B 348.84 x 156.98 um | `goals` check of sign-off, runs 33 and 43 |
-| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -32.3 to +24.3 ps, `cfg_clk` -35.4 to +17.9 ps (run 33); B `core_clk` -31.6 to +2.8 ps, `cfg_clk` -37.5 to +12.5 ps (run 43) | `make check-clocks`, and the `clocks` check of sign-off |
-| Clock slew at register clock pins | at most 60 ps at the typical corner | A 56.9 ps (run 44, equal to run 33's build); B 54.1 ps, 0 of 18,555 pins over (run 43; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
+| Port registers | within 5% of the period of the clock's mean arrival | A `core_clk` -19.3 to +19.4 ps, `cfg_clk` -13.8 to +46.4 ps (release 1.1, run 54); B `core_clk` -31.6 to +2.8 ps, `cfg_clk` -37.5 to +12.5 ps (release 1.0, run 43) | `make check-clocks`, and the `clocks` check of sign-off |
+| Clock slew at register clock pins | at most 60 ps at the typical corner | A 58.2 ps, 0 of 18,678 pins over (release 1.1, run 54); B 54.1 ps, 0 of 18,555 pins over (release 1.0, run 43; run 40 read 62.0 ps on 3 pins) | `clocks` check of sign-off |
 
 ## RTL freeze
 
@@ -219,8 +219,12 @@ Release 1.1 is open:
   ps, global route -1.9 ps, and a clean detailed route at -1.6 ps with hold -20.4 ps. Its ECO round then
   failed: the route of its 23 nets stopped on scan pins without access points, and after every scan enable
   net had been unrouted no route in that session, that of every signal net included, came below 1,433
-  markers (`runs/53_revision_a.rst`, commit 10ad531). No final stage, GDS, sign-off run, own check on a layout, hand-off,
-  revision B or clean-checkout `make signoff` exists for release 1.1.
+  markers (`runs/53_revision_a.rst`, commit 10ad531). The ECO stage now routes every signal net again in
+  a session of its own after a stop, as revision B's did: run 54 (commit 7d88a1b) routed them to 0
+  violations, closed at setup +9.0 ps and hold +5.9 ps, and its sign-off ended `SIGNOFF OPEN` with only the
+  latency goal open; every own check passed on its final database, `make xcheck-netlist` on the final
+  netlist included (`runs/54_revision_a.rst`). No layout of revision B, hand-off or clean-checkout `make
+  signoff` exists for release 1.1.
 - A frame under way that a raised `BUFFER_LIMIT` lets take more buffers than were reserved at its start asks
   for forced flushes while it waits for a pool entry (run 53, commit 0997ccb, bench 16 of 16, mutants 29 of 30
   and 19 of 20).
