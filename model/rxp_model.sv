@@ -40,6 +40,11 @@ package rxp_model_pkg;
     // The first buffer is under 12 bytes, so its content is not predicted
     bit            content_free;
 
+    // Ring state before the frame, to take a frame back that the block dropped
+    int unsigned   frames_since_before;
+    int unsigned   published_before;
+    int            notifications_before;
+
     function new();
       number = 0;
       queue = 0;
@@ -50,6 +55,9 @@ package rxp_model_pkg;
       first_index = 0;
       data_bytes = 0;
       content_free = 0;
+      frames_since_before = 0;
+      published_before = 0;
+      notifications_before = 0;
     endfunction
   endclass
 
@@ -321,6 +329,9 @@ package rxp_model_pkg;
       frame.data_bytes = position;
 
       // Used elements, one per buffer
+      frame.frames_since_before = state.ring.frames_since;
+      frame.published_before = state.ring.published;
+      frame.notifications_before = state.ring.notify_end.size();
       frame.first_element = state.ring.elements.size();
       frame.first_index = state.ring.alloc_index();
       foreach (frame.buffers[i]) begin
@@ -335,6 +346,46 @@ package rxp_model_pkg;
       state.ring.release_end.push_back(state.ring.elements.size());
       state.ring.coalesce(1, starved);
       return frame;
+    endfunction
+
+    // Turn the newest frame of its queue into a drop at its first beat
+    // The bench predicts a frame taken and calls this once the block has counted it dropped. Its descriptors
+    // go back to the front of the queue's cache.
+    function void retract_frame(frame_prediction frame);
+      queue_state state;
+      used_ring   ring;
+      state = queues[frame.queue];
+      ring = state.ring;
+      if (frame.result == FRAME_DROPPED)
+        return;
+      if (!frame.content_free)
+        foreach (frame.buffers[i])
+          for (int unsigned k = 0; k < frame.written[i]; k++) begin
+            expected.delete(frame.buffers[i].addr + k);
+            owner.delete(frame.buffers[i].addr + k);
+          end
+      while (ring.elements.size() > frame.first_element)
+        void'(ring.elements.pop_back());
+      void'(ring.release_end.pop_back());
+      void'(ring.release_notify.pop_back());
+      while (ring.notify_end.size() > frame.notifications_before)
+        void'(ring.notify_end.pop_back());
+      ring.frames_since = frame.frames_since_before;
+      ring.published = frame.published_before;
+      for (int i = frame.buffers.size() - 1; i >= 0; i--)
+        state.pending.push_front(frame.buffers[i]);
+      if (frame.result == FRAME_CUT)
+        state.frames_dropped--;
+      else
+        state.frames_delivered--;
+      state.frames_dropped++;
+      frame_drop = 1;
+      frame.result = FRAME_DROPPED;
+      frame.num_buffers = 0;
+      frame.buffers.delete();
+      frame.written.delete();
+      frame.element_length.delete();
+      frame.data_bytes = 0;
     endfunction
 
     // A core reset clears every dynamic table; PS0, PARAMS and STATUS.frame_drop stay

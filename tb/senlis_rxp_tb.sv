@@ -247,6 +247,11 @@ module senlis_rxp_tb;
   // Activity
   longint       last_activity;
 
+  // Handshake cycles of the last register write, on the core_clk count
+  longint       write_address_cycle;
+  longint       write_data_cycle;
+  longint       write_response_cycle;
+
   // Clocks from one process, so that both rise in the same time step
   initial begin : clock_generator
     longint edges;
@@ -311,6 +316,7 @@ module senlis_rxp_tb;
       ntf_prev_valid = 0;
     end
     drive_sink_readies();
+    watch_register_writes();
     cycle++;
     if (cycle > max_cycles) begin
       fail($sformatf("watchdog: the run exceeded %0d cycles", max_cycles));
@@ -321,6 +327,18 @@ module senlis_rxp_tb;
       finish_bench();
     end
   end
+
+  // Register write handshakes, seen at the core_clk edges that are also cfg_clk edges
+  task automatic watch_register_writes();
+    if (!cfg_clk || !cfg_rst_n)
+      return;
+    if (s_axil_awvalid && s_axil_awready)
+      write_address_cycle = cycle;
+    if (s_axil_wvalid && s_axil_wready)
+      write_data_cycle = cycle;
+    if (s_axil_bvalid && s_axil_bready)
+      write_response_cycle = cycle;
+  endtask
 
   // Reset gating, unknown outputs and the table walk
   task automatic check_core_ports();
@@ -2045,6 +2063,175 @@ module senlis_rxp_tb;
       table_check(TABLE_PS2, q, model.ps2(q));
     endtask
 
+    // Stop of a queue around the first beats of its frames
+    // A disable or a QUEUE_COUNT write that puts q out of range
+    function register_request stop_request(int q, string how);
+      if (how == "disable")
+        return register_access(1, REG_QUEUE + 16'(4 * q), {queue_size[q][3:0], 4'b0000}, 4'hF, 0, 0);
+      return register_access(1, REG_QUEUE_COUNT, q, 4'hF, 0, 0);
+    endfunction
+
+    // One train of four frames of q back to back, with the stop write starting delay cycles after it
+    // The bench predicts every frame taken and turns the ones that PS2 counts as dropped into drops. The
+    // enable falls once, so the frames taken are the first ones, and a frame taken after a dropped one
+    // lands in another frame's buffer, which the guest memory check reports.
+    task stop_at_first_beats(int q, string how, int delay, output int taken, output longint accept,
+                             output longint response, output frame_track train[4]);
+      int              lengths[4];
+      register_request request;
+      logic [63:0]     start_counts;
+      logic [63:0]     counts;
+      longint          start;
+      int              counted;
+      int              train_step;
+      int              write_step;
+
+      lengths = '{20, 80, 20, 50};
+      for (int i = 0; i < 4; i++)
+        void'(post_buffer(q, 2048, $urandom_range(0, 31)));
+      start = cycle;
+      while ((prefetch_pending > 0 || prefetch_busy) && cycle - start < 1000)
+        @(posedge core_clk);
+      wait_cycles(8);
+      start_counts = model.ps2(q);
+
+      // Start the write and the train delay cycles apart
+      // The write is queued in the core_clk cycle after a cfg_clk edge, so that it starts in the same phase
+      // at every step and the train moves by one cycle a step.
+      train_step = (delay >= 0) ? delay : (-delay) % 2;
+      write_step = train_step - delay;
+      do
+        @(negedge core_clk);
+      while (!cfg_clk);
+      for (int t = 0; t <= ((train_step > write_step) ? train_step : write_step); t++) begin
+        if (t > 0)
+          @(negedge core_clk);
+        if (t == train_step)
+          for (int i = 0; i < 4; i++)
+            train[i] = send_frame(q, lengths[i]);
+        if (t == write_step)
+          request = stop_request(q, how);
+      end
+      register_wait(request);
+      if (!request.done || request.resp != RESP_OKAY)
+        fail($sformatf("queue %0d: stop by %s answered %0d", q, how, request.resp));
+      accept = (write_address_cycle > write_data_cycle) ? write_address_cycle : write_data_cycle;
+      response = write_response_cycle;
+      start = cycle;
+      while (train[3].last_beat_cycle < 0 && cycle - start < 1000)
+        @(posedge core_clk);
+      if (train[3].last_beat_cycle < 0) begin
+        fail($sformatf("queue %0d: train of four frames not taken by the stream port", q));
+        finish_bench();
+      end
+
+      // Wait until PS2 counts all four, each once
+      start = cycle;
+      do begin
+        table_read(TABLE_PS2, q, counts);
+        counted = int'(counts[31:0] + counts[63:32] - start_counts[31:0] - start_counts[63:32]);
+      end while (counted < 4 && cycle - start < 3000);
+      taken = int'(counts[31:0] - start_counts[31:0]);
+      if (counted != 4) begin
+        fail($sformatf("queue %0d: stop by %s %0d cycles after the train, PS2 counts %0d of its 4 frames (%0d delivered)",
+                       q, how, delay, counted, taken));
+        finish_bench();
+      end
+      wait_dma_quiet(40);
+
+      // The state in the first beat's handshake cycle decides
+      for (int i = 0; i < 4; i++) begin
+        if (i < taken && train[i].first_beat_cycle > response)
+          fail($sformatf("queue %0d: frame %0d taken, its first beat in cycle %0d after the response to the stop by %s in cycle %0d",
+                         q, train[i].prediction.number, train[i].first_beat_cycle, how, response));
+        if (i >= taken && train[i].first_beat_cycle <= accept)
+          fail($sformatf("queue %0d: frame %0d dropped, its first beat in cycle %0d no later than the stop by %s was accepted in cycle %0d",
+                         q, train[i].prediction.number, train[i].first_beat_cycle, how, accept));
+      end
+
+      // Turn the dropped frames into drops, newest first
+      for (int i = 3; i >= taken; i--) begin
+        if (train[i].bytes_left != train[i].prediction.data_bytes || train[i].elements_left != train[i].prediction.num_buffers)
+          fail($sformatf("queue %0d: frame %0d counted dropped, but %0d bytes and %0d elements of it written",
+                         q, train[i].prediction.number, train[i].prediction.data_bytes - train[i].bytes_left,
+                         train[i].prediction.num_buffers - train[i].elements_left));
+        model.retract_frame(train[i].prediction);
+        train[i].bytes_left = 0;
+        train[i].elements_left = 0;
+      end
+
+      // Delivered whole and published, then every other descriptor back
+      forget_queue(q);
+      if (how == "queue_count")
+        model.queue_count = q;
+      wait_resolved();
+      wait_flushed(q, 1);
+      if (how == "disable") begin
+        check_stopped_queue(q);
+      end else begin
+        start = cycle;
+        while (credits[q] != 4 && cycle - start < 2000)
+          @(posedge core_clk);
+        if (credits[q] != 4)
+          fail($sformatf("queue %0d: out of range with %0d of 4 credits back", q, credits[q]));
+      end
+      table_check(TABLE_PS2, q, model.ps2(q));
+
+      // Start the queue again where its ring stands
+      if (how == "disable")
+        reg_write(REG_QUEUE + 16'(4 * q), {queue_size[q][3:0], 4'b0001});
+      else
+        set_queue_count(256);
+      model.set_enable(q, 1);
+    endtask
+
+    // Sweep the stop across the train, one cycle a step
+    // Offsets are first-beat cycles less the cycle in which the stop was accepted. Frames before the
+    // acceptance must be taken and frames after the response dropped. The cycles in between the interface
+    // leaves open, so those frames are held to the either-or rule alone.
+    task stop_sweep(int q, string how);
+      frame_track  train[4];
+      int          taken;
+      longint      accept;
+      longint      response;
+      int          seen[5];
+      int          earliest_drop;
+      int          latest_take;
+      string       offsets;
+
+      progress($sformatf("queue %0d stopped by %s in each cycle around the first beats of four frames", q, how));
+      setup_queue(q, 6, $urandom_range(0, 65535), 1, 0);
+      current_ring[q].ntf_exact = 0;
+      foreach (seen[k])
+        seen[k] = 0;
+      earliest_drop = 1000;
+      latest_take = -1000;
+      for (int delay = -12; delay <= 10; delay++) begin
+        stop_at_first_beats(q, how, delay, taken, accept, response, train);
+        seen[taken]++;
+        offsets = "";
+        for (int i = 0; i < 4; i++) begin
+          int offset;
+          offset = int'(train[i].first_beat_cycle - accept);
+          offsets = {offsets, $sformatf(" %0d", offset)};
+          if (i < taken && offset > latest_take)
+            latest_take = offset;
+          if (i >= taken && offset < earliest_drop)
+            earliest_drop = offset;
+        end
+        progress($sformatf("stop queued %0d cycles %s the train, answered %0d cycles after its acceptance: first beats at%s, %0d of 4 taken",
+                           (delay < 0) ? -delay : delay, (delay < 0) ? "before" : "after", response - accept,
+                           offsets, taken));
+      end
+      progress($sformatf("%s: latest first beat taken %0d cycles after the acceptance, earliest dropped %0d",
+                         how, latest_take, earliest_drop));
+      if (seen[0] == 0 || seen[4] == 0)
+        fail($sformatf("the %s sweep did not reach both a train taken whole and a train dropped whole", how));
+      for (int k = 1; k < 4; k++)
+        if (seen[k] == 0)
+          fail($sformatf("the %s sweep never stopped queue %0d after exactly %0d frames", how, q, k));
+    endtask
+
     // Frames of a disabled queue while its tables are written
     frame_track idle_frames[$];
 
@@ -3076,6 +3263,7 @@ module senlis_rxp_tb;
       drop_clear_sweep(18);
       starved_queue_publish(210);
       stop_behind_contexts(40, 32, "queue_count");
+      stop_sweep(251, "queue_count");
       final_checks();
     endtask
 
@@ -3471,6 +3659,7 @@ module senlis_rxp_tb;
       stop_behind_contexts(70, 64, "disable");
       skid_first_beat_idle(121, 112);
       pool_full_publish(130);
+      stop_sweep(99, "disable");
       final_checks();
     endtask
 
@@ -4406,6 +4595,9 @@ module senlis_rxp_tb;
     next_buffer = BUFFER_REGION;
     next_ring = RING_REGION;
     last_activity = 0;
+    write_address_cycle = -1;
+    write_data_cycle = -1;
+    write_response_cycle = -1;
     foreach (credits[q]) begin
       credits[q] = 4;
       current_ring[q] = null;
