@@ -252,6 +252,10 @@ module senlis_rxp_tb;
   longint       write_data_cycle;
   longint       write_response_cycle;
 
+  // Queues notified, in order, while a test collects them
+  bit           collect_notified;
+  int           notified_queues[$];
+
   // Clocks from one process, so that both rise in the same time step
   initial begin : clock_generator
     longint edges;
@@ -1026,6 +1030,8 @@ module senlis_rxp_tb;
         last_activity = cycle;
         ntf_total++;
         r.ntf_count++;
+        if (collect_notified)
+          notified_queues.push_back(q);
         // Index writes accepted while the notification waited on ntf_ merge into it
         r.ntf_covered = r.index_count;
         r.index_since_ntf = 0;
@@ -2455,6 +2461,132 @@ module senlis_rxp_tb;
       set_tick(old_tick);
     endtask
 
+    // Queues for the timer wheel test, set up with their writes queued back to back
+    // The queues are untouched since the walk, so PS1 and COUNTERS already hold index 0.
+    task setup_timer_queues(int queues[$], ref int usecs[256]);
+      register_request writes[$];
+      longint unsigned base;
+      ring_track       r;
+      int              q;
+      foreach (queues[k]) begin
+        q = queues[k];
+        usecs[q] = 1 + k % 3;
+        base = next_ring;
+        next_ring += RING_SPACING;
+        ps0_shadow[q] = base;
+        params_shadow[q] = {16'(usecs[q]), 16'd65535};
+        writes.push_back(register_access(1, TABLE_PS0 + 16'(8 * q), base[31:0]));
+        writes.push_back(register_access(1, TABLE_PS0 + 16'(8 * q + 4), base[63:32]));
+        writes.push_back(register_access(1, TABLE_PARAMS + 16'(4 * q), params_shadow[q]));
+        writes.push_back(register_access(1, REG_QUEUE + 16'(4 * q), 32'h41));
+        model.configure_queue(q, 1, 4, base, 0, 65535, usecs[q]);
+        r = new_ring_track(q);
+        queue_size[q] = 4;
+        queue_touched[q] = 1;
+      end
+      register_wait(writes[writes.size() - 1]);
+      foreach (writes[i])
+        if (!writes[i].done || writes[i].resp != RESP_OKAY)
+          fail($sformatf("set-up write to %h answered %0d", writes[i].addr, writes[i].resp));
+    endtask
+
+    // Timers at TICK_CYCLES 4 to 6 under continuous starts and expiries
+    // Each queue takes its next frame as soon as it is notified, so that its frame count leaves zero again
+    // and starts a new timer. The lateness runs from the frame's last data write to its notification.
+    task wheel_behind(int queues[$]);
+      frame_track waiting[256];
+      ring_track  r;
+      bit         timed[256];
+      int         usecs[256];
+      int         ticks[3];
+      int         feed_cycles[3];
+      int         worst;
+      int         late;
+      int         timers;
+      int         open;
+      int         old_tick;
+      int         q;
+      longint     end_feed;
+      longint     late_sum;
+      longint     next_report;
+
+      old_tick = tick_cycles;
+      progress($sformatf("timer wheel: %0d queues at max_packets 65535 and max_usecs 1 to 3, POOL_LOW 8", queues.size()));
+      setup_timer_queues(queues, usecs);
+      foreach (timed[k])
+        timed[k] = 0;
+      foreach (queues[k])
+        timed[queues[k]] = 1;
+      reg_write(REG_POOL_LOW, 8);
+
+      // Longer at 6, where the wheel falls behind more slowly
+      ticks = '{4, 5, 6};
+      feed_cycles = '{6000, 7000, 13000};
+      foreach (ticks[t]) begin
+        set_tick(ticks[t]);
+        wait_cycles(2 * tick_previous + 16);
+        progress($sformatf("TICK_CYCLES %0d: each queue sends its next frame when notified, for %0d cycles",
+                           ticks[t], feed_cycles[t]));
+        worst = 0;
+        timers = 0;
+        late_sum = 0;
+        notified_queues.delete();
+        collect_notified = 1;
+        foreach (queues[k])
+          waiting[queues[k]] = send_with_buffers(queues[k], 20, 2048, 2048, 0);
+        open = queues.size();
+        end_feed = cycle + feed_cycles[t];
+        next_report = cycle + 2000;
+
+        // Measure each timer, then start the next one on that queue
+        while (open > 0) begin
+          @(posedge core_clk);
+          while (notified_queues.size() > 0) begin
+            q = notified_queues.pop_front();
+            r = current_ring[q];
+            if (!timed[q] || waiting[q] == null || r.ntf_covered != r.ring.elements.size())
+              continue;
+            late = int'((ntf_rise_cycle[q] - waiting[q].data_done_cycle) / ticks[t]) - usecs[q];
+            if (late > worst)
+              worst = late;
+            late_sum += late;
+            timers++;
+            waiting[q] = null;
+            open--;
+            if (cycle < end_feed) begin
+              waiting[q] = send_with_buffers(q, 20, 2048, 2048, 0);
+              open++;
+            end
+          end
+          if (cycle >= next_report) begin
+            progress($sformatf("TICK_CYCLES %0d: %0d timers expired, worst lateness so far %0d ticks", ticks[t],
+                               timers, worst));
+            next_report += 2000;
+          end
+
+          // Every timer must still expire once the starts stop
+          if (cycle > end_feed + 20000) begin
+            foreach (queues[k])
+              if (waiting[queues[k]] != null) begin
+                q = queues[k];
+                fail($sformatf("TICK_CYCLES %0d: queue %0d not notified of frame %0d, %0d cycles after its data (max_usecs %0d)",
+                               ticks[t], q, waiting[q].prediction.number, cycle - waiting[q].data_done_cycle, usecs[q]));
+                break;
+              end
+            finish_bench();
+          end
+        end
+        collect_notified = 0;
+        progress($sformatf("TICK_CYCLES %0d: %0d timers over %0d queues, every one expired; lateness beyond max_usecs worst %0d ticks, mean %0d.%0d",
+                           ticks[t], timers, queues.size(), worst, late_sum / timers, (late_sum * 10 / timers) % 10));
+
+        // Let the wheel walk the ticks that it still holds
+        wait_cycles(1600);
+      end
+      reg_write(REG_POOL_LOW, 96);
+      set_tick(old_tick);
+    endtask
+
     // Report the worst latency at one buffer count
     function void report_latency(int buffers);
       string noun;
@@ -2832,6 +2964,7 @@ module senlis_rxp_tb;
     // Coalescing: same-queue frames in the update window, timer expiry, forced flushes, stalled index writes
     task test_coalesce();
       frame_track frame;
+      int         wheel_queues[$];
       max_cycles = 200000;
       bring_up();
       set_tick(16);
@@ -2938,6 +3071,10 @@ module senlis_rxp_tb;
       owed_notifications(20, 24);
       counters_write_sweep(220, 25);
       short_ticks(40, 41);
+      for (int q = 0; q < 256; q++)
+        if (!queue_touched[q])
+          wheel_queues.push_back(q);
+      wheel_behind(wheel_queues);
       final_checks();
     endtask
 
@@ -4598,6 +4735,7 @@ module senlis_rxp_tb;
     write_address_cycle = -1;
     write_data_cycle = -1;
     write_response_cycle = -1;
+    collect_notified = 0;
     foreach (credits[q]) begin
       credits[q] = 4;
       current_ring[q] = null;
