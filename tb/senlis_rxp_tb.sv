@@ -2204,6 +2204,7 @@ module senlis_rxp_tb;
       int          earliest_drop;
       int          latest_take;
       string       offsets;
+      string       side;
 
       progress($sformatf("queue %0d stopped by %s in each cycle around the first beats of four frames", q, how));
       setup_queue(q, 6, $urandom_range(0, 65535), 1, 0);
@@ -2225,9 +2226,11 @@ module senlis_rxp_tb;
           if (i >= taken && offset < earliest_drop)
             earliest_drop = offset;
         end
+        side = "after";
+        if (delay < 0)
+          side = "before";
         progress($sformatf("stop queued %0d cycles %s the train, answered %0d cycles after its acceptance: first beats at%s, %0d of 4 taken",
-                           (delay < 0) ? -delay : delay, (delay < 0) ? "before" : "after", response - accept,
-                           offsets, taken));
+                           (delay < 0) ? -delay : delay, side, response - accept, offsets, taken));
       end
       progress($sformatf("%s: latest first beat taken %0d cycles after the acceptance, earliest dropped %0d",
                          how, latest_take, earliest_drop));
