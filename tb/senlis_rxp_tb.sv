@@ -2192,7 +2192,7 @@ module senlis_rxp_tb;
     endtask
 
     // Sweep the stop across the train, one cycle a step
-    // Offsets are first-beat cycles less the cycle in which the stop was accepted. Frames before the
+    // Offsets are first-beat cycles less the cycle in which the stop was accepted. Frames up to the
     // acceptance must be taken and frames after the response dropped. The cycles in between the interface
     // leaves open, so those frames are held to the either-or rule alone.
     task stop_sweep(int q, string how);
