@@ -73,7 +73,8 @@ Runs
        ``ntf_ready`` is high (R2, R3, S4). Then ``ntf_ready`` is held low while four queues fill the
        notification queue, so that 73 frames of a fifth queue at ``max_packets`` 1 owe their notifications.
        ``COUNTERS`` must show 63 owed notifications after each of the last three frames, and every frame is
-       notified once ``ntf_ready`` rises.
+       notified once ``ntf_ready`` rises. Last, 205 queues keep timers starting and expiring at
+       ``TICK_CYCLES`` 4, 5 and 6 (see Timer wheel behind its ticks).
    * - ``stalls``
      - Random stalls on every interface, a stall right after line 0 of a short frame, stalls after held header
        lines, and a 68-byte stream that starts with a DMA stall (S1, S5). Then 24 queues fill the pool
@@ -85,7 +86,8 @@ Runs
        heaviest lookup pattern (W4): the current frame waits for its second buffer and the next frame for its
        first, so the packer looks up both queues, while sixteen descriptors of four other queues arrive. Each
        descriptor must wait at most 4 cycles for ``desc_ready``, the two frames must not move until their
-       buffers are offered, and both are then delivered whole.
+       buffers are offered, and both are then delivered whole. Last, a ``QUEUE_COUNT`` write swept across
+       the first beats of four frames (F2).
    * - ``queues``
      - The register map, and a queue disabled while it holds descriptors and released entries, then
        reconfigured once idle. Resize and disable with a frame in flight (R7, S2). Six queues with 1 to 40
@@ -93,6 +95,7 @@ Runs
        choice when ``POOL_LOW`` is raised. Then, with ``POOL_LOW`` 0 and ``BUFFER_LIMIT`` 1, 256 one-buffer
        frames of one queue at ``max_packets`` 1000 must all be written with nothing published, so every pool
        entry is in use at once. ``COUNTERS`` of an idle queue is read throughout and must return its own value.
+       Last, a disable swept across the first beats of four frames (F2).
    * - ``resets``
      - Core reset alone in mid-frame, mid-descriptor and mid-DMA with traffic offered from the first ready
        cycle, writes during the walk, ``cfg_rst_n`` alone with entries pending at a non-zero index, and both
@@ -108,6 +111,44 @@ Runs
 The counterexamples of the protocol models are directed cases in ``coalesce`` and ``stalls``, except a
 register write to ``COUNTERS`` one to three cycles before a release of the same queue, whose outcome the
 specification leaves free.
+
+Timer wheel behind its ticks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last test of ``coalesce`` sets up 205 queues at ``max_packets`` 65535 and ``max_usecs`` 1 to 3, with
+``POOL_LOW`` 8, so that no forced flush runs while at most 205 elements are pending. Each queue sends its next
+20-byte frame as soon as it is notified, so its frame count leaves zero again and every frame starts a timer.
+The queues run like this for 6,000, 7,000 and 13,000 cycles at ``TICK_CYCLES`` 4, 5 and 6, and then drain.
+Every frame must be notified within 20,000 cycles of the end of the starts, and the end-of-run checks hold
+every queue to no pending element and a frame count of zero. The interface sets no bound on the lateness once
+the wheel drops ticks, so the run prints it and checks none. Lateness is counted in whole ticks from the
+frame's last data write to its notification, less ``max_usecs``, so it includes the few cycles from the data to
+the timer start. The sign-off run on commit 9cce762 printed these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TICK_CYCLES``
+     - Timers
+     - Worst lateness (ticks)
+     - Mean lateness (ticks)
+   * - 4
+     - 740
+     - 535
+     - 331.8
+   * - 5
+     - 914
+     - 424
+     - 228.4
+   * - 6
+     - 1,657
+     - 349
+     - 192.4
+
+The wheel holds at most 255 ticks, so a lateness beyond that shows dropped ticks. A probe of the wheel in a
+copy of the bench, which was not kept, saw it hold 255 ticks at each setting and drop 449, 156 and 140 ticks.
+A copy of the RTL whose wheel lost an arm taken while it held 255 ticks failed the test, since one queue's
+frame was never notified.
 
 Own checks
 ----------
@@ -158,7 +199,10 @@ with no exclusion. Run 28 reached 2,412 lines and 1,027 branches. The two branch
 the owed-notification count and a notification merged behind a waiting one. The branches not reached include
 the forced flush's choice when a later group holds more entries, the packer's zero-capacity buffer and its wait
 counter at its limit, the packer's staging reads with two in flight, the packer-state arbiter's starvation
-limit, a register write with no byte strobe, and the timer wheel's default case.
+limit, a register write with no byte strobe, and the timer wheel's default case. On commit 9cce762, with the
+stop sweeps and the timer wheel test, the runs reach 2,522 of 2,533 lines (99.6%) and 1,086 of 1,095
+branches (99.2%), and the mutant check catches 29 of 30 and 19 of 20 with survivors 19 and 103, as before
+those tests.
 
 Mutants
 -------
@@ -244,7 +288,10 @@ Known gaps
 Verilator is two-state, so the bench's unknown-value checks cannot fire there, and ``make xcheck`` covers
 that. Scan is exercised only by ``make scan-shift``. Frames in the bench are at most 9000 bytes, and no ring
 receives more than 65,536 elements. The pool is filled to all 256 entries with ``POOL_LOW`` 0, but no frame is
-offered beyond that, since it would wait until software raises ``POOL_LOW``.
+offered beyond that, since it would wait until software raises ``POOL_LOW``. Timers under continuous starts
+and expiries at ``TICK_CYCLES`` 4 to 6 are tested to expire and publish their frames, but their lateness is
+only printed, because the interface does not bound it once the wheel drops ticks, and ``PARAMS`` writes,
+``COUNTERS`` writes and ``TICK_CYCLES`` changes are not made while the wheel is behind.
 
 Verilator 5.046 can lose an update made after a timing control inside a loop unless it is built with
 ``-fno-life`` (seen in small tests while the release 1.1 tests were written). The queue rotation in the inner
@@ -306,7 +353,8 @@ the bench that failed on the RTL before its repair (run 48):
      - ``queues``, ``errors``, ``resets``
      - A frame of q taken while every context is busy and the DMA channel stalled, then a disable, a
        ``QUEUE_COUNT`` write or ``cfg_rst_n``: ``idle`` reads 0 while it waits, no more than one credit of q
-       comes back before its element, and it is published.
+       comes back before its element, and it is published. A disable (``queues``) and a ``QUEUE_COUNT``
+       write (``errors``) swept across the first beats of four frames of q (below).
    * - F3, tables written under drops
      - ``queues``
      - ``PS1``, ``COUNTERS`` and ``PS2`` written while the queue is idle and bursts of dropped frames run, read
@@ -341,6 +389,44 @@ the bench that failed on the RTL before its repair (run 48):
        buffers beside the one-buffer sweep; a one-buffer frame over 11 cycles fails the run, and the figure
        is the worst over all frames.
 
+The stop sweep queues the disable or the ``QUEUE_COUNT`` write from 12 cycles before to 10 cycles after a
+train of four frames of q (one, three, one and two beats, back to back), one cycle a step, so that the
+enable falls before, in and after each first beat's handshake and during later beats. The write always
+starts in the same ``cfg_clk`` phase. Each frame must be delivered whole, with its element, used index and
+notification, or dropped, and ``PS2`` must count it exactly once within 3,000 cycles. The bench predicts
+every frame as taken and turns those that ``PS2`` counts as dropped into drops in the model. The enable falls
+once, so the frames taken must be the first ones, and a frame taken behind a dropped one would land in the
+wrong buffer. The interface decides a frame's outcome only outside the cycles from the write's acceptance
+(its later address or data handshake) to its response. A frame whose first beat is no later than the
+acceptance must be taken, and one whose first beat follows the response must be dropped. Between the two
+the bench checks only the rules above. The sweep must also see a train taken whole, one dropped whole, and
+one stopped after each of the first three frames. Both sweeps gave the same outcome in the sign-off run on
+commit 9cce762:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Disable
+     - ``QUEUE_COUNT``
+   * - Response after the acceptance
+     - 4 cycles
+     - 4 cycles
+   * - Latest first beat taken
+     - 2 cycles after the acceptance
+     - 2 cycles after the acceptance
+   * - Earliest first beat dropped
+     - 3 cycles after the acceptance
+     - 3 cycles after the acceptance
+   * - Trains of the 23 steps with 4, 3, 2, 1 and 0 frames taken
+     - 12, 1, 3, 1 and 6
+     - 12, 1, 3, 1 and 6
+
+A copy of the RTL in which the ingress judged each later beat of a frame again, instead of keeping the first
+beat's verdict, failed the sweep of ``errors`` with a two-beat frame whose second beat was never written. In
+``queues`` an earlier test failed on that copy first, and the sweep failed in the same way when a copy of
+the bench ran it first.
+
 Two more tests in ``queues`` answer mutant survivors of the repaired RTL: ``idle`` of a queue whose first
 beat waits in the ingress skid and of its bit-0 neighbour, and 256 one-beat frames at ``max_packets`` 256 with
 ``POOL_LOW`` 0, which must give exactly one used-index write (run 48).
@@ -353,10 +439,14 @@ the packer, so the pace of about four cycles a buffer is the packer's own.
 
 Known gaps: each failing test stops its run, so a run showed only its first failure before the repairs; the F2
 test counts the frames that fill the contexts while the DMA channel is stalled, and assumes that a waiting
-80-byte frame cannot be taken whole; the F3 test allows a drop to be counted up to 64 cycles after the frame's
-last beat; the F7 sweep places the start of the register write, not the table update; the model applies one
-``BUFFER_LIMIT`` to a whole frame, so the raised-limit test gives it the raised limit from the start, and a
-raise that lands before the end of a frame's first buffer at a starting limit of 1 is not tested.
+80-byte frame cannot be taken whole; the stop sweep cannot tell in which cycle between the acceptance and the
+response the enable falls, so copies of the RTL in which the ingress judged the enable one cycle earlier or one
+cycle later passed it; the sweep runs with the stream port ready, so a first beat that waits in the ingress
+skid register while the enable falls is not swept, and ``cfg_rst_n`` is not swept; the F3 test allows a drop to
+be counted up to 64 cycles after the frame's last beat; the F7 sweep places the start of the register write,
+not the table update; the model applies one ``BUFFER_LIMIT`` to a whole frame, so the raised-limit test gives
+it the raised limit from the start, and a raise that lands before the end of a frame's first buffer at a
+starting limit of 1 is not tested.
 
 RTL freeze
 ----------
