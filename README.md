@@ -229,8 +229,12 @@ Release 1.1 is open:
   for forced flushes while it waits for a pool entry (run 53, commit 0997ccb, bench 16 of 16, mutants 29 of 30
   and 19 of 20).
 - The interface page now states that the timer wheel holds at most 255 unwalked ticks and drops further
-  ticks, so timers expire late under continuous starts and expiries at ticks of 4 to 6 cycles; this case is
-  not tested.
+  ticks, so timers expire late under continuous starts and expiries at ticks of 4 to 6 cycles. The `coalesce`
+  run keeps 205 queues in that state at 4, 5 and 6 cycles a tick: every timer expires and publishes its frame,
+  at most 535 ticks late, a figure that is printed and not bounded (commit 9cce762, `doc/verification.rst`).
+- A disable and a `QUEUE_COUNT` write are swept across the first-beat handshakes of a queue's frames (runs
+  `queues` and `errors`): each frame is taken whole or dropped and counted once. The sweep cannot tell in which
+  cycle between the write's acceptance and its response the enable falls, which the interface leaves open.
 
 Release 1.0 has nothing open. Known limits:
 
