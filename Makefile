@@ -105,9 +105,16 @@ scan-stitched: cts
 # Clock tree, then setup and hold repair at both corners; then the capture clock of the registers at the end
 # of the longest paths is delayed (flow/skew.tcl)
 CTS_SCRIPTS := flow/cts.tcl flow/skew.tcl
+# Revision B's skew step delays revision A's register set (flow/skew.tcl reads REVISION for nothing else):
+# with the plan registers alone delayed, revision B's global route of run 54 ended at -25.7 ps, its worst
+# endpoints the descriptor cache's queue tails, as revision A's were before that set
+CTS_SETTINGS :=
+ifeq ($(REVISION),B)
+CTS_SETTINGS := REVISION=A
+endif
 cts: scan
-	$(call stage,5_2_cts,$(BUILD)/5_2_cts.odb,$(BUILD)/5_1_scan.odb.hash $(CTS_SCRIPTS) $(LATE_SCRIPTS),THREADS=$(THREADS) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS),\
-		sh -c 'for script in $(CTS_SCRIPTS); do SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) $(OPENROAD) $$script || exit 1; done')
+	$(call stage,5_2_cts,$(BUILD)/5_2_cts.odb,$(BUILD)/5_1_scan.odb.hash $(CTS_SCRIPTS) $(LATE_SCRIPTS),THREADS=$(THREADS) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)),\
+		sh -c 'for script in $(CTS_SCRIPTS); do SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) $(CTS_SETTINGS) $(OPENROAD) $$script || exit 1; done')
 	@cat $(BUILD)/5_2_cts_report.txt
 
 # Hold repair in the shift mode, on its own
