@@ -214,6 +214,7 @@ module senlis_rxp_tb;
   int           latency_worst;
   int           latency_by_buffers[int];
   int           frames_by_buffers[int];
+  string        worst_layout_by_buffers[int];
   int           latency_misses;
   string        latency_first_miss;
   int           latency_misses_several;
@@ -959,6 +960,35 @@ module senlis_rxp_tb;
                      frame.last_beat_cycle, latency);
   endfunction
 
+  // Frame length, buffers as length at line offset, and the slot of the first used element
+  // A run of equal buffers is written once with its count, so that a frame over many small buffers
+  // fits on one line.
+  function automatic string layout_text(frame_track frame);
+    string       text;
+    string       separator;
+    int unsigned length;
+    int          offset;
+    int          repeats;
+    int          b;
+    text = $sformatf("%0d-byte frame over", frame.prediction.length);
+    separator = " ";
+    b = 0;
+    while (b < frame.prediction.num_buffers) begin
+      length = frame.prediction.buffers[b].length;
+      offset = frame.prediction.buffers[b].addr % 32;
+      repeats = 1;
+      while (b + repeats < frame.prediction.num_buffers && frame.prediction.buffers[b + repeats].length == length
+             && frame.prediction.buffers[b + repeats].addr % 32 == offset)
+        repeats++;
+      text = {text, separator, $sformatf("%0d at %0d", length, offset)};
+      if (repeats > 1)
+        text = {text, $sformatf(" (%0d times)", repeats)};
+      separator = ", ";
+      b += repeats;
+    end
+    return {text, $sformatf(", first element at slot %0d", frame.prediction.first_index % 4)};
+  endfunction
+
   function automatic void element_done(frame_track frame);
     int latency;
     frame.elements_left--;
@@ -975,8 +1005,10 @@ module senlis_rxp_tb;
         frames_by_buffers[frame.prediction.num_buffers] = 0;
       end
       frames_by_buffers[frame.prediction.num_buffers]++;
-      if (latency > latency_by_buffers[frame.prediction.num_buffers])
+      if (latency > latency_by_buffers[frame.prediction.num_buffers]) begin
         latency_by_buffers[frame.prediction.num_buffers] = latency;
+        worst_layout_by_buffers[frame.prediction.num_buffers] = layout_text(frame);
+      end
       // Count one-buffer and several-buffer frames apart: the first fail the run, the second stand
       // as a listed miss that the figure carries to the latency goal
       if (latency > LATENCY_LIMIT && frame.prediction.num_buffers == 1) begin
@@ -2597,8 +2629,8 @@ module senlis_rxp_tb;
       if (buffers == 1)
         noun = "buffer";
       if (frames_by_buffers.exists(buffers))
-        progress($sformatf("frames over %0d %s: worst %0d cycles over %0d frames", buffers, noun,
-                           latency_by_buffers[buffers], frames_by_buffers[buffers]));
+        progress($sformatf("frames over %0d %s: worst %0d cycles over %0d frames, first reached by %s", buffers, noun,
+                           latency_by_buffers[buffers], frames_by_buffers[buffers], worst_layout_by_buffers[buffers]));
     endfunction
 
     // Send a frame once its buffers are cached, and wait for its notification
@@ -2617,11 +2649,92 @@ module senlis_rxp_tb;
       wait_cycles(4);
     endtask
 
+    // Move the used index with one-buffer frames to the slot where the first element waits longest
+    // A used-ring line is written once it holds its last word or the frame's last element. In a
+    // line-aligned ring the element at slot s of four waits for 4 - s elements, and one at slot 3 ends
+    // in the next line, which waits for four more.
+    task latency_slot(int q, int buffers);
+      int slot;
+      slot = model.used_index(q) % 4;
+      while ((buffers <= 4) ? (slot > 4 - buffers) : (slot != 3)) begin
+        void'(post_buffer(q, 2048, $urandom_range(0, 31)));
+        latency_frame(q, $urandom_range(1, 64));
+        slot = model.used_index(q) % 4;
+      end
+    endtask
+
+    // Send a frame over buffers of these lengths at these line offsets
+    task latency_layout(int q, int length, int lengths[$], int offsets[$]);
+      frame_track frame;
+      latency_slot(q, lengths.size());
+      foreach (lengths[b])
+        void'(post_buffer(q, lengths[b], offsets[b]));
+      latency_frame(q, length);
+
+      // Check that the frame used every buffer of its layout
+      frame = tracks[tracks.size() - 1];
+      if (frame.prediction.num_buffers != lengths.size())
+        fail($sformatf("frame %0d of %0d bytes takes %0d buffers of a layout of %0d", frame.prediction.number,
+                       length, frame.prediction.num_buffers, lengths.size()));
+    endtask
+
+    // Frames under 100 bytes over two, three and four buffers at every first-buffer line offset
+    // Each offset gets the shortest stream, a 12-byte first buffer that holds the header alone and one
+    // byte in each further buffer, and a frame over random short buffers.
+    task latency_short(int q);
+      int lengths[$];
+      int offsets[$];
+      int stream;
+      int used;
+      int size;
+      int most;
+
+      for (int buffers = 2; buffers <= 4; buffers++) begin
+        progress($sformatf("frames under 100 bytes over %0d buffers at 32 first-buffer line offsets", buffers));
+        for (int offset = 0; offset < 32; offset++) begin
+          // Shortest stream
+          lengths = '{12};
+          offsets = '{offset};
+          for (int b = 1; b < buffers; b++) begin
+            lengths.push_back(1);
+            offsets.push_back($urandom_range(0, 31));
+          end
+          latency_layout(q, buffers - 1, lengths, offsets);
+
+          // Random short buffers, each leaving at least a byte for every buffer after it
+          stream = $urandom_range(HEADER_BYTES + buffers, HEADER_BYTES + 99);
+          lengths = '{};
+          offsets = '{offset};
+          used = 0;
+          for (int b = 0; b < buffers - 1; b++) begin
+            most = stream - used - (buffers - 1 - b);
+            size = (b == 0) ? 12 : 1;
+            size = $urandom_range(size, (most < size + 31) ? most : size + 31);
+            lengths.push_back(size);
+            used += size;
+            offsets.push_back($urandom_range(0, 31));
+          end
+          lengths.push_back(stream - used + $urandom_range(0, 40));
+          latency_layout(q, stream - HEADER_BYTES, lengths, offsets);
+        end
+      end
+
+      // Short buffers whose ends and num_buffers fall at awkward line offsets
+      progress("five directed short layouts over two to four buffers");
+      latency_layout(q, 32, '{22, 32}, '{28, 6});
+      latency_layout(q, 41, '{25, 41}, '{10, 29});
+      latency_layout(q, 20, '{17, 5, 20}, '{3, 5, 24});
+      latency_layout(q, 68, '{29, 17, 68}, '{3, 7, 0});
+      latency_layout(q, 31, '{18, 6, 6, 31}, '{0, 9, 28, 21});
+    endtask
+
     // Frames over 2 to 64 buffers, one at a time at BUFFER_LIMIT 64
     task latency_buffers(int q, int many_queue);
       int lengths[$];
       int counts[$];
       int many_counts[$];
+      int many_lengths[$];
+      int many_offsets[$];
       int sizes[$];
       int stream;
       int remaining;
@@ -2668,6 +2781,7 @@ module senlis_rxp_tb;
         end
         latency_frame(q, lengths[k]);
       end
+      latency_short(q);
       for (int n = 2; n <= 4; n++)
         report_latency(n);
 
@@ -2690,6 +2804,29 @@ module senlis_rxp_tb;
             void'(post_buffer(many_queue, sizes[b], (i == 0 && b == 0) ? 0 : $urandom_range(0, 31)));
           latency_frame(many_queue, stream - HEADER_BYTES);
         end
+
+        // Shortest stream, with num_buffers across a line end and every further byte at a line end
+        progress($sformatf("frames over %0d buffers with the shortest stream and across line ends", many_counts[c]));
+        many_lengths = '{12};
+        many_offsets = '{21};
+        for (int b = 1; b < many_counts[c]; b++) begin
+          many_lengths.push_back(1);
+          many_offsets.push_back(31);
+        end
+        latency_layout(many_queue, many_counts[c] - 1, many_lengths, many_offsets);
+        many_offsets = '{20};
+        for (int b = 1; b < many_counts[c]; b++)
+          many_offsets.push_back($urandom_range(0, 31));
+        latency_layout(many_queue, many_counts[c] - 1, many_lengths, many_offsets);
+
+        // Two bytes across each line end, with num_buffers in the second line of the header
+        many_lengths = '{12};
+        many_offsets = '{22};
+        for (int b = 1; b < many_counts[c]; b++) begin
+          many_lengths.push_back(2);
+          many_offsets.push_back(31);
+        end
+        latency_layout(many_queue, 2 * (many_counts[c] - 1), many_lengths, many_offsets);
         report_latency(many_counts[c]);
       end
       set_buffer_limit(32);
