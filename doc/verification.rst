@@ -60,10 +60,12 @@ Runs
      - 2000 back-to-back 64-byte frames on 16 queues. Prints ``short_cycles_x100`` and
        ``short_used_beats_x100`` (R5, R10).
    * - ``latency``
-     - Single frames with ``max_packets`` 1 over every header offset and every used-slot position, then
-       frames over 2 to 64 buffers at ``BUFFER_LIMIT`` 64. Asserts at most 11 cycles for each one-buffer
-       frame, prints the worst for each buffer count and prints ``used_latency_cycles``, the worst over all
-       frames (R4).
+     - Single frames with ``max_packets`` 1 over every header offset and every used-slot position. Then, at
+       ``BUFFER_LIMIT`` 64, long frames over two to four buffers, frames under 100 bytes over two to four
+       buffers at every first-buffer line offset, and random and directed frames over 5 to 64 buffers (see
+       Latency over several buffers). Asserts at most 11 cycles for each one-buffer frame, prints the worst
+       for each buffer count with the frame that first reached it, and prints ``used_latency_cycles``, the
+       worst over all frames (R4).
    * - ``offsets``
      - Header offsets 20, 21, 22, 24, 28 and 31 with one- and three-buffer frames, and buffer ends at every
        offset (R1).
@@ -149,6 +151,97 @@ The wheel holds at most 255 ticks, so a lateness beyond that shows dropped ticks
 copy of the bench, which was not kept, saw it hold 255 ticks at each setting and drop 449, 156 and 140 ticks.
 A copy of the RTL whose wheel lost an arm taken while it held 255 ticks failed the test, since one queue's
 frame was never notified.
+
+Latency over several buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only one-buffer frames meet the limit of 11 cycles from the last beat to the first used element, and
+``used_latency_cycles`` stands as a miss in ``signoff/pending``. The packer takes a frame's further buffers one
+at a time. Each take starts a look-up of the queue's next descriptor in the following cycle, the descriptor
+cache answers two cycles after the request, and the packer takes the buffer in the cycle after the answer,
+so each further buffer of up to four lines costs four cycles. A frame therefore lags its last beat most when
+its stream is the shortest for its buffer count, with the header alone in a 12-byte first buffer and one
+byte in each further buffer. Its first used element then waits for its used-ring line, which is written once
+it holds its last word or the frame's last element. In a line-aligned ring, when the first element is at
+slot s of four, the line waits for every element of a frame of up to 4 - s buffers, and at slot 3 for five
+elements, because that element ends in the next line. The run sends its directed and short frames with the
+first element at such a slot, moving the used index with one-buffer frames.
+
+The sign-off run on commit 1127fc0 (seed 1) printed these worst figures, and seeds 1 to 48 of the run gave
+the same. Buffers are given as length at line offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Worst (cycles)
+     - Frame that first reached it
+     - First element's slot
+   * - 1
+     - 11
+     - 64 bytes in 2048 at 21
+     - 3
+   * - 2
+     - 19
+     - 1 byte in 12 at 0, 1 at 10
+     - 2
+   * - 3
+     - 24
+     - 2 bytes in 12 at 0, 1 at 11, 1 at 12
+     - 0
+   * - 4
+     - 29
+     - 3 bytes in 12 at 0, 1 at 20, 1 at 14, 1 at 24
+     - 0
+   * - 5
+     - 34
+     - 4 bytes in 12 at 21, then 1 at 31 in each buffer
+     - 3
+   * - 6
+     - 38
+     - 5 bytes, as for 5 buffers
+     - 3
+   * - 8
+     - 46
+     - 7 bytes, as for 5 buffers
+     - 3
+   * - 12
+     - 62
+     - 11 bytes, as for 5 buffers
+     - 3
+   * - 16
+     - 78
+     - 15 bytes, as for 5 buffers
+     - 3
+   * - 20
+     - 94
+     - 19 bytes, as for 5 buffers
+     - 3
+   * - 32
+     - 142
+     - 31 bytes, as for 5 buffers
+     - 3
+   * - 48
+     - 205
+     - 47 bytes, as for 5 buffers
+     - 3
+   * - 64
+     - 269
+     - 63 bytes, as for 5 buffers
+     - 3
+
+A sweep in a copy of the bench, which was not kept, sent about 150,000 frames over one to 64 buffers with
+random lengths, buffer lengths up to 8000 bytes and line offsets, every first-buffer offset and every line
+position of the first element. No frame over N buffers took more than 4N + 9 + min(N, 5) cycles, or one cycle
+less from 34 buffers on, where the frame needs a second beat. A frame over 64 buffers carries at least 63
+bytes, so every one stays within 269 cycles: 3 cycles from its first beat to the packer's start, 4 for each
+of the 63 further buffers, and 15 from the last take to the first used element, less the cycle between the
+two beats. The four cycles a buffer follow from the RTL. A buffer of more than four lines costs a cycle a
+line, but each of those lines also adds a beat to the stream. The 3 and 15 cycles are measured and not
+proved. The figures hold while every descriptor is offered on ``desc_`` within 8 cycles of its credit, the
+DMA channel and ``ntf_ready`` stay ready, and one frame is in flight. The bench's prefetcher offers each
+descriptor in the cycle after its credit. In the same copy, a prefetcher 7 cycles slower left the figures
+over 8 and 64 buffers as they were, and one 8 cycles slower added 3 and 45 cycles to them.
 
 Own checks
 ----------
@@ -385,9 +478,9 @@ the bench that failed on the RTL before its repair (run 48):
      - The four-state run drives traffic after the walk, on the RTL and on the synthesized netlist.
    * - F10, latency over several buffers
      - ``latency``
-     - 26 frames over two to four buffers and three frames at each of 5, 6, 8, 12, 16, 20, 32, 48 and 64
-       buffers beside the one-buffer sweep; a one-buffer frame over 11 cycles fails the run, and the figure
-       is the worst over all frames.
+     - Long frames and two frames under 100 bytes at every first-buffer line offset over two to four
+       buffers, and six frames at each of 5, 6, 8, 12, 16, 20, 32, 48 and 64 buffers, beside the one-buffer
+       sweep; a one-buffer frame over 11 cycles fails the run, and the figure is the worst over all frames.
 
 The stop sweep queues the disable or the ``QUEUE_COUNT`` write from 12 cycles before to 10 cycles after a
 train of four frames of q (one, three, one and two beats, back to back), one cycle a step, so that the
@@ -430,12 +523,6 @@ the bench ran it first.
 Two more tests in ``queues`` answer mutant survivors of the repaired RTL: ``idle`` of a queue whose first
 beat waits in the ingress skid and of its bit-0 neighbour, and 256 one-beat frames at ``max_packets`` 256 with
 ``POOL_LOW`` 0, which must give exactly one used-index write (run 48).
-
-The latency figure is 254 cycles, from a frame over 64 buffers, and stands as a miss in ``signoff/pending``.
-One-buffer frames take at most 11 cycles and each further buffer about 4 more (28 over four, 91 over 20, run
-53). The descriptor cache holds four descriptors of a queue, so a frame over more than four buffers starts
-with four cached and takes the rest as they are prefetched. The prefetch keeps three descriptors ahead of
-the packer, so the pace of about four cycles a buffer is the packer's own.
 
 Known gaps: each failing test stops its run, so a run showed only its first failure before the repairs; the F2
 test counts the frames that fill the contexts while the DMA channel is stalled, and assumes that a waiting
