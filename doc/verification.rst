@@ -167,7 +167,7 @@ slot s of four, the line waits for every element of a frame of up to 4 - s buffe
 elements, because that element ends in the next line. The run sends its directed and short frames with the
 first element at such a slot, moving the used index with one-buffer frames.
 
-The sign-off run on commit 1127fc0 (seed 1) printed these worst figures, and seeds 1 to 48 of the run gave
+Run 57, the sign-off run on commit c7dae6d (seed 1), printed these worst figures, and seeds 1 to 48 of the run gave
 the same. Buffers are given as length at line offset.
 
 .. list-table::

@@ -99,3 +99,4 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 53_route_a,2026-12-31,10ad531 (packer flush for a frame under way; empty build; eight threads),route,4,123011,33687,56.4,-1.6,-3.4,-20.4,0,0,tree +0.1 ps hold +15.4; global route -1.9 ps after repair (one endpoint); detailed route clean in 2525 s; VT swaps of 3 cells; the ECO round's route stopped on DRT-1231 and ended with 1433 markers after the scan enable nets were unrouted; stage failed (runs/53_revision_a.rst)
 54_eco_a,2026-12-31,7d88a1b (from run 53's 6_3_eco.odb; eight threads),eco,4,123014,33687,56.4,9.0,0.0,5.9,,0,round 1 stopped on DRT-1231 at a scan enable pin and routed every signal net again in a session of its own to 0 violations (34 min); setup +4.9 ps after the reroute and +9.0 after one VT swap; round 2 found nothing to mend (runs/54_revision_a.rst)
 54_signoff_a,2026-12-31,7d88a1b (revision A build of run 54),signoff,4,123014,33687,56.8,9.0,0.0,5.9,0,0,signoff run --record: SIGNOFF OPEN with 27 passed; open only the listed latency goal (254 cycles against 11); clock slew 58.2 ps; 2475 s (runs/54_revision_a.rst)
+57_bench,2026-12-31,c7dae6d (latency run with the worst layouts over 1 to 64 buffers),bench,4,,,,,,,,,signoff run --only lock design bench coverage mutants: bench 16 of 16; coverage 99.6% lines 99.2% branches; mutants 29 of 30 and 19 of 20 with survivors 19 and 103; latency 269 cycles over 64 buffers (19 over two; 24 over three; 29 over four); seeds 1 to 48 gave the same

@@ -51,7 +51,7 @@ is laid out again from its RTL.
 | 1514-byte stream | at least 990 beats per 1000 cycles | 994 | bench `workload`, commit b1cccd2 |
 | 64-byte frames, with used ring | at most 3.57 cycles per frame | 3.41 | bench `short`, commit b1cccd2 |
 | 64-byte frames, without used ring | at most 3.00 cycles per frame | 3.00 | bench `short`, commit b1cccd2 |
-| Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 for one buffer; from the shortest stream 19 over 2, 24 over 3, 29 over 4, 34 over 5 and 4 more for each further buffer: 94 over 20, 269 over 64 buffers: miss, in `signoff/pending` | bench `latency`, commit 1127fc0 |
+| Last beat to used element, `max_packets` 1 | at most 11 cycles | 11 for one buffer; from the shortest stream 19 over 2, 24 over 3, 29 over 4, 34 over 5 and 4 more for each further buffer: 94 over 20, 269 over 64 buffers: miss, in `signoff/pending` | bench `latency`, run 57, commit c7dae6d |
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (release 1.0 the same, run 33) | `signoff run`, run 54, commit 7d88a1b |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run`, run 54, commit 7d88a1b |
 | Setup after placement, slow corner | WNS no worse than about -47 ps | -0.2 ps (`func`), +6.46 ns (`shift`) | run 26, commit 65d69d0 |
@@ -198,7 +198,7 @@ Release 1.1 is open:
   are release 1.0's (`doc/verification.rst`).
 - Latency over several buffers (F10) is 4 to 8 cycles more for each buffer beyond the first, 269 cycles over 64 buffers against 11 (verification plan, Latency over several buffers), listed in `signoff/pending` with its cause.
   One trial repair (run 51: a buffer taken each cycle from descriptors looked up together, release at the
-  commit, an earlier list walk) reached 19 cycles and was not taken; the rest is set by the single-ported
+  commit, an earlier list walk) reached 19 cycles over four buffers on the frames that the run sent then, and was not taken; the rest is set by the single-ported
   element pool and the counter pipeline.
 - Revision B's netlist is not revision A's unchanged (F11), listed in `signoff/pending`; no attempt with
   revision A's netlist kept whole has been made on the new RTL.
