@@ -122,13 +122,13 @@ shift-hold: cts
 	$(call stage,5_3_shift,$(BUILD)/5_3_shift.odb,$(BUILD)/5_2_cts.odb.hash flow/shift_hold.tcl $(LATE_SCRIPTS),THREADS=$(THREADS),$(OPENROAD) flow/shift_hold.tcl)
 	@cat $(BUILD)/5_3_shift_report.txt
 
-# Global route, then setup and hold repair on its routes; revision B then repairs again with the layers'
-# resistance and capacitance scaled to its routed extraction (factors of resistance, capacitance, via resistance)
+# Global route, then setup and hold repair on its routes; revision B repairs with the layers' resistance
+# and capacitance scaled to its routed extraction (factors of resistance, capacitance, via resistance)
 GRT_SCRIPTS := flow/grt.tcl
 GRT_SETTINGS :=
 ifeq ($(REVISION),B)
 REVB_WIRE_SCALE ?= 1.0,1.07,1.0
-GRT_SCRIPTS += flow/revb_grt.tcl
+GRT_SCRIPTS := flow/revb_grt.tcl
 GRT_SETTINGS := REVB_WIRE_SCALE=$(REVB_WIRE_SCALE)
 endif
 grt: shift-hold

@@ -1,25 +1,31 @@
-# Revision B: setup repair on calibrated global-route estimates
+# Revision B global route, repaired on calibrated estimates
 source flow/common.tcl
 source flow/corners.tcl
 
 read_libraries 0
 read_fast_liberty
-read_db $out_dir/6_1_grt.odb
+read_db $out_dir/5_3_shift.odb
 set ::clock_tree_built 1
 read_mode_corners func
 set_dont_use_cells
 free_hold_buffers
-file delete $out_dir/6_1_grt_calibrated_before_report.txt
+file delete $out_dir/6_1_grt_report.txt $out_dir/6_1_grt_calibrated_before_report.txt
 
-# Route again, as the stage did, so that the estimates and the incremental router have global routes
+# Route signals with the stage's layer adjustments
+proc route_overflow {route_log} {
+    set overflow [lindex [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log] end]
+    if {$overflow eq "" || $overflow > 0} {
+        error "revb_grt: overflow '$overflow' after global routing"
+    }
+    return $overflow
+}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable route_log [list global_route -congestion_iterations 100 -verbose]
-set overflow [lindex [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log] end]
-if {$overflow eq "" || $overflow > 0} {
-    error "revb_grt: overflow '$overflow' after global routing"
-}
+tee -variable route_log [list global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $out_dir/6_1_grt_congestion.rpt]
+set overflow [route_overflow $route_log]
+puts "revb_grt: global routing done, overflow $overflow"
 
 # Scale the platform's layer and via resistance and capacitance. On run 34's routed database the
 # platform's values read 1,348 near-critical endpoints 12.0 ps better at the median than the
@@ -51,7 +57,7 @@ estimate_parasitics -global_routing
 read_mode_sdc func
 report_corners 6_1_grt_calibrated_before func
 
-# Repair as the stage did, on the scaled estimates, and route what the repair changed
+# Repair slew, setup and hold on the scaled estimates, with revision A's margins
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
@@ -60,7 +66,22 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/6_1_grt_congestion_calibrated.rpt
+
+# Route the repaired nets, and route every net again if that leaves congestion. Run 55's incremental
+# route after the repair stopped with GRT-0116 on a placement whose first route had no overflow.
+tee -variable route_log [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/6_1_grt_congestion_calibrated.rpt]
+if {[regexp {GRT-0115} $route_log]} {
+    set markers [open $out_dir/6_1_grt_congestion_calibrated.rpt]
+    set lines [split [read $markers] "\n"]
+    close $markers
+    puts "revb_grt: incremental route left congestion, first lines of its report:"
+    puts [join [lrange $lines 0 40] "\n"]
+    tee -variable route_log [list global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $out_dir/6_1_grt_congestion_rerouted.rpt]
+    set overflow [route_overflow $route_log]
+    puts "revb_grt: every net routed again, overflow $overflow"
+}
 
 estimate_parasitics -global_routing
 read_mode_sdc func
