@@ -335,6 +335,17 @@ Cases found during the work
        move. Balancing the two trees with ideal pins at the tree stage would address the cause (``cfg_clk``'s
        mean insertion 24 ps after ``core_clk``'s at the slow corner); left for a run that changes the tree.
      - runs 42, 43
+   * - W22
+     - Revision B's global route stage ran two repairs, the stage's own on the platform's layer values and
+       then the calibrated one (W15). On release 1.1's tree (run 55), the incremental route after the first
+       repair stopped with GRT-0116, though the first route had no overflow, and wrote no congestion report.
+     - high
+     - Revision B's stage runs only the calibrated repair, from the shift database, and routes every net
+       again when the incremental route leaves congestion. Run 56 reached -29.0 ps with no overflow, its
+       incremental route clean. Its hold repair (550 buffers) took setup from -20.6 ps to -29.0 ps, with
+       hold buffers on the rotator's held-line read paths, whose capture clock arrives about 70 ps before
+       their launch clock.
+     - runs 55, 56
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

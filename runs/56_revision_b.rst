@@ -1,0 +1,65 @@
+Revision B of release 1.1, runs 54 to 56
+========================================
+
+Revision B of release 1.1 starts from revision A's final database of run 54. Each run below used eight
+threads and ``make ... REVISION=B``. Every stage up to ``4_place`` kept run 54's database, since its inputs
+were unchanged.
+
+Run 54: the plan registers alone delayed
+----------------------------------------
+
+Revision B's skew step delayed only the packer's plan registers (228 registers on 86 leaves), as in release
+1.0 (commit 7d88a1b). The tree stage ended at -21.6 ps (TNS -684.9 ps) with 22 clock pins over their slew
+limit, in 2,673 s. Global route, with both repairs (the stage's own, then the calibrated one), ended at
+-25.7 ps with a TNS of -5,808 ps, in 3,257 s::
+
+    6_1_grt: scene func       setup WNS    -25.7 ps TNS      -5808.4 ps, hold WNS    28.3 ps TNS        0.0 ps
+    6_1_grt: scene func_fast  setup WNS    203.1 ps TNS          0.0 ps, hold WNS    15.0 ps TNS        0.0 ps
+
+The worst endpoints were the descriptor cache's queue tails (``u_desc_cache.queue_tail``), the frame count
+memory's write data and the descriptor slots' enables, which revision A's skew set delays or feeds. Detailed
+routing was stopped by hand, because global route was not nearly met.
+
+Run 55: revision A's register set
+---------------------------------
+
+The skew step of revision B was given revision A's register set (commit 9ce0e3a: queue tails, line-builder
+job, plan registers and pending-beat gate). It delayed 869 registers on 290 leaves::
+
+    skew: 869 registers on 290 clock leaves behind BUFx2_ASAP7_75t_L (0 port registers left alone): mean
+        clock arrival 545.4 -> 571.3 ps, setup slack worst -37.0 -> -16.7 ps, mean -3.5 -> 18.8 ps
+    5_2_cts: scene func       setup WNS    -15.0 ps TNS       -321.9 ps, hold WNS    20.7 ps TNS        0.0 ps
+
+The tree stage took 2,842 s and left TNS at a twentieth of run 54's. Global route then failed. The first
+route had no overflow (M2 47%, M3 45%), the stage's first repair reached -8.0 ps, and the incremental route
+of the repaired nets stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: grt.tcl, 50 GRT-0116
+
+The incremental route writes no congestion report when it stops, so the place of the overflow is not known.
+
+Run 56: one calibrated repair, and a full route after congestion
+----------------------------------------------------------------
+
+Revision B's global route stage now runs only its calibrated repair, from the shift database, and routes
+every net again if the incremental route after the repair leaves congestion (commit 420d468). The first
+repair of the stage had worked on the platform's layer values, which read revision B's paths about 12 ps
+better than extraction (design review W15), and the calibrated repair repeated it. Run 56 kept run 55's tree
+and shift stages. Its incremental route met no congestion, so the full route was not needed. The stage took
+3,246 s::
+
+    6_1_grt_calibrated_before: scene func       setup WNS   -132.2 ps TNS     -20025.2 ps
+    (setup repair) final | ... |  -20.570 |  -56.7 |  -174.8 |  787 | u_desc_cache.u_slot_1.u_macro/ce_in
+    [INFO RSZ-0032] Inserted 550 hold buffers.
+    6_1_grt: scene func       setup WNS    -29.0 ps TNS       -917.1 ps, hold WNS    28.8 ps TNS        0.0 ps
+    6_1_grt: scene func_fast  setup WNS    207.7 ps TNS          0.0 ps, hold WNS    13.5 ps TNS        0.0 ps
+    6_1_grt: pins over their slew limit 5, over their capacitance limit 0
+
+The setup repair reached -20.6 ps, and the hold repair's 550 buffers took it to -29.0 ps. The worst endpoint
+after the hold repair, ``held_read_data[11]``, has two hold buffers (HB4xp67, 108 ps and 114 ps) on its path
+from ``held_read_ctx[0]`` through a five-buffer fan-out tree, and its capture clock arrives 71 ps before the
+launch clock (492.6 ps against 563.5 ps, in a session that routed the stage's database again). The 35 failing
+endpoints of ``held_read_data`` share that path. Other groups: the frame count memory (-35.1 ps), descriptor
+slot 1's enable (-30.7 ps), ``cmd_split`` (-28.6 ps), ``u_packer.cur_final`` (-22.4 ps) and the assembly clock
+gate's enable (-20.8 ps).

@@ -17,7 +17,7 @@ outlines, revision A and revision B.
 0x52585002) and the repairs of ten faults that a verification at the ports found (`doc/design_review.rst`, F1
 to F10). Revision A's new layout (run 54, commit 7d88a1b, `runs/54_revision_a.rst`) ends `SIGNOFF OPEN`:
 27 checks pass, setup +9.0 ps, hold +5.9 ps, clock slew 58.2 ps, and the only open item is the latency goal,
-a listed miss (254 cycles over 64 buffers against 11, `signoff/pending`). Revision B of release 1.1 has no
+a listed miss (269 cycles over 64 buffers against 11 in the latency run of run 57, `signoff/pending`). Revision B of release 1.1 has no
 final layout, and revision B's netlist, which is not revision A's unchanged, stands as a second miss in
 `signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for
 revision B, each with its run.
