@@ -63,3 +63,42 @@ launch clock (492.6 ps against 563.5 ps, in a session that routed the stage's da
 endpoints of ``held_read_data`` share that path. Other groups: the frame count memory (-35.1 ps), descriptor
 slot 1's enable (-30.7 ps), ``cmd_split`` (-28.6 ps), ``u_packer.cur_final`` (-22.4 ps) and the assembly clock
 gate's enable (-20.8 ps).
+
+A trial on a scratch copy of the shift database (four threads, not a flow stage) ran the same stage with a
+setup margin on the hold repair and a second setup repair after it, with buffer removal off so that the
+hold buffers stay. The hold repair placed the same 550 buffers, since their setup cost is not seen before
+the placement is legalized and routed. The second setup repair took global route from -29.0 ps to -21.1 ps
+(TNS -417.6 ps), with hold at -0.2 ps at the fast corner::
+
+    6_1_grt: scene func       setup WNS    -21.1 ps TNS       -417.6 ps, hold WNS    28.8 ps TNS        0.0 ps
+    6_1_grt: scene func_fast  setup WNS    207.6 ps TNS          0.0 ps, hold WNS    -0.2 ps TNS       -0.2 ps
+
+It was not taken into the flow in this run, whose detailed routing had already started on the stage's
+database.
+
+Detailed routing and the first ECO round
+----------------------------------------
+
+Detailed routing of run 56 ended with no violation in 3,079 s (42 minutes of routing, 21 GB at its peak).
+The routed extraction read setup 11.5 ps better than global route, and the routed stage's threshold
+voltage swaps (68 cells) took it to -8.6 ps::
+
+    6_3_eco_before: scene func       setup WNS    -17.5 ps TNS       -418.7 ps, hold WNS    -7.0 ps TNS       -7.0 ps
+    6_3_eco_before: pins over their slew limit 11, over their capacitance limit 0
+    6_4_eco_1: scene func       setup WNS     -8.6 ps TNS        -90.9 ps, hold WNS    -7.0 ps TNS       -7.0 ps
+
+Round 1 of the ECO stage split one register clock net (55.5 ps at the typical corner), placed 28 hold
+buffers and sized 5 drivers. Its first route stopped on DRT-1231 at ``u_coalesce.current_word[25]``'s scan
+input, and the session of its own then routed every signal net to no violation. The full reroute moved
+setup to -11.0 ps, and neither the 3 clock buffer swaps nor the 21 data cell swaps moved the worst path::
+
+    6_4_eco_1_clock_before: scene func       setup WNS    -11.0 ps TNS        -72.0 ps, hold WNS    20.5 ps TNS        0.0 ps
+    6_4_eco_1_clock_before: scene func_fast  setup WNS    223.4 ps TNS          0.0 ps, hold WNS     2.8 ps TNS        0.0 ps
+    6_4_eco_2: scene func       setup WNS    -11.0 ps TNS        -50.8 ps, hold WNS    20.5 ps TNS        0.0 ps
+
+A session on round 2's input and its extraction found three failing groups: descriptor slot 1's enable
+(-11.0 ps), the frame count memory (-9.0 ps, 7 endpoints) and descriptor slot 3 (-4.8 ps). The worst path
+runs from ``ctx_alloc_queue[0]`` through 27 cells, every one of them SLVT already, to ``ce_in`` of
+``u_desc_cache.u_slot_1``, whose clock arrives 30.7 ps before the launch clock (497.0 ps against
+527.7 ps). Its last gate, an AOI21x1, drives the enable pin with a 96 ps slew and 90.6 ps of delay. Swaps
+cannot mend such a path. It needs a stronger driver at the macro pin, or a later clock at the macro.

@@ -100,3 +100,8 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 54_eco_a,2026-12-31,7d88a1b (from run 53's 6_3_eco.odb; eight threads),eco,4,123014,33687,56.4,9.0,0.0,5.9,,0,round 1 stopped on DRT-1231 at a scan enable pin and routed every signal net again in a session of its own to 0 violations (34 min); setup +4.9 ps after the reroute and +9.0 after one VT swap; round 2 found nothing to mend (runs/54_revision_a.rst)
 54_signoff_a,2026-12-31,7d88a1b (revision A build of run 54),signoff,4,123014,33687,56.8,9.0,0.0,5.9,0,0,signoff run --record: SIGNOFF OPEN with 27 passed; open only the listed latency goal (254 cycles against 11); clock slew 58.2 ps; 2475 s (runs/54_revision_a.rst)
 57_bench,2026-12-31,c7dae6d (latency run with the worst layouts over 1 to 64 buffers),bench,4,,,,,,,,,signoff run --only lock design bench coverage mutants: bench 16 of 16; coverage 99.6% lines 99.2% branches; mutants 29 of 30 and 19 of 20 with survivors 19 and 103; latency 269 cycles over 64 buffers (19 over two; 24 over three; 29 over four); seeds 1 to 48 gave the same
+54_grt_b,2026-12-31,7d88a1b (revision B from run 54's revision A; plan registers alone delayed; eight threads),grt,4,121929,,62.7,-25.7,-5808.4,15.0,0,,tree -21.6 ps TNS -684.9 ps with 22 clock pins over their slew limit; both global route repairs; worst the descriptor cache's queue tails; detailed route stopped by hand (runs/56_revision_b.rst)
+55_grt_b,2026-12-31,9ce0e3a (revision A's skew set for revision B; eight threads),grt,4,120740,,62.4,-15.0,-321.9,15.0,,,tree -15.0 ps after 869 registers on 290 leaves were delayed; global route failed with GRT-0116 in the incremental route after the first repair (first route overflow 0); stage failed (runs/56_revision_b.rst)
+56_grt_b,2026-12-31,420d468 (calibrated repair alone; run 55's tree; eight threads),grt,4,122701,,62.8,-29.0,-917.1,13.5,0,,setup repair -20.6 ps then 550 hold buffers on held-line read paths; 3246 s (runs/56_revision_b.rst)
+56_trial_grt_b,2026-12-31,420d468 with a second setup repair after the hold repair (scratch copy; four threads),grt,4,,,,-21.1,-417.6,-0.2,0,,not taken into the flow; same 550 hold buffers
+56_route_b,2026-12-31,420d468,route,4,122701,,62.8,-8.6,-90.9,-7.0,,0,detailed route clean in 3079 s at -17.5 ps; 68 VT swaps to -8.6 ps; ECO round 1 stopped on DRT-1231 and routed every signal net again to 0 violations at -11.0 ps; swaps did not move the worst path (27 SLVT cells into descriptor slot 1's enable); round 2 running at the session's end
