@@ -102,3 +102,21 @@ runs from ``ctx_alloc_queue[0]`` through 27 cells, every one of them SLVT alread
 ``u_desc_cache.u_slot_1``, whose clock arrives 30.7 ps before the launch clock (497.0 ps against
 527.7 ps). Its last gate, an AOI21x1, drives the enable pin with a 96 ps slew and 90.6 ps of delay. Swaps
 cannot mend such a path. It needs a stronger driver at the macro pin, or a later clock at the macro.
+
+Round 2 placed 4 hold buffers and sized one driver. Its first route stopped on DRT-1231 at
+``u_ctx.g_context[1].strb_q[7]``'s scan enable, and the session of its own routed every signal net to no
+violation. That reroute moved setup from -11.0 ps to -14.5 ps (TNS -335.1 ps), and 50 clock buffer swaps
+and 45 data cell swaps brought it back to -13.9 ps (TNS -84.2 ps)::
+
+    6_4_eco_2_clock_before: scene func       setup WNS    -14.5 ps TNS       -335.1 ps, hold WNS    20.0 ps TNS        0.0 ps
+    6_4_eco_3: scene func       setup WNS    -13.9 ps TNS        -84.2 ps, hold WNS    20.0 ps TNS        0.0 ps
+    6_4_eco_3: scene func_fast  setup WNS    222.9 ps TNS          0.0 ps, hold WNS     2.4 ps TNS        0.0 ps
+
+The rounds did not converge, since each full reroute moves setup by a few picoseconds while the swaps
+cannot reach the SLVT paths at the descriptor slots. The run was stopped at the start of round 3. Revision
+B of release 1.1 has no final database. The best routed figure is round 1's -8.6 ps before its reroute
+(``6_3_eco``), and -11.0 ps after a routed round.
+
+The next run should take the changes that these figures support: the second setup repair after the hold
+repair at global route (-21.1 ps in the trial against -29.0 ps), and a stronger driver or a buffer at the
+descriptor slots' enable pins, or a later clock at those macros, so that the ECO rounds start with margin.

@@ -104,4 +104,4 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 55_grt_b,2026-12-31,9ce0e3a (revision A's skew set for revision B; eight threads),grt,4,120740,,62.4,-15.0,-321.9,15.0,,,tree -15.0 ps after 869 registers on 290 leaves were delayed; global route failed with GRT-0116 in the incremental route after the first repair (first route overflow 0); stage failed (runs/56_revision_b.rst)
 56_grt_b,2026-12-31,420d468 (calibrated repair alone; run 55's tree; eight threads),grt,4,122701,,62.8,-29.0,-917.1,13.5,0,,setup repair -20.6 ps then 550 hold buffers on held-line read paths; 3246 s (runs/56_revision_b.rst)
 56_trial_grt_b,2026-12-31,420d468 with a second setup repair after the hold repair (scratch copy; four threads),grt,4,,,,-21.1,-417.6,-0.2,0,,not taken into the flow; same 550 hold buffers
-56_route_b,2026-12-31,420d468,route,4,122701,,62.8,-8.6,-90.9,-7.0,,0,detailed route clean in 3079 s at -17.5 ps; 68 VT swaps to -8.6 ps; ECO round 1 stopped on DRT-1231 and routed every signal net again to 0 violations at -11.0 ps; swaps did not move the worst path (27 SLVT cells into descriptor slot 1's enable); round 2 running at the session's end
+56_route_b,2026-12-31,420d468,route,4,122701,,62.8,-8.6,-90.9,-7.0,,0,detailed route clean in 3079 s at -17.5 ps; 68 VT swaps to -8.6 ps; ECO round 1 stopped on DRT-1231 and routed every signal net again to 0 violations at -11.0 ps; swaps did not move the worst path (27 SLVT cells into descriptor slot 1's enable); round 2 rerouted to -14.5 ps and swaps to -13.9 ps; stopped at round 3 as not converging

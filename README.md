@@ -18,7 +18,7 @@ outlines, revision A and revision B.
 to F10). Revision A's new layout (run 54, commit 7d88a1b, `runs/54_revision_a.rst`) ends `SIGNOFF OPEN`:
 27 checks pass, setup +9.0 ps, hold +5.9 ps, clock slew 58.2 ps, and the only open item is the latency goal,
 a listed miss (269 cycles over 64 buffers against 11 in the latency run of run 57, `signoff/pending`). Revision B of release 1.1 is routed
-but not closed: its ECO stage stood at -11.0 ps of setup after its first round (run 56,
+but not closed: its ECO rounds stood at -11.0 and -13.9 ps of setup and did not converge (run 56,
 `runs/56_revision_b.rst`), and revision B's netlist, which is not revision A's unchanged, stands as a second miss in
 `signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for
 revision B, each with its run.
@@ -226,8 +226,9 @@ Release 1.1 is open:
   latency goal open; every own check passed on its final database, `make xcheck-netlist` on the final
   netlist included (`runs/54_revision_a.rst`). Revision B's global route stage now runs its calibrated repair
   alone and routes every net again after congestion (design review W22). Run 56 (commit 420d468) routed
-  revision B clean at -17.5 ps, and its ECO stage stood at -11.0 ps after round 1, on a 27-cell path of SLVT
-  cells into descriptor slot 1's enable that swaps cannot mend (`runs/56_revision_b.rst`). No final layout
+  revision B clean at -17.5 ps, and its ECO rounds stood at -11.0 and -13.9 ps, on a 27-cell path of SLVT
+  cells into descriptor slot 1's enable that swaps cannot mend; the run was stopped as not converging
+  (`runs/56_revision_b.rst`). No final layout
   or sign-off of revision B, hand-off or clean-checkout `make signoff` exists for release 1.1.
 - A frame under way that a raised `BUFFER_LIMIT` lets take more buffers than were reserved at its start asks
   for forced flushes while it waits for a pool entry (run 53, commit 0997ccb, bench 16 of 16, mutants 29 of 30
