@@ -343,8 +343,8 @@ Cases found during the work
      - Revision B's stage runs only the calibrated repair, from the shift database, and routes every net
        again when the incremental route leaves congestion. Run 56 reached -29.0 ps with no overflow, its
        incremental route clean. Its hold repair (550 buffers) took setup from -20.6 ps to -29.0 ps, with
-       hold buffers on the rotator's held-line read paths, whose capture clock arrives about 70 ps before
-       their launch clock.
+       hold buffers on the paths into the context store's held-line read registers (``held_read_data``), whose capture clock
+       arrives about 70 ps before their launch clock.
      - runs 55, 56
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the

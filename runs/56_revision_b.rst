@@ -115,7 +115,8 @@ and 45 data cell swaps brought it back to -13.9 ps (TNS -84.2 ps)::
 The rounds did not converge, since each full reroute moves setup by a few picoseconds while the swaps
 cannot reach the SLVT paths at the descriptor slots. The run was stopped at the start of round 3. Revision
 B of release 1.1 has no final database. The best routed figure is round 1's -8.6 ps before its reroute
-(``6_3_eco``), and -11.0 ps after a routed round.
+(``6_3_eco``), and -11.0 ps after a routed round. Picture of round 2's routed and swapped database:
+``runs/56_route_b.png``.
 
 The next run should take the changes that these figures support: the second setup repair after the hold
 repair at global route (-21.1 ps in the trial against -29.0 ps), and a stronger driver or a buffer at the
