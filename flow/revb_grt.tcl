@@ -9,6 +9,13 @@ set ::clock_tree_built 1
 read_mode_corners func
 set_dont_use_cells
 free_hold_buffers
+
+# Let the repairs size and swap the scan registers. On run 56's global route the worst paths started at
+# the context allocation queue's registers (SDFHx1, LVT, 80 ps from clock to output) and ran through 27
+# SLVT cells into the descriptor cache; with these registers free, a trial repair on that database
+# changed 26 of them and met setup with the stage's margin, where the same repair without them stopped
+# at -20.8 ps.
+unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_*]
 file delete $out_dir/6_1_grt_report.txt $out_dir/6_1_grt_calibrated_before_report.txt
 
 # Route signals with the stage's layer adjustments
@@ -57,12 +64,15 @@ estimate_parasitics -global_routing
 read_mode_sdc func
 report_corners 6_1_grt_calibrated_before func
 
-# Repair slew, setup and hold on the scaled estimates, with revision A's margins
+# Repair slew, setup and hold on the scaled estimates, with revision A's margins, and setup again: run
+# 56's hold buffers took setup from -20.6 to -29.0 ps, and a second repair after them reached -21.1 ps
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
     -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+    -skip_last_gasp -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
