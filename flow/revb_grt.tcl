@@ -16,7 +16,8 @@ free_hold_buffers
 # changed 26 of them and met setup with the stage's margin, where the same repair without them stopped
 # at -20.8 ps.
 unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_*]
-file delete $out_dir/6_1_grt_report.txt $out_dir/6_1_grt_calibrated_before_report.txt
+file delete $out_dir/6_1_grt_report.txt $out_dir/6_1_grt_calibrated_before_report.txt \
+    $out_dir/6_1_grt_congestion_calibrated.rpt $out_dir/6_1_grt_congestion_rerouted.rpt
 
 # Route signals with the stage's layer adjustments
 proc route_overflow {route_log} {
@@ -81,12 +82,16 @@ check_placement -verbose
 # route after the repair stopped with GRT-0116 on a placement whose first route had no overflow.
 tee -variable route_log [list global_route -end_incremental -allow_congestion \
     -congestion_report_file $out_dir/6_1_grt_congestion_calibrated.rpt]
-if {[regexp {GRT-0115} $route_log]} {
-    set markers [open $out_dir/6_1_grt_congestion_calibrated.rpt]
-    set lines [split [read $markers] "\n"]
-    close $markers
-    puts "revb_grt: incremental route left congestion, first lines of its report:"
-    puts [join [lrange $lines 0 40] "\n"]
+if {[regexp {GRT-0115} $route_log] || [file exists $out_dir/6_1_grt_congestion_calibrated.rpt]} {
+    if {[file exists $out_dir/6_1_grt_congestion_calibrated.rpt]} {
+        set markers [open $out_dir/6_1_grt_congestion_calibrated.rpt]
+        set lines [split [read $markers] "\n"]
+        close $markers
+        puts "revb_grt: incremental route left congestion, first lines of its report:"
+        puts [join [lrange $lines 0 40] "\n"]
+    } else {
+        puts "revb_grt: incremental route left congestion (GRT-0115) and wrote no congestion report"
+    }
     tee -variable route_log [list global_route -congestion_iterations 100 -verbose \
         -congestion_report_file $out_dir/6_1_grt_congestion_rerouted.rpt]
     set overflow [route_overflow $route_log]
