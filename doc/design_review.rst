@@ -346,6 +346,26 @@ Cases found during the work
        hold buffers on the paths into the context store's held-line read registers (``held_read_data``), whose capture clock
        arrives about 70 ps before their launch clock.
      - runs 55, 56
+   * - W23
+     - The flow's cell list keeps every SDF cell out of the repairs, so no repair could size or swap a scan
+       register. On revision B's global route of run 56, the worst paths started at the context allocation
+       queue's registers (SDFHx1 LVT, 80 ps from clock to output) and ran through 27 SLVT cells into the
+       descriptor cache, so the repair stopped at -20.6 ps.
+     - high
+     - Revision B's global route stage frees the SDFH cells for its repairs, runs its hold repair within
+       the setup margin and repairs setup again after it. Run 58 changed 57 scan registers (to SLVT, six to
+       SDFHx4 and six to SDFHx2) and 22 hold buffers went in where run 56 placed 550; global route ended at
+       -23.1 ps with six failing endpoints (TNS -45.7 ps), and detailed routing at +2.2 ps.
+     - runs 56, 58
+   * - W24
+     - Revision B's global route stage took congestion after its incremental route from the router's
+       GRT-0115 line and then read the congestion report, which that route does not write. Run 56 never
+       took the branch; run 58's first attempt failed there.
+     - medium
+     - The stage prints the report only when it exists, routes every net again either way, and takes a
+       report left by the incremental route as congestion too. Run 58's second attempt took the branch and
+       routed every net with no overflow.
+     - run 58
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

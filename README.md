@@ -18,8 +18,9 @@ outlines, revision A and revision B.
 to F10). Revision A's new layout (run 54, commit 7d88a1b, `runs/54_revision_a.rst`) ends `SIGNOFF OPEN`:
 27 checks pass, setup +9.0 ps, hold +5.9 ps, clock slew 58.2 ps, and the only open item is the latency goal,
 a listed miss (269 cycles over 64 buffers against 11 in the latency run of run 57, `signoff/pending`). Revision B of release 1.1 is routed
-but not closed: its ECO rounds stood at -11.0 and -13.9 ps of setup and did not converge (run 56,
-`runs/56_revision_b.rst`), and revision B's netlist, which is not revision A's unchanged, stands as a second miss in
+and in its ECO rounds: run 58 routed it clean at +2.2 ps of setup, and after two ECO rounds it stands at setup
++1.1 ps and hold +4.3 ps with one pin over its slew limit, which a third round mends (`runs/58_revision_b.rst`);
+it has no final database or sign-off yet. Revision B's netlist, which is not revision A's unchanged, stands as a second miss in
 `signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for
 revision B, each with its run.
 
@@ -83,7 +84,7 @@ new layouts of both revisions pass sign-off.
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage of the flow and those before it, each skipped when the content of its inputs is unchanged |
 | `make check-floorplan`, `make check-floorplan-selftest` | Floorplan and scan targets on the placed design, and each check failing on a damaged copy |
 | `make scan`, `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | Back-end stages of revision A: scan stitching, clock trees with repair and useful skew for the registers at the end of the longest paths (`flow/skew.tcl`), shift-mode hold and slew repair, global and detailed routing, threshold voltage swaps on the routed database, rounds of hold buffers and drive repair with the touched nets routed again (where the router stops on a pin without access point, or leaves violations, every signal net is routed again in a session of its own, `flow/eco_reroute.tcl`) and each routed round closed by threshold voltage swaps, final views and GDS |
-| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage delays the plan registers' clock (`flow/skew.tcl`), its global route stage repairs again on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) before the data cell swaps; its crossing stage then times the paths between the two clocks with the clock ports undriven, as the tile drives them, and swaps their data cells where they miss the ECO's margin (`flow/revb_xclk.tcl`) |
+| `make revb` | Revision B from revision A's final netlist without its clock tree and its repair and hold buffers, into `build/senlis_rxp_revb`; its tree stage delays the plan registers' clock (`flow/skew.tcl`), its global route stage repairs again, scan registers included, on estimates with the layers' capacitance scaled by `REVB_WIRE_SCALE` (`flow/revb_grt.tcl`), and its buffer ECO splits register clock nets over their slew limit at the typical corner (`flow/revb_clock_slew.tcl`), and closes each routed round by threshold voltage swaps of clock buffers (`flow/revb_swap.tcl`) before the data cell swaps; its crossing stage then times the paths between the two clocks with the clock ports undriven, as the tile drives them, and swaps their data cells where they miss the ECO's margin (`flow/revb_xclk.tcl`) |
 | `make signoff` | Both revisions to GDS (revision B during revision A's checks), every own check below, and `signoff run` on each revision; then release 1.1 of both revisions, its own checks, its two sign-off runs and revision B's frozen check against revision A's 1.1; fails at the end if any failed |
 | `make check-vt`, `make check-clocks`, `make compare-pins`, `make check-floorplan-b`, `make checks-selftest` | Own layout checks: SLVT share, clock arrival at the port registers, pins of both revisions, revision B's floorplan, and each of them failing on a damaged copy |
 | `make scan-shift` | Shift through every scan chain of the final netlist in Icarus |
@@ -228,8 +229,13 @@ Release 1.1 is open:
   alone and routes every net again after congestion (design review W22). Run 56 (commit 420d468) routed
   revision B clean at -17.5 ps, and its ECO rounds stood at -11.0 and -13.9 ps, on a 27-cell path of SLVT
   cells into descriptor slot 1's enable that swaps cannot mend; the run was stopped as not converging
-  (`runs/56_revision_b.rst`). No final layout
-  or sign-off of revision B, hand-off or clean-checkout `make signoff` exists for release 1.1.
+  (`runs/56_revision_b.rst`). Its global route stage now lets the repairs size and swap scan registers
+  and repairs setup again after hold (design review W23), and prints no congestion report that the
+  incremental route did not write (W24): run 58 (commit b030791) reached global route at -23.1 ps with six
+  failing endpoints (run 56: -29.0 ps, TNS -917 ps), a clean detailed route at +2.2 ps, and +1.1 ps with
+  hold +4.3 ps after two ECO rounds, each of which stopped on DRT-1231 at a scan pin it had not touched and
+  routed every signal net again (`runs/58_revision_b.rst`). No final layout or sign-off of revision B,
+  hand-off or clean-checkout `make signoff` exists for release 1.1.
 - A frame under way that a raised `BUFFER_LIMIT` lets take more buffers than were reserved at its start asks
   for forced flushes while it waits for a pool entry (run 53, commit 0997ccb, bench 16 of 16, mutants 29 of 30
   and 19 of 20).
