@@ -360,9 +360,10 @@ Revision B
 The packet-emulation engine north of the block grew, and the tile adopts its floorplan at its next revision.
 Revision B reads revision A's final netlist and takes out its clock tree and its repair and hold buffers. The
 logic, the scan chains and the port buffers stay. Revision B's own stages then repair with buffers and sizing
-and swap the threshold voltage of data cells, and its global route stage also sizes and swaps scan registers,
-so its netlist has revision A's logic and registers but not revision A's cells. This misses the specification's Revision B, which asks for revision A's signed-off netlist
-unchanged, and it stands as a miss in ``signoff/pending``. With revision A's netlist kept whole, revision B's
+and swap the threshold voltage of data cells, and its global route stage also sizes and swaps scan
+registers, so its netlist has revision A's logic and registers but not revision A's cells. This misses the
+specification's Revision B, which asks for revision A's signed-off netlist unchanged, and it stands as a
+miss in ``signoff/pending``. With revision A's netlist kept whole, revision B's
 placement missed setup by 30.6 ps and its global route by 42.1 ps, because revision A's chains of repair
 buffers to the direct-write registers at the south edge were sized and placed for revision A's outline (run
 32). The die keeps its width and south-west origin and loses its north strip, so its height is 0.9 of revision
