@@ -97,9 +97,19 @@ clock swaps found nothing to change::
     6_4_eco_2_clock: scene func_fast  setup WNS    230.4 ps TNS          0.0 ps, hold WNS     4.3 ps TNS        0.0 ps
     6_4_eco_2_clock: pins over their slew limit 1, over their capacitance limit 0
 
-Round 3 started from that database to mend the pin over its slew limit. Against run 56, whose rounds stood
-at -11.0 and -13.9 ps, each full route of run 58 left setup met: the scan registers that the global route
-stage sized took the paths that the full routes had moved.
+Round 3 placed hold buffers within the ECO's margin and sized up the driver of the pin over its slew limit
+(``place16553`` to BUFx5 SLVT). Its route stopped on DRT-1231 at another untouched scan enable pin
+(``u_dma_arb.skid_addr[21]``), and the full route of every signal net read::
+
+    6_4_eco_3_clock: scene func       setup WNS      7.1 ps TNS          0.0 ps, hold WNS    18.8 ps TNS        0.0 ps
+    6_4_eco_3_clock: scene func_fast  setup WNS    229.3 ps TNS          0.0 ps, hold WNS     3.0 ps TNS        0.0 ps
+    6_4_eco_3_clock: pins over their slew limit 1, over their capacitance limit 0
+
+One pin is still over its slew limit, so round 4 started; the session ended there, and the stage has no
+``6_4_eco.odb``. Against run 56, whose rounds stood at -11.0 and -13.9 ps, each full route of run 58 left
+setup met (-0.0, +1.1 and +7.1 ps): the scan registers that the global route stage sized took the paths
+that the full routes moved. Each round took about 50 minutes, nearly all of it the full route after
+DRT-1231.
 
 .. figure:: 58_route_b.png
 

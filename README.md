@@ -18,8 +18,8 @@ outlines, revision A and revision B.
 to F10). Revision A's new layout (run 54, commit 7d88a1b, `runs/54_revision_a.rst`) ends `SIGNOFF OPEN`:
 27 checks pass, setup +9.0 ps, hold +5.9 ps, clock slew 58.2 ps, and the only open item is the latency goal,
 a listed miss (269 cycles over 64 buffers against 11 in the latency run of run 57, `signoff/pending`). Revision B of release 1.1 is routed
-and in its ECO rounds: run 58 routed it clean at +2.2 ps of setup, and after two ECO rounds it stands at setup
-+1.1 ps and hold +4.3 ps with one pin over its slew limit, for which a third round was started (`runs/58_revision_b.rst`);
+and in its ECO rounds: run 58 routed it clean at +2.2 ps of setup, and after three ECO rounds it stands at setup
++7.1 ps and hold +3.0 ps with one pin over its slew limit, for which a fourth round was started (`runs/58_revision_b.rst`);
 it has no final database or sign-off yet. Revision B's netlist, which is not revision A's unchanged, stands as a second miss in
 `signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for
 revision B, each with its run.
@@ -232,8 +232,8 @@ Release 1.1 is open:
   (`runs/56_revision_b.rst`). Its global route stage now lets the repairs size and swap scan registers
   and repairs setup again after hold (design review W23), and no longer reads a congestion report that
   the incremental route did not write (W24): run 58 (commit b030791) reached global route at -23.1 ps with six
-  failing endpoints (run 56: -29.0 ps, TNS -917 ps), a clean detailed route at +2.2 ps, and +1.1 ps with
-  hold +4.3 ps after two ECO rounds, each of which stopped on DRT-1231 at a scan pin it had not touched and
+  failing endpoints (run 56: -29.0 ps, TNS -917 ps), a clean detailed route at +2.2 ps, and +7.1 ps with
+  hold +3.0 ps and one pin over its slew limit after three ECO rounds, each of which stopped on DRT-1231 at a scan pin it had not touched and
   routed every signal net again (`runs/58_revision_b.rst`). No final layout or sign-off of revision B,
   hand-off or clean-checkout `make signoff` exists for release 1.1.
 - A frame under way that a raised `BUFFER_LIMIT` lets take more buffers than were reserved at its start asks
