@@ -86,18 +86,19 @@ The routed swaps changed 11 cells, nine of them to a higher threshold voltage on
 ECO round 1 started at +4.6 ps with hold at -4.7 ps at the fast corner, placed 25 hold buffers and sized up
 four drivers. Its route stopped on DRT-1231 at a scan enable pin that the round had not touched
 (``u_ctx.g_context[1].strb_q[7]``), so every signal net was routed again on the round's guides in a session
-of its own, to 0 violations. The full route read -0.0 ps with hold +2.9 ps at the fast corner, and two
-clock buffers swapped for slew brought round 2's start to +5.0 ps. Round 2 placed five hold buffers and
+of its own, to 0 violations. The full route read -0.0 ps with hold +2.9 ps at the fast corner; two data
+buffers swapped to SLVT for the slew at their loads (``place12023``, ``place16553``) and the data cell swaps
+brought round 2's start to +5.0 ps. Round 2 placed five hold buffers and
 sized up two drivers over their slew limit, and its route stopped on DRT-1231 again
 (``u_coalesce.current_word[25]``, a scan input), with every signal net routed again.
 The full route read +1.1 ps with hold +4.3 ps at the fast corner and one pin over its slew limit; the
-clock swaps found nothing to change::
+round's threshold voltage swaps found nothing to change::
 
     6_4_eco_2_clock: scene func       setup WNS      1.1 ps TNS          0.0 ps, hold WNS    19.5 ps TNS        0.0 ps
     6_4_eco_2_clock: scene func_fast  setup WNS    230.4 ps TNS          0.0 ps, hold WNS     4.3 ps TNS        0.0 ps
     6_4_eco_2_clock: pins over their slew limit 1, over their capacitance limit 0
 
-Round 3 placed hold buffers within the ECO's margin and sized up the driver of the pin over its slew limit
+Round 3 placed three hold buffers within the ECO's margin and sized up the driver of the pin over its slew limit
 (``place16553`` to BUFx5 SLVT). Its route stopped on DRT-1231 at another untouched scan enable pin
 (``u_dma_arb.skid_addr[21]``), and the full route of every signal net read::
 
