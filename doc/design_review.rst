@@ -205,6 +205,9 @@ Cases found during the work
        that untouched nets reach. The pin's M2 strap crosses the edge of a router window near one end, and
        its access point lies at the other. Unrouting the named net, then every net of the cells beside the
        new ones, met the same stop on other scan enable pins, and so did a free site around each new cell.
+       Run 59 (revision A) stopped in a new session on the round's database as in the round's own, on
+       the same pin, whose cell and neighbours within 3 um the round had not touched: the stop comes from
+       the wires that the database keeps, not from the round's session.
      - high
      - On the first stop the round unroutes every net on that pin name of the cell's family (1,052 scan
        enable nets) and routes again; later stops unroute the named net, and the sixth every signal net.
@@ -366,22 +369,6 @@ Cases found during the work
        report left by the incremental route as congestion too. Run 58's second attempt took the branch and
        routed every net with no overflow.
      - run 58
-   * - W25
-     - ECO routes stopped on DRT-1231 at a scan enable or scan input pin that the round had not touched
-       (revision B from run 31's trial on, every round of run 58; revision A in runs 53, 54 and 59). The
-       scan enable pin of ``SDFHx1`` is two M1 ends joined by an M2 bar about 1 um long. In run 59 its
-       access points lay at the west end and the routed wire landed on the bar at the east end. The router raises DRT-1231 when none of a pin's access points lies in the
-       window that it routes (read in its source), so a window of the incremental route that holds the
-       landing but not the access points would stop it.
-       A new session stopped on the same pin as the round's own, so the stop comes from the kept wires.
-       The stops at scan input pins (runs 53 and 58) were not read.
-     - medium
-     - Open. The ECO routes every signal net again in a session of its own after a stop, which starts
-       from the access points and ends clean, but moves paths that the round did not touch. Unrouting
-       before the round the nets whose wire lands away from their pin's access points would address the
-       cause; not yet tried. A trial that unrouted all 1,050 scan enable nets (run 59) was stopped for
-       memory before it reached the point of the stop.
-     - runs 31, 53, 58, 59
 
 Cases that were checked and found to close: the macro row width (about 200 um of columns in 330 um), the
 south and west pin counts against the edges and revision B's shorter west edge, stage timing at 941 ps

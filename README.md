@@ -20,8 +20,8 @@ to F10). Revision A's new layout (run 54, commit 7d88a1b, `runs/54_revision_a.rs
 a listed miss (269 cycles over 64 buffers against 11 in the latency run of run 57, `signoff/pending`). Revision B of release 1.1 is not finished.
 Run 58 routed it clean at +2.2 ps of setup, and after three ECO rounds it stood at setup +7.1 ps and hold
 +3.0 ps with one pin over its slew limit (`runs/58_revision_b.rst`); its build folder was then lost with
-the machine, and run 59 rebuilt revision A from an empty folder on the replaced one, stage for stage as in
-runs 53 and 54 so far (`runs/59_revision_a_rebuild.rst`). The last finished layouts are release 1.1's
+the machine, and run 59 rebuilt revision A from an empty folder on the replaced one, with every stage's
+figures as in runs 53 and 54 through its final database and GDS (`runs/59_revision_a_rebuild.rst`). The last finished layouts are release 1.1's
 run 54 for revision A (commit 7d88a1b) and release 1.0's run 43 for revision B (commit 72f560e);
 revision B's finished layout does not carry the repairs F1 to F9. Revision B's netlist, which is not revision A's unchanged, stands as a second miss in
 `signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for
@@ -237,9 +237,9 @@ Release 1.1 is open:
   the incremental route did not write (W24): run 58 (commit b030791) reached global route at -23.1 ps with six
   failing endpoints (run 56: -29.0 ps, TNS -917 ps), a clean detailed route at +2.2 ps, and +7.1 ps with
   hold +3.0 ps and one pin over its slew limit after three ECO rounds, each of which stopped on DRT-1231 at a scan pin it had not touched and
-  routed every signal net again (`runs/58_revision_b.rst`). Run 59 stopped on a scan enable pin whose wire
-  lands on the pin's M2 bar away from its access points, the likely cause of those stops (design review
-  W25, `runs/59_revision_a_rebuild.rst`). No final layout or sign-off of revision B, hand-off or
+  routed every signal net again (`runs/58_revision_b.rst`). Run 59 met the same stop in a new session on its
+  round's database, so it comes from the wires that the database keeps (design review W10,
+  `runs/59_revision_a_rebuild.rst`). No final layout or sign-off of revision B, hand-off or
   clean-checkout `make signoff` exists for release 1.1.
 - A frame under way that a raised `BUFFER_LIMIT` lets take more buffers than were reserved at its start asks
   for forced flushes while it waits for a pool entry (run 53, commit 0997ccb, bench 16 of 16, mutants 29 of 30
