@@ -1,9 +1,9 @@
 Revision A rebuilt, run 59
 ==========================
 
-Run 59 rebuilt revision A of release 1.1 from an empty build folder on a replaced machine, with
-``make gds THREADS=8`` at commit 090525e, whose flow inputs are those of run 54 (commit 7d88a1b). The
-build folder of runs 54 and 58 was gone, so revision B's run 58 could not go on from its third ECO round.
+Run 59 rebuilt revision A of release 1.1 from an empty build folder on a replaced machine, with ``make gds
+THREADS=8`` at commit 090525e, whose flow inputs are those of run 54 (commit 7d88a1b). The build folder of
+runs 54 and 58 was gone, so revision B's run 58 could not go on from its third ECO round.
 
 Stages
 ------
@@ -26,8 +26,8 @@ Every stage gave run 53's and run 54's figures:
      - 123,011 cells, setup -1.9 ps, hold +14.5 ps fast, overflow 0, 1,723 s
      - the same (run 53)
    * - ``6_2_route``
-     - 0 violations in 5,274 s; extracted setup -1.6 ps (TNS -3.4 ps), hold -20.4 ps, 17 pins over their
-       slew limit
+     - 0 violations in 5,274 s; extracted setup -1.6 ps (TNS -3.4 ps), hold -20.4 ps slow and -14.8 ps
+       fast, 17 pins over their slew limit
      - the same, in 2,525 s (run 53)
    * - ``6_3_eco``
      - 3 cells swapped, 417 s
@@ -47,8 +47,8 @@ Every stage gave run 53's and run 54's figures:
      - the same (run 54)
 
 The replaced machine takes about twice as long: detailed routing ran 5,274 s against run 53's 2,525 s at
-the same eight threads, and the first ECO route stopped after 25 minutes, at 60% of its first pass,
-where run 54's stopped after four.
+the same eight threads, and the first ECO route stopped after 25 minutes, at 60% of its first pass, where
+run 54's stopped after four.
 
 Why the ECO route stops
 -----------------------
@@ -56,14 +56,15 @@ Why the ECO route stops
 Three sessions ran on a copy of the routed database (``6_3_eco.odb``) in a folder of their own, at four
 threads, beside the run:
 
-- The ECO round's own script, stopped where it calls the router, wrote the database with only the
-  round's 23 nets unrouted. Its edits matched the run's.
-- A new session read that database and routed it. It stopped after 2,725 s with the same DRT-1231 at
-  the same pin, so the stop does not come from the state of the round's session; it comes from the
-  wires that the database keeps.
+- The ECO round's own script, stopped where it calls the router, wrote the database with only the round's
+  23 nets unrouted. Its edits matched the run's.
+- A new session read that database and routed it. It stopped after 2,725 s with the same DRT-1231 at the
+  same pin, so the stop does not come from the state of the round's session; it comes from the wires that
+  the database keeps.
 - A third session unrouted, on the same database, the nets of every ``SDFH*`` scan enable pin as well
-  (1,050 nets), as run 35's rounds did after a stop in the stopped session, and routed. It was stopped at 40% of its first pass, before the point where the others
-  stopped, when the machine's free memory fell to 6 GB beside the run's own route; it gave no result.
+  (1,050 nets), as run 35's rounds did after a stop in the stopped session, and routed. It was stopped at
+  40% of its first pass, before the point where the others stopped, when the machine's free memory fell to
+  6 GB beside the run's own route; it gave no result.
 
 Reading the database at that point:
 
@@ -71,19 +72,19 @@ Reading the database at that point:
   routing left them, and its net (23 scan enable pins) keeps its wire. The nearest edit is 30 um away,
   though the box of the unrouted net ``_002063_``'s pins reaches within 12 um.
 - The scan enable pin of ``SDFHx1`` is one pin of two M1 ends joined by an M2 bar about 1 um long. Its
-  preferred access point lies at the west end (die x about 202.51 um), and the wire that detailed routing made
-  lands on the M2 bar by a VIA23 at its east end (203.48 um).
+  preferred access point lies at the west end (die x about 202.51 um), and the wire that detailed routing
+  made lands on the M2 bar by a VIA23 at its east end (203.48 um).
 
 The router raises DRT-1231 when none of a pin's access points lies in the window that it routes (read in
 the router's source, not traced in a run), so a window of the incremental route that holds the wire's
-landing but not the pin's access points would stop it here. A full route starts from the access points, and every full
-reroute of runs 54, 58 and 59 ended clean (design review W10). An incremental route also
+landing but not the pin's access points would stop it here. A full route starts from the access points,
+and every full reroute of runs 54, 58 and 59 ended clean (design review W10). An incremental route also
 walks every window of the die, so it costs about one pass of a full route.
 
 State
 -----
 
-Every line of the final stage's report of run 59 gives run 54's figures. Sign-off and the own checks
-were not run again on run 59's build. The
-database files were not compared byte for byte with run 54's, which are gone. Revision B was started on
-run 59's final database when this record was written (``make gds REVISION=B THREADS=8``).
+Every line of the final stage's report of run 59 gives run 54's figures. Sign-off and the own checks were
+not run again on run 59's build. The database files were not compared byte for byte with run 54's, which
+are gone. Revision B (``make gds REVISION=B THREADS=8``) was started on run 59's final database and was in
+its placement stage, after its floorplan and power grid, when the session ended and stopped it.
