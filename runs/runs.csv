@@ -94,7 +94,7 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 52_trial_lead29,2026-12-30,c683b4a cfg_clk lead only (trial on run 50's placement),cts,4,118285,16707,55.6,-49.8,-1144.0,-98.9,,,cfg_clk balanced 29 ps ahead of core_clk: tree TNS -28388.8 ps before repair; global route -42.2 ps after repair with 919 failing endpoints; stopped
 52_trial_lead77,2026-12-30,cfg_clk lead of 77 ps (scratch copy of the tree stage; six threads),cts,4,,,,-49.8,-4904.1,-98.9,,,larger lead moves the failures to paths from core_clk into cfg_clk
 52_trial_skew,2026-12-30,c683b4a skew step by hand on the lead-29 tree database (four threads),cts,4,,,,-2.7,-3.6,16.0,,,869 clock pins delayed behind 290 BUFx2 leaf buffers; hold repaired to its margin
-52_grt_a,2026-12-30,edf5fac (cfg_clk lead and useful skew; from run 50 scan stage; eight threads),grt,4,121144,,56.1,-20.4,-853.8,16.8,0,,tree -2.7 ps TNS -3.6 ps hold +16.0 ps; global route -220.4 ps before repair; 425 failing endpoints after it, worst the assembly clock gate enable; detailed route stopped at the session end and the build lost with the machine (runs/50_revision_a_tree.rst)
+52_grt_a,2026-12-30,edf5fac (cfg_clk lead and useful skew; from run 50 scan stage; eight threads),grt,4,121144,,56.1,-20.4,-853.8,16.8,0,,tree -2.7 ps TNS -3.6 ps hold +16.0 ps; global route -220.4 ps before repair; 425 failing endpoints after it; worst the assembly clock gate enable; detailed route stopped at the session end and the build lost with the machine (runs/50_revision_a_tree.rst)
 53_bench,2026-12-30,0997ccb (packer flushes for a frame under way; latency over 1 to 64 buffers),bench,4,,,,,,,,,bench 16 of 16; coverage 99.6% lines 99.2% branches; mutants 29 of 30 and 19 of 20 with survivors 19 and 103; latency 254 cycles over 64 buffers (11 one buffer; 28 over four); raised-limit pool test fails on 93304a1 (frame stopped after 9 of 26 buffers)
 53_route_a,2026-12-31,10ad531 (packer flush for a frame under way; empty build; eight threads),route,4,123011,33687,56.4,-1.6,-3.4,-20.4,0,0,tree +0.1 ps hold +15.4; global route -1.9 ps after repair (one endpoint); detailed route clean in 2525 s; VT swaps of 3 cells; the ECO round's route stopped on DRT-1231 and ended with 1433 markers after the scan enable nets were unrouted; stage failed (runs/53_revision_a.rst)
 54_eco_a,2026-12-31,7d88a1b (from run 53's 6_3_eco.odb; eight threads),eco,4,123014,33687,56.4,9.0,0.0,5.9,,0,round 1 stopped on DRT-1231 at a scan enable pin and routed every signal net again in a session of its own to 0 violations (34 min); setup +4.9 ps after the reroute and +9.0 after one VT swap; round 2 found nothing to mend (runs/54_revision_a.rst)
