@@ -44,7 +44,7 @@ The whole build took 19,498 s (5.4 hours) at eight threads.
 Own checks
 ----------
 
-Run on run 60's final database (two threads each):
+Run on run 60's final database and netlist (two threads each):
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +56,18 @@ Run on run 60's final database (two threads each):
    * - ``make check-clocks``
      - PASS: ``core_clk`` port registers within -19.3 to +19.4 ps of the mean (limit 47.0 ps), ``cfg_clk``
        within -13.8 to +46.4 ps (limit 94.1 ps)
+   * - ``make scan-shift``
+     - PASS: 16 chains (15 of 1,223 flops, one of 329) return the 56-bit pattern after exactly their lengths
+   * - ``make xcheck-netlist XCHECK_NETLIST=build/senlis_rxp/6_final.v``
+     - PASS: 10 control outputs known in all 1,136 cycles after reset, traffic included
+   * - ``make check-floorplan-selftest THREADS=8``
+     - PASS: every damaged copy of the placed design failed its check
 
-The other own checks and ``signoff run`` were not run on this build: the time left after the build was
-shorter than a sign-off run, which takes about an hour. Revision B was not started, for the same reason.
+``signoff run`` was not run on this build: the time left after the build was
+shorter than a sign-off run, which takes about an hour. Revision B was not started, for the same reason. A
+first start of the selftest at four threads began synthesis again, since every stage's hash holds its
+thread count; it was stopped before Yosys wrote anything but its log, and the synthesis hash was written
+back by the Makefile's formula, which reproduced the floorplan's stored hash.
 
 Wires off the access points
 ---------------------------
@@ -68,3 +77,16 @@ point relative to the cell, and every point where a signal net's wire lands on a
 run 60's routed database (``6_2_route.odb``) every landing lies on an access point of the routing session
 (0 pins off them, 205 s). The probe found the one pin of a cell moved by 2 nm on the flow's example block
 ``gcd``, routed here, and none on that block as routed.
+
+Two sessions ran the probe after a pin access of their own, beside the run, on copies:
+
+- On the routed database, unedited: 0 pins off the access points (pin access 2,315 s at two threads).
+- Revision A's ECO round 1, its edits made as in the run and pin access run just before its route: 0 pins
+  off the access points, although the run's own round stopped on DRT-1231 on that database.
+
+The database gives each pin's access points only as one table for the whole block, without the class of
+cells (master, orientation and track offset) that each set belongs to, so the probe compares a landing
+with the points of every class of the cell's master. It cannot see a landing that lies on an access point
+of another class only, which is what DRT-1231 at a kept wire would need. The round's route in the second
+session was stopped with the session before it reached the point where the run's stopped; it gave no
+result. The probe is not in the flow.

@@ -110,4 +110,4 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 59_route_a,2027-01-01,090525e (revision A from an empty build folder on a replaced machine; eight threads),route,4,123011,17184,56.4,-1.6,-3.4,-20.4,,0,"every stage as in runs 53 and 54: synthesis 89318 cells, scan -17.1 ps, global route -1.9 ps, detailed route clean in 5274 s with hold -20.4 ps slow and -14.8 ps fast (run 53: 2525 s), 3 VT swaps; ECO round 1 stopped on DRT-1231 at the same scan enable pin and routed every signal net again; a new session on the round's database with only its 23 nets unrouted stopped on the same pin (runs/59_revision_a_rebuild.rst)"
 59_final_a,2027-01-01,090525e (run 59 build),final,4,123014,17184,56.4,9.0,0.0,5.9,,0,ECO full reroute 0 violations; +4.9 ps after it and +9.0 ps after one VT swap; round 2 found nothing to mend; final stage as run 54 (setup +9.0 ps; hold +5.9 ps fast in both modes; no pin over its limits); ECO stage 8034 s (run 54: 64 min) (runs/59_revision_a_rebuild.rst)
 60_route_a,2027-01-02,e75621a (revision A from an empty build folder on a replaced machine; eight threads),route,4,123011,17184,56.4,,,,,0,every stage report as in run 59: synthesis 89318 cells; global route -1.9 ps and overflow 0 in 1774 s; detailed route clean in 4739 s; 3 VT swaps (runs/60_revision_a_rebuild.rst)
-60_final_a,2027-01-02,e75621a (run 60 build),final,4,123014,17184,56.4,9.0,0.0,5.9,,0,ECO round 1 stopped on DRT-1231 at the same scan enable pin and routed every signal net again; final stage as runs 54 and 59; check-vt and check-clocks passed; sign-off not run; build 19498 s (runs/60_revision_a_rebuild.rst)
+60_final_a,2027-01-02,e75621a (run 60 build),final,4,123014,17184,56.4,9.0,0.0,5.9,,0,ECO round 1 stopped on DRT-1231 at the same scan enable pin and routed every signal net again; final stage as runs 54 and 59; check-vt, check-clocks, scan-shift, xcheck-netlist and check-floorplan-selftest passed; sign-off not run; build 19498 s (runs/60_revision_a_rebuild.rst)

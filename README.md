@@ -22,13 +22,14 @@ B of release 1.1 is not finished. Run 58 routed it clean at +2.2 ps of setup, an
 stood at setup +7.1 ps and hold +3.0 ps with one pin over its slew limit (`runs/58_revision_b.rst`); its build
 folder was then lost with the machine. Run 60 rebuilt revision A from an empty folder on a replaced one
 (commit e75621a), with every stage's figures as in runs 54 and 59 through its final database and GDS, in 5.4
-hours; its `make check-vt` and `make check-clocks` passed, and its sign-off was not run
-(`runs/60_revision_a_rebuild.rst`). Revision B, which starts from revision A's final netlist, was not started:
-its flow takes longer than the time left after revision A's build. The last finished layouts are release 1.1's
-run 54 for revision A (commit 7d88a1b) and release 1.0's run 43 for revision B (commit 72f560e); revision B's
-finished layout does not carry the repairs F1 to F9. Revision B's netlist, which is not revision A's
-unchanged, stands as a second miss in `signoff/pending`. The targets table gives release 1.1's figures for
-revision A and release 1.0's for revision B, each with its run.
+hours; its own checks `make check-vt`, `make check-clocks`, `make scan-shift` and the four-state run on its
+final netlist passed, and its sign-off was not run (`runs/60_revision_a_rebuild.rst`). Revision B, which
+starts from revision A's final netlist, was not started: its flow takes longer than the time left after
+revision A's build. The last finished layouts are release 1.1's run 54 for revision A (commit 7d88a1b) and
+release 1.0's run 43 for revision B (commit 72f560e); revision B's finished layout does not carry the repairs
+F1 to F9. Revision B's netlist, which is not revision A's unchanged, stands as a second miss in
+`signoff/pending`. The targets table gives release 1.1's figures for revision A and release 1.0's for revision
+B, each with its run.
 
 **Release 1.0: both revisions are signed off.** Revision A ends `SIGNOFF PASS` on its run-33 build (commit 8ec84f7, setup
 +6.9 ps, hold +4.8 ps, `runs/33_signoff_revision_a.rst`), and `signoff run --release` on the same build passed
