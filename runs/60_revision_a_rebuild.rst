@@ -8,7 +8,7 @@ gone with its machine, so revision B could not go on from run 59's start.
 Stages
 ------
 
-Every stage report gave run 59's figures, which are run 54's:
+Every figure that run 59's record gives for a stage came out the same, and those are run 54's:
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,8 @@ Every stage report gave run 59's figures, which are run 54's:
      - Run 60
      - Time
    * - ``1_synth`` to ``5_3_shift``
-     - 89,318 cells after synthesis; tree and shift reports as run 59
+     - 89,318 cells after synthesis; after the tree 121,384 cells, setup +0.1 ps, hold +15.0 ps fast (run
+       59's record gives no tree figures)
      - 331 s, 32 s, 288 s, 920 + 210 s, 148 s, 2,294 s, 323 s
    * - ``6_1_grt``
      - 123,011 cells, setup -1.9 ps, hold +14.5 ps fast, overflow 0
