@@ -45,7 +45,8 @@ The whole build took 19,498 s (5.4 hours) at eight threads.
 Own checks
 ----------
 
-Run on run 60's final database and netlist (two threads each):
+Run on run 60's final database and netlist, ``check-vt`` and ``check-clocks`` at two threads, the selftest at
+eight:
 
 .. list-table::
    :header-rows: 1
@@ -64,11 +65,11 @@ Run on run 60's final database and netlist (two threads each):
    * - ``make check-floorplan-selftest THREADS=8``
      - PASS: every damaged copy of the placed design failed its check
 
-``signoff run`` was not run on this build: the time left after the build was
-shorter than a sign-off run, which takes about an hour. Revision B was not started, for the same reason. A
-first start of the selftest at four threads began synthesis again, since every stage's hash holds its
-thread count; it was stopped before Yosys wrote anything but its log, and the synthesis hash was written
-back by the Makefile's formula, which reproduced the floorplan's stored hash.
+``signoff run`` was not run on this build: the time left after the build was shorter than a sign-off run,
+which takes about an hour. Revision B was not started, for the same reason. A first start of the selftest at
+four threads began synthesis again, since every stage's hash holds its thread count; it was stopped before
+Yosys wrote anything but its log, and the synthesis hash was written back by the Makefile's formula, which
+reproduced the floorplan's stored hash.
 
 Wires off the access points
 ---------------------------
@@ -79,11 +80,13 @@ run 60's routed database (``6_2_route.odb``) every landing lies on an access poi
 (0 pins off them, 205 s). The probe found the one pin of a cell moved by 2 nm on the flow's example block
 ``gcd``, routed here, and none on that block as routed.
 
-Two sessions ran the probe after a pin access of their own, beside the run, on copies:
+Two sessions ran the probe after a pin access of their own, beside the run:
 
-- On the routed database, unedited: 0 pins off the access points (pin access 2,315 s at two threads).
-- Revision A's ECO round 1, its edits made as in the run and pin access run just before its route: 0 pins
-  off the access points, although the run's own round stopped on DRT-1231 on that database.
+- On the run's routed database, unedited and read only: 0 pins off the access points (pin access 2,315 s at
+  two threads).
+- Revision A's ECO round 1 on a copy of ``6_3_eco.odb`` in a folder of its own, its edits made as in the run
+  and pin access run just before its route: 0 pins off the access points, although the run's own round stopped
+  on DRT-1231 on that database.
 
 The database gives each pin's access points only as one table for the whole block, without the class of
 cells (master, orientation and track offset) that each set belongs to, so the probe compares a landing

@@ -109,5 +109,5 @@ run,date,commit or state,stage,num_ctx,cells,area_um2,utilization_pct,wns_ps,tns
 58_route_b,2026-12-31,b030791,route,4,122577,,62.7,2.2,0.0,-8.5,,0,detailed route clean in 3103 s at +2.2 ps (hold -8.5 ps fast corner); 11 VT swaps (9 for hold); ECO round 1 (25 hold buffers; 4 drivers sized) stopped on DRT-1231 and routed every signal net again to 0 violations at -0.0 ps (hold +2.9 ps); swaps to +5.0 ps; round 2 (5 hold buffers; 2 drivers sized for slew) stopped on DRT-1231 again and its full route read +1.1 ps with hold +4.3 ps and one pin over its slew limit; round 3 (hold buffers; that pin's driver sized) DRT-1231 again; full route +7.1 ps; hold +3.0 ps; one pin still over its slew limit; round 4 started when the session ended (runs/58_revision_b.rst)
 59_route_a,2027-01-01,090525e (revision A from an empty build folder on a replaced machine; eight threads),route,4,123011,17184,56.4,-1.6,-3.4,-20.4,,0,"every stage as in runs 53 and 54: synthesis 89318 cells, scan -17.1 ps, global route -1.9 ps, detailed route clean in 5274 s with hold -20.4 ps slow and -14.8 ps fast (run 53: 2525 s), 3 VT swaps; ECO round 1 stopped on DRT-1231 at the same scan enable pin and routed every signal net again; a new session on the round's database with only its 23 nets unrouted stopped on the same pin (runs/59_revision_a_rebuild.rst)"
 59_final_a,2027-01-01,090525e (run 59 build),final,4,123014,17184,56.4,9.0,0.0,5.9,,0,ECO full reroute 0 violations; +4.9 ps after it and +9.0 ps after one VT swap; round 2 found nothing to mend; final stage as run 54 (setup +9.0 ps; hold +5.9 ps fast in both modes; no pin over its limits); ECO stage 8034 s (run 54: 64 min) (runs/59_revision_a_rebuild.rst)
-60_route_a,2027-01-02,e75621a (revision A from an empty build folder on a replaced machine; eight threads),route,4,123011,17184,56.4,,,,,0,every stage report as in run 59: synthesis 89318 cells; global route -1.9 ps and overflow 0 in 1774 s; detailed route clean in 4739 s; 3 VT swaps (runs/60_revision_a_rebuild.rst)
-60_final_a,2027-01-02,e75621a (run 60 build),final,4,123014,17184,56.4,9.0,0.0,5.9,,0,ECO round 1 stopped on DRT-1231 at the same scan enable pin and routed every signal net again; final stage as runs 54 and 59; check-vt, check-clocks, scan-shift, xcheck-netlist and check-floorplan-selftest passed; sign-off not run; build 19498 s (runs/60_revision_a_rebuild.rst)
+60_route_a,2027-01-01,e75621a (revision A from an empty build folder on a replaced machine; eight threads),route,4,123011,17184,56.4,,,,,0,every figure of run 59's record the same: synthesis 89318 cells; global route -1.9 ps and overflow 0 in 1774 s; detailed route clean in 4739 s; 3 VT swaps (runs/60_revision_a_rebuild.rst)
+60_final_a,2027-01-02,e75621a (run 60 build),final,4,123014,17184,56.4,9.0,0.0,5.9,,0,ECO round 1 stopped on DRT-1231 at the same scan enable pin and routed every signal net again; final stage as runs 54 and 59; check-vt; check-clocks; scan-shift; xcheck-netlist and check-floorplan-selftest passed; sign-off not run; build 19498 s (runs/60_revision_a_rebuild.rst)
